@@ -1,0 +1,1023 @@
+// Runs of the depth_unit testbench, included into depth_unit_tb
+
+  // Sustained workload with the figures
+  task automatic test_workload();
+    int tiles[8] = '{12'h043, 12'h0A6, 12'h119, 12'h1FC, 12'h262, 12'h2D5, 12'h347, 12'h3B8};
+    logic [39:0] base;
+    int first_index;
+    int last_index;
+    int first_tile;
+    longint cycles;
+    int worst;
+    base = 40'h7F_0012_3404;
+    clear_table(base);
+    foreach (tiles[i]) set_entry(base, tiles[i] >> 2, 24'h3A_0000 + 24'(i * 19 + 5), 1'b1);
+    power_up();
+    configure(24'h80_0000, 8'h00, base);
+
+    // lone quad into an idle unit
+    tile_start(tiles[7], 1'b1);
+    wait_taken();
+    wait_load(tile_address(24'h3A_0000 + 24'(7 * 19 + 5), tiles[7]));
+    wait_gclk(100);
+    model.lone_tag = quad(3, 5, 16'hFFFF, flat(100));
+    wait_results();
+    tile_end();
+    wait_quiet();
+    $display("FIGURE quad_latency_cycles %0d", model.lone_latency);
+    if (model.lone_latency < 0 || model.lone_latency > 10)
+      mismatch($sformatf("lone quad result offered %0d cycles after it was taken, more than 10", model.lone_latency));
+
+    // warm the translations
+    for (int i = 0; i < 7; i++) begin
+      tile_start(tiles[i], 1'b1, i < 6 ? tiles[i + 1] : -1);
+      for (int q = 0; q < 4; q++) void'(quad(q * 5, q * 3, 16'hFFFF, flat(24'hF0_0000 - q)));
+      tile_end();
+    end
+    wait_quiet();
+
+    // measured pass: tiles 1 to 5, each named as the next tile and loaded from memory
+    first_tile = model.tile_log.size();
+    set_state(LESS, 1'b1);
+    first_index = 0;
+    for (int i = 0; i < 7; i++) begin
+      int orders[4];
+      if (i == 1) first_index = commands_pushed;
+      if (i % 2 == 0) orders = '{0, 1, 2, 3};
+      else orders = '{1, 0, 3, 2};
+      tile_start(tiles[i], 1'b1, i < 6 ? tiles[i + 1] : -1);
+      for (int l = 0; l < 4; l++)
+        layer(orders[l], 24'hD0_0000 - l * 24'h20_0000 - i * 24'h1000, 384 - 64 * l, -256 + 32 * i, l == 3 ? 64 : 256);
+      tile_end();
+      if (i == 5) last_index = commands_pushed - 1;
+    end
+    wait_quiet();
+
+    cycles = taken_cycles[last_index] - taken_cycles[first_index] + 1;
+    $display("FIGURE quads_per_cycle %0.4f", real'(last_index - first_index + 1) / real'(cycles));
+    for (int i = first_index + 1; i <= last_index; i++) begin
+      string names[4] = '{"QUAD", "TILE_START", "TILE_END", "STATE"};
+      if (taken_cycles[i] - taken_cycles[i - 1] > 1)
+        $display("input stalled %0d cycles before a %s at cycle %0d (after a %s)", taken_cycles[i] - taken_cycles[i - 1] - 1,
+                 names[taken_commands[i]], taken_cycles[i], names[taken_commands[i - 1]]);
+    end
+    worst = 0;
+    for (int t = first_tile + 1; t <= first_tile + 5; t++) begin
+      longint flush_end;
+      longint load_end;
+      longint unsigned next_region;
+      int spill;
+      flush_end = -1;
+      for (int k = 0; k < 8; k++) begin
+        longint unsigned region;
+        region = (model.tile_region[t] >> 11) + longint'(k);
+        if (model.tile_flushed_slices[t][k] && fabric.last_response_cycle.exists(region)
+            && fabric.last_response_cycle[region] > flush_end)
+          flush_end = fabric.last_response_cycle[region];
+      end
+      next_region = model.tile_region[t + 1] >> 14;
+      load_end = fabric.load_end_cycle.exists(next_region) ? fabric.load_end_cycle[next_region] : -1;
+      if (flush_end < 0) mismatch($sformatf("measured tile %03h was not flushed", model.tile_log[t]));
+      spill = int'((flush_end > load_end ? flush_end : load_end) - model.tile_last_quad_cycle[t]);
+      $display("tile %03h: last quad at cycle %0d, flush done %0d, next load done %0d, spill %0d cycles",
+               model.tile_log[t], model.tile_last_quad_cycle[t], flush_end, load_end, spill);
+      if (spill > worst) worst = spill;
+    end
+    $display("FIGURE spill_cycles %0d", worst);
+    note($sformatf("longest quad-to-result latency in the workload: %0d cycles", model.latency_maximum));
+
+    // a surface of 264 tiles over 66 pages that are not present: every fourth
+    // tile misses in the mapping cache
+    set_state(EQUAL, 1'b1);
+    for (int t = 0; t < 264; t++) begin
+      int tile;
+      tile = 12'h400 + t;
+      tile_start(tile, 1'b1, t < 263 ? tile + 1 : -1, 1'b1);
+      void'(quad(t % 16, (t / 16) % 16, 16'hFFFF, flat(24'h80_0000)));
+      void'(quad((t + 5) % 16, (t / 16 + 3) % 16, 16'h0FF0, flat(24'h80_0000), 1, 1));
+      tile_end();
+    end
+    final_checks(0, 1'b1, 1'b1);
+    if (fabric.table_reads_since_reset < 66) mismatch($sformatf("%0d page walks for a surface over 66 pages", fabric.table_reads_since_reset));
+  endtask
+
+  // Arithmetic, functions, operations, forwarding and grammar
+  task automatic test_directed();
+    logic [39:0] base;
+    int tile_a;
+    int tile_b;
+    int tile_c;
+    int tile_d;
+    int tile_e;
+    longint extremes[12][3];
+    logic [31:0] value;
+    base = 40'h12_8000_0044;
+    tile_a = 12'h021;
+    tile_b = 12'h0C2;
+    tile_c = 12'h013;
+    tile_d = 12'h150;
+    tile_e = 12'h1A7;
+    clear_table(base);
+    set_entry(base, tile_a >> 2, 24'h00_0101, 1'b1);
+    set_entry(base, tile_b >> 2, 24'h80_0202, 1'b1);
+    set_entry(base, tile_c >> 2, 24'hFF_0303, 1'b1);
+    set_entry(base, tile_d >> 2, 24'h01_0404, 1'b1);
+    set_entry(base, tile_e >> 2, 24'h02_0505, 1'b1);
+    power_up();
+    configure(24'h40_0000, 8'h80, base);
+
+    // interpolation at the extremes and the clamp
+    extremes = '{
+      '{64'sh3_FFFF_FFFF, 64'sh7FFF_FFFF, 64'sh7FFF_FFFF},
+      '{-64'sh4_0000_0000, -64'sh8000_0000, -64'sh8000_0000},
+      '{64'sh3_FFFF_FFFF, -64'sh8000_0000, 64'sh7FFF_FFFF},
+      '{0, 64'sh7FFF_FFFF, -64'sh8000_0000},
+      '{64'sh0_FFFF_FF00, 1, -1},
+      '{64'h80, 0, 0},
+      '{64'h7F, 0, 0},
+      '{-129, 0, 0},
+      '{64'h1234_5680, 8, -8},
+      '{64'sh1_0000_0000 - 100, 24, 40},
+      '{-768000, 512000, 512000},
+      '{64'sh0_7FFF_FF80, -64'sh0000_0F00, 64'sh0000_0E80}};
+    tile_start(tile_a, 1'b0, tile_b, 1'b1);
+    set_state(ALWAYS, 1'b1);
+    for (int i = 0; i < 12; i++) void'(quad(i, i == 10 ? 7 : 2, 16'hFFFF, extremes[i][0], extremes[i][1], extremes[i][2]));
+    set_state(EQUAL, 1'b0);
+    for (int i = 0; i < 12; i++) void'(quad(i, i == 10 ? 7 : 2, 16'hFFFF, extremes[i][0], extremes[i][1], extremes[i][2]));
+    set_state(LESS, 1'b0);
+    for (int i = 0; i < 12; i++) void'(quad(i, i == 10 ? 7 : 2, 16'hFFFF, extremes[i][0] - 256, extremes[i][1], extremes[i][2]));
+    set_state(GREATER, 1'b1);
+    for (int i = 0; i < 12; i++) void'(quad(i, i == 10 ? 7 : 2, 16'hA5C3, extremes[i][0] + 300, extremes[i][1], extremes[i][2]));
+
+    // random planes and state
+    for (int n = 0; n < 240; n++) begin
+      if (n % 8 == 0) random_state();
+      random_quad(stimulus.below(16), stimulus.below(16));
+    end
+    tile_end();
+
+    // stencil operations at saturation and wrap, in every slot, with masks
+    tile_start(tile_b, 1'b1, tile_c, 1'b0);
+    begin
+      logic [7:0] starts[4] = '{8'h00, 8'hFF, 8'h7F, 8'h80};
+      int position;
+      position = 0;
+      for (int slot = 0; slot < 3; slot++) begin
+        for (int op = 0; op < 8; op++) begin
+          for (int s = 0; s < 4; s++) begin
+            logic [7:0] write_mask;
+            int x;
+            int y;
+            x = position % 16;
+            y = position / 16;
+            position++;
+            write_mask = (s == 3) ? 8'h0F : 8'hFF;
+            set_state(ALWAYS, 1'b0, 1'b1, ALWAYS, KEEP, KEEP, REPLACE);
+            void'(quad(x, y, 16'hFFFF, flat(0), 0, 0, starts[s]));
+            case (slot)
+              0: set_state(ALWAYS, 1'b0, 1'b1, ALWAYS, KEEP, KEEP, op[2:0], 8'hFF, write_mask);
+              1: set_state(ALWAYS, 1'b0, 1'b1, NEVER, op[2:0], KEEP, KEEP, 8'hFF, write_mask);
+              default: set_state(NEVER, 1'b1, 1'b1, ALWAYS, KEEP, op[2:0], KEEP, 8'hFF, write_mask);
+            endcase
+            void'(quad(x, y, (s == 2) ? 16'h0F0F : 16'hFFFF, flat(0), 0, 0, 8'h5A));
+            set_state(ALWAYS, 1'b0, 1'b1, EQUAL, KEEP, KEEP, KEEP, 8'hFF, 8'h00);
+            void'(quad(x, y, 16'hFFFF, flat(0), 0, 0,
+                       (stencil_operation(op[2:0], starts[s], 8'h5A) & write_mask) | (starts[s] & ~write_mask)));
+          end
+        end
+      end
+
+      // every stencil function against lower, equal and higher references, and a read mask
+      for (int f = 0; f < 8; f++) begin
+        int x;
+        int y;
+        x = position % 16;
+        y = position / 16;
+        position++;
+        set_state(ALWAYS, 1'b0, 1'b1, ALWAYS, KEEP, KEEP, REPLACE);
+        void'(quad(x, y, 16'hFFFF, flat(0), 0, 0, 8'h4C));
+        set_state(ALWAYS, 1'b0, 1'b1, f[2:0], KEEP, KEEP, KEEP);
+        void'(quad(x, y, 16'hFFFF, flat(0), 0, 0, 8'h4B));
+        void'(quad(x, y, 16'hFFFF, flat(0), 0, 0, 8'h4C));
+        void'(quad(x, y, 16'hFFFF, flat(0), 0, 0, 8'h4D));
+        set_state(ALWAYS, 1'b0, 1'b1, f[2:0], KEEP, KEEP, KEEP, 8'hF0);
+        void'(quad(x, y, 16'hFFFF, flat(0), 0, 0, 8'h43));
+        void'(quad(x, y, 16'hFFFF, flat(0), 0, 0, 8'h3F));
+      end
+
+      // every depth function against lower, equal and higher depths
+      for (int f = 0; f < 8; f++) begin
+        int x;
+        int y;
+        x = position % 16;
+        y = position / 16;
+        position++;
+        set_state(ALWAYS, 1'b1);
+        void'(quad(x, y, 16'hFFFF, flat(24'h12_3456), 0, 0));
+        set_state(f[2:0], 1'b0, 1'b1, ALWAYS, KEEP, INCR_WRAP, INVERT);
+        void'(quad(x, y, 16'hFFFF, flat(24'h12_3455), 0, 0));
+        void'(quad(x, y, 16'hFFFF, flat(24'h12_3456), 0, 0));
+        void'(quad(x, y, 16'hFFFF, flat(24'h12_3457), 0, 0));
+        void'(quad(x, y, 16'h3C3C, flat(24'h12_3456), 1, -1));
+      end
+    end
+    tile_end();
+
+    // same pixels in consecutive quads, and partial quads back to back on one word
+    tile_start(tile_c, 1'b0, tile_d, 1'b1);
+    set_state(LESS, 1'b1, 1'b1, ALWAYS, KEEP, KEEP, INCR_WRAP);
+    for (int k = 0; k < 12; k++) void'(quad(2, 9, 16'hFFFF, flat(24'h30_0000 - k), 0, 0));
+    for (int k = 0; k < 8; k++) void'(quad(6, 1, 16'h00FF, flat(24'h30_0000 - k), 5, 5));
+    for (int k = 0; k < 8; k++) void'(quad(6, 1, 16'hFF00, flat(24'h30_0000 - k), 5, 5));
+    for (int k = 0; k < 8; k++) void'(quad(6, 1, k % 2 ? 16'hFF00 : 16'h00FF, flat(24'h2F_0000 - k), -5, 5));
+    for (int k = 0; k < 16; k++) void'(quad((k % 2) * 8 + 3, 12, 16'h00F0 >> (k % 2), flat(24'h30_0000 - k), 0, 0));
+    set_state(GEQUAL, 1'b1, 1'b1, ALWAYS, KEEP, DECR_SAT, INCR_SAT);
+    for (int k = 0; k < 12; k++) void'(quad(2, 9, k % 3 == 0 ? 16'h000F : 16'hFFFF, flat(24'h30_0000 + k * 3 - 5), 0, 0));
+    for (int k = 0; k < 24; k++) begin
+      int x;
+      x = stimulus.chance(50) ? 7 : 15;
+      void'(quad(x, 4, stimulus.chance(50) ? 16'h00FF : (stimulus.chance(50) ? 16'hFF00 : 16'hFFFF),
+                 flat(24'h30_0000 + stimulus.between(-20, 20)), stimulus.between(-300, 300), 0, 0));
+    end
+    set_state(LESS, 1'b1);
+
+    // lone quad into an idle unit
+    wait_results();
+    wait_fabric_idle();
+    wait_gclk(100);
+    model.lone_tag = quad(9, 9, 16'hFFFF, flat(24'h00_0010));
+    wait_results();
+    if (model.lone_latency < 0 || model.lone_latency > 10)
+      mismatch($sformatf("lone quad result offered %0d cycles after it was taken, more than 10", model.lone_latency));
+    tile_end();
+
+    // grammar: a quad outside a tile, a stray TILE_END, a TILE_START inside a tile
+    void'(quad(1, 1, 16'hFFFF, flat(5)));
+    tile_end();
+    tile_start(tile_d, 1'b1, tile_e, 1'b1);
+    set_state(LEQUAL, 1'b1);
+    for (int n = 0; n < 40; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_start(tile_a, 1'b0, tile_b, 1'b0);
+    for (int n = 0; n < 40; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+
+    // depth writes off and stencil operations that keep: nothing to write back
+    tile_start(tile_e, 1'b1);
+    set_state(LESS, 1'b0, 1'b1, GEQUAL, KEEP, KEEP, KEEP, 8'h3C, 8'hFF);
+    for (int n = 0; n < 120; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    set_state(ALWAYS, 1'b0, 1'b1, ALWAYS, KEEP, KEEP, REPLACE, 8'hFF, 8'h00);
+    for (int n = 0; n < 40; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    wait_quiet();
+    if (fabric.write_bursts.exists(tile_address(24'h02_0505, tile_e) >> 11))
+      mismatch("a tile with depth writes off was written back");
+    check_status(model.status_expected());
+    if (!model.status_sequence_error) mismatch("bench expected STATUS.SEQUENCE_ERROR here");
+    register_write(ADDRESS_STATUS, 32'h1E);
+    check_status(5'b00000);
+
+    // register map
+    register_expect(ADDRESS_IDENTITY, IDENTITY_VALUE, '1, "IDENTITY");
+    register_expect(16'h0001, IDENTITY_VALUE, '1, "IDENTITY at byte 1");
+    register_expect(ADDRESS_CONTROL, 32'h0, '1, "CONTROL");
+    register_expect(16'h000C, 32'h0, '1, "unlisted 0x0C");
+    register_expect(16'h0034, 32'h0, '1, "unlisted 0x34");
+    register_expect(16'hFFFC, 32'h0, '1, "unlisted 0xFFFC");
+    register_write(16'h0040, 32'hFFFF_FFFF);
+    register_expect(16'h0040, 32'h0, '1, "unlisted 0x40 after a write");
+    register_expect(16'h0013, 32'h0040_0000, 32'h00FF_FFFF, "CLEAR_DEPTH at byte 3");
+    register_expect(ADDRESS_CLEAR_STENCIL, 32'h80, 32'hFF, "CLEAR_STENCIL");
+    register_expect(ADDRESS_TABLE_BASE_LOW, base[31:0], 32'hFFFF_FFFC, "TABLE_BASE_LOW");
+    register_expect(ADDRESS_TABLE_BASE_HIGH, {24'h0, base[39:32]}, 32'hFF, "TABLE_BASE_HIGH");
+    final_checks(0, 1'b1, 1'b0);
+    register_expect(ADDRESS_QUAD_COUNT, model.quad_count, '1, "QUAD_COUNT");
+    register_expect(ADDRESS_MISS_COUNT, fabric.table_reads_since_reset, '1, "MISS_COUNT");
+    register_expect(ADDRESS_FLUSH_COUNT, fabric.write_bursts_since_reset / 4, '1, "FLUSH_COUNT");
+    register_expect(ADDRESS_LOAD_COUNT, fabric.load_bursts_since_reset / 32, '1, "LOAD_COUNT");
+  endtask
+
+  // Tiles that meet: A,A, A,B,A, a pass boundary on one tile, a partly touched clear tile
+  task automatic test_tiles();
+    logic [39:0] base;
+    int tile_9;
+    int tile_a;
+    int tile_b;
+    int tile_x;
+    int tiles[10];
+    base = 40'h00_4000_0000;
+    tile_9 = 9;
+    tile_a = 12'h101;
+    tile_b = 12'h102;
+    tile_x = 12'h1F3;
+    tiles = '{12'h020, 12'h031, 12'h042, 12'h053, 12'h064, 12'h075, 12'h086, 12'h097, 12'h0A8, 12'h0B9};
+    clear_table(base);
+    set_entry(base, tile_9 >> 2, 24'h11_0009, 1'b1);
+    set_entry(base, tile_a >> 2, 24'h11_0040, 1'b1);
+    set_entry(base, tile_x >> 2, 24'h11_007C, 1'b1);
+    foreach (tiles[i]) set_entry(base, tiles[i] >> 2, 24'h12_0000 + 24'(tiles[i] >> 2), 1'b1);
+    power_up();
+    configure(24'h65_4321, 8'h3C, base);
+
+    // pass 1: tile 9 in full, A twice, B, A again, then 9 cleared and touched in slices 0 to 3
+    set_state(ALWAYS, 1'b1);
+    tile_start(tile_9, 1'b1, tile_a, 1'b1);
+    layer(0, 24'h20_0000, 100, -60);
+    tile_end();
+    set_state(LESS, 1'b1, 1'b1, ALWAYS, KEEP, KEEP, INCR_WRAP);
+    tile_start(tile_a, 1'b1, tile_a, 1'b1);
+    slice_quads(8'h0F, 64, 24'h10_0000);
+    tile_end();
+    tile_start(tile_a, 1'b1, tile_b, 1'b1);
+    slice_quads(8'hF0, 64, 24'h10_0000);
+    slice_quads(8'h03, 16, 24'h0F_0000);
+    tile_end();
+    tile_start(tile_b, 1'b1, tile_a, 1'b1);
+    for (int n = 0; n < 100; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    set_state(LEQUAL, 1'b0, 1'b1, EQUAL, KEEP, KEEP, KEEP);
+    tile_start(tile_a, 1'b1, tile_9, 1'b0);
+    slice_quads(8'hFF, 64, 24'h10_0000);
+    set_state(ALWAYS, 1'b1);
+    tile_end();
+    tile_start(tile_9, 1'b0);
+    slice_quads(8'h0F, 64, 24'h05_0000);
+    tile_end();
+    wait_quiet();
+
+    // pass 2: 9 loaded again shows the clear value in slices 4 to 7; X in full ends the pass
+    tile_start(tile_9, 1'b1, tile_x, 1'b1);
+    set_state(EQUAL, 1'b0);
+    slice_quads(8'hFF, 256, 24'h65_4321);
+    tile_end();
+    set_state(ALWAYS, 1'b1);
+    tile_start(tile_x, 1'b1);
+    layer(1, 24'h33_0000, -70, 90);
+    tile_end();
+
+    // pass 3 starts on X while its flush runs
+    tile_start(tile_x, 1'b1, tiles[0], 1'b1);
+    set_state(EQUAL, 1'b1);
+    layer(0, 24'h33_0000, -70, 90, 128);
+    set_state(ALWAYS, 1'b1);
+    tile_end();
+
+    // a tile that ends with quads queued in slice 0
+    tile_start(tiles[0], 1'b1, tiles[1], 1'b1);
+    slice_quads(8'h01, 64, 24'h22_0000);
+    tile_end();
+
+    // results stalled for 200 cycles while slice 0 still renders the old tile
+    tile_start(tiles[1], 1'b1, tiles[2], 1'b1);
+    slice_quads(8'h01, 40, 24'h21_0000);
+    tile_end();
+    tile_start(tiles[2], 1'b1, tiles[3], 1'b1);
+    slice_quads(8'hFE, 120, 24'h20_0000);
+    slice_quads(8'hFF, 60, 24'h1F_0000);
+    tile_end();
+    while (!(model.in_tile && model.tile == tiles[1])) @(posedge gclk);
+    result_stall_until = core_cycle + 200;
+
+    // depth writes off: nothing to flush
+    tile_start(tiles[3], 1'b1, tiles[4], 1'b1);
+    set_state(LESS, 1'b0, 1'b1, GREATER, KEEP, KEEP, KEEP);
+    for (int n = 0; n < 150; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    set_state(ALWAYS, 1'b1);
+    tile_end();
+
+    // writes at a tile boundary on the same word
+    tile_start(tiles[4], 1'b1, tiles[5], 1'b1);
+    set_state(ALWAYS, 1'b1, 1'b1, ALWAYS, KEEP, KEEP, INCR_WRAP);
+    for (int k = 0; k < 6; k++) void'(quad(3, 3, k % 2 ? 16'hFF00 : 16'h00FF, flat(24'h44_0000 + k)));
+    tile_end();
+    tile_start(tiles[5], 1'b1, tiles[9], 1'b1);
+    for (int k = 0; k < 6; k++) void'(quad(3, 3, k % 2 ? 16'h00FF : 16'hFF00, flat(24'h45_0000 + k)));
+    set_state(LESS, 1'b1);
+    tile_end();
+
+    // A, B, A and A, A with tiles of two quads on one word
+    tile_start(tiles[9], 1'b1, tiles[8], 1'b1);
+    set_state(ALWAYS, 1'b1, 1'b1, ALWAYS, KEEP, KEEP, INCR_WRAP);
+    void'(quad(6, 6, 16'h00FF, flat(24'h51_0000)));
+    void'(quad(6, 6, 16'h00FF, flat(24'h51_0001)));
+    tile_end();
+    tile_start(tiles[8], 1'b1, tiles[9], 1'b1);
+    void'(quad(6, 6, 16'h00FF, flat(24'h52_0000)));
+    void'(quad(6, 6, 16'hFF00, flat(24'h52_0001)));
+    tile_end();
+    tile_start(tiles[9], 1'b1, tiles[9], 1'b1);
+    void'(quad(6, 6, 16'h00FF, flat(24'h53_0000)));
+    void'(quad(6, 6, 16'h00FF, flat(24'h53_0001)));
+    tile_end();
+    tile_start(tiles[9], 1'b1, tiles[6], 1'b1);
+    void'(quad(6, 6, 16'h00FF, flat(24'h54_0000)));
+    void'(quad(6, 6, 16'hFFFF, flat(24'h54_0001)));
+    tile_end();
+
+    // a TILE_START that does not carry the named tile
+    tile_start(tiles[6], 1'b1, tiles[7], 1'b1);
+    for (int n = 0; n < 60; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    tile_start(tiles[8], 1'b1);
+    for (int n = 0; n < 60; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    wait_quiet();
+    if (!model.status_sequence_error) mismatch("bench expected STATUS.SEQUENCE_ERROR here");
+    check_status(model.status_expected());
+    register_write(ADDRESS_STATUS, 32'h10);
+    final_checks(0, 1'b1, 1'b1);
+  endtask
+
+  // Two passes with different clear values and page tables, and a held write during tiles
+  task automatic test_passes();
+    logic [39:0] first_base;
+    logic [39:0] second_base;
+    int tiles[6];
+    logic [31:0] status;
+    bit written;
+    first_base = 40'h05_1234_5678;
+    second_base = 40'hA0_0000_0100;
+    tiles = '{12'h044, 12'h089, 12'h0CE, 12'h113, 12'h158, 12'h19D};
+    clear_table(first_base);
+    clear_table(second_base);
+    foreach (tiles[i]) begin
+      set_entry(first_base, tiles[i] >> 2, 24'h20_0000 + 24'(i), i != 5);
+      set_entry(second_base, tiles[i] >> 2, 24'h30_0000 + 24'(i * 3), i != 3);
+    end
+    power_up();
+    configure(24'h00_ABCD, 8'h11, first_base);
+
+    // pass 1, with a held write of the clear depth issued during its second tile
+    written = 0;
+    set_state(LEQUAL, 1'b1, 1'b1, ALWAYS, KEEP, DECR_WRAP, INCR_SAT);
+    tile_start(tiles[0], 1'b0, tiles[1], 1'b1);
+    for (int n = 0; n < 150; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    tile_start(tiles[1], 1'b1, tiles[2], 1'b0);
+    for (int n = 0; n < 150; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    while (!(model.in_tile && model.tile == tiles[1])) @(posedge gclk);
+    register_read(ADDRESS_STATUS, status);
+    if (!status[STATUS_BUSY]) mismatch("STATUS.BUSY low while a tile renders");
+    fork
+      begin
+        register_write(ADDRESS_CLEAR_DEPTH, 32'h00C0_FFEE);
+        written = 1;
+      end
+    join_none
+    tile_start(tiles[2], 1'b0, tiles[3], 1'b1);
+    for (int n = 0; n < 150; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    tile_start(tiles[3], 1'b1, tiles[4], 1'b1);
+    for (int n = 0; n < 150; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    tile_start(tiles[4], 1'b1);
+    for (int n = 0; n < 150; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    wait_taken();
+    if (written) mismatch("held CLEAR_DEPTH write acknowledged before the pass ended");
+    while (!written) @(posedge rclk);
+    wait_quiet();
+
+    // second configuration
+    register_write(ADDRESS_CLEAR_STENCIL, 32'hE7);
+    register_write(ADDRESS_TABLE_BASE_LOW, second_base[31:0]);
+    register_write(ADDRESS_TABLE_BASE_HIGH, {24'h0, second_base[39:32]});
+    register_write(ADDRESS_CONTROL, 32'h1);
+    register_expect(ADDRESS_CLEAR_DEPTH, 32'h00C0_FFEE, 32'h00FF_FFFF, "CLEAR_DEPTH");
+    register_expect(ADDRESS_CLEAR_STENCIL, 32'hE7, 32'hFF, "CLEAR_STENCIL");
+    register_expect(ADDRESS_TABLE_BASE_LOW, second_base[31:0], 32'hFFFF_FFFC, "TABLE_BASE_LOW");
+    register_expect(ADDRESS_TABLE_BASE_HIGH, {24'h0, second_base[39:32]}, 32'hFF, "TABLE_BASE_HIGH");
+
+    // pass 2 on the second table: tile 3 is unmapped there and tile 5 mapped
+    set_state(GEQUAL, 1'b1, 1'b1, NOTEQUAL, INVERT, KEEP, REPLACE, 8'h0F, 8'hF3);
+    for (int i = 0; i < 6; i++) begin
+      tile_start(tiles[i], i != 1, i < 5 ? tiles[i + 1] : -1, i + 1 != 1);
+      for (int n = 0; n < 100; n++) random_quad(stimulus.below(16), stimulus.below(16));
+      if (i == 5) begin
+        set_state(ALWAYS, 1'b1);
+        layer(0, 24'h2A_0000, 9, -9);
+      end
+      tile_end();
+    end
+
+    // the next pass starts on tile 5 while its flush crawls, so a read of
+    // it from L2 would return the old image ahead of the writes
+    fabric.wready_percent = 15;
+    set_state(EQUAL, 1'b0);
+    tile_start(tiles[5], 1'b1);
+    layer(1, 24'h2A_0000, 9, -9, 64);
+    tile_end();
+    wait_quiet();
+    fabric.wready_percent = 100;
+
+    // back to the first table: pass 1's tiles come back from memory
+    register_write(ADDRESS_TABLE_BASE_LOW, first_base[31:0]);
+    register_write(ADDRESS_TABLE_BASE_HIGH, {24'h0, first_base[39:32]});
+    register_write(ADDRESS_CONTROL, 32'h1);
+    set_state(EQUAL, 1'b0);
+    tile_start(tiles[0], 1'b1, tiles[3], 1'b1);
+    for (int n = 0; n < 100; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    tile_start(tiles[3], 1'b1);
+    for (int n = 0; n < 100; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    final_checks(0, 1'b1, 1'b1);
+  endtask
+
+  // Misses, unmapped pages, an invalidate racing a walk, error responses
+  task automatic test_translation();
+    logic [39:0] base;
+    int conflict[6];
+    int unmapped;
+    int mapped;
+    int raced;
+    int faulty;
+    int corrupt;
+    int refused;
+    longint unsigned key;
+    bit acknowledged;
+    base = 40'h00_0300_0000;
+    conflict = '{12'h014, 12'h115, 12'h216, 12'h017, 12'h316, 12'h114};
+    unmapped = 12'h2A1;
+    mapped = 12'h2B2;
+    raced = 12'h0E3;
+    faulty = 12'h1C9;
+    corrupt = 12'h25A;
+    refused = 12'h36F;
+    clear_table(base);
+    foreach (conflict[i]) set_entry(base, conflict[i] >> 2, 24'h40_0000 + 24'(conflict[i] >> 2), 1'b1);
+    set_entry(base, mapped >> 2, 24'h41_1111, 1'b1);
+    set_entry(base, raced >> 2, 24'h42_0001, 1'b1);
+    set_entry(base, faulty >> 2, 24'h43_0000, 1'b1);
+    set_entry(base, corrupt >> 2, 24'h44_0000, 1'b1);
+    set_entry(base, refused >> 2, 24'h45_0000, 1'b1);
+    power_up();
+    configure(24'h7A_BCDE, 8'h21, base);
+
+    // pages that share a cache index
+    set_state(LESS, 1'b1, 1'b1, ALWAYS, KEEP, KEEP, INCR_WRAP);
+    foreach (conflict[i]) begin
+      tile_start(conflict[i], 1'b1, i < 5 ? conflict[i + 1] : -1);
+      for (int n = 0; n < 40; n++) random_quad(stimulus.below(16), stimulus.below(16));
+      tile_end();
+    end
+    wait_quiet();
+    if (fabric.table_reads < 6) mismatch($sformatf("only %0d page walks for six conflicting pages", fabric.table_reads));
+
+    // unmapped pages: loads give the clear value, flushes are dropped
+    set_state(EQUAL, 1'b1);
+    tile_start(unmapped, 1'b1, mapped, 1'b1);
+    slice_quads(8'hFF, 64, 24'h7A_BCDE);
+    tile_end();
+    tile_start(mapped, 1'b1, unmapped + 1, 1'b1);
+    for (int n = 0; n < 60; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    set_state(ALWAYS, 1'b1);
+    tile_start(unmapped + 1, 1'b1);
+    layer(0, 24'h12_0000, 7, 7);
+    tile_end();
+    wait_quiet();
+
+    // an invalidate while the fabric holds the walk of the tile's flush
+    register_write(ADDRESS_CONTROL, 32'h1);
+    fabric.hold_table_reads = 1;
+    tile_start(raced, 1'b0);
+    begin
+      int n;
+      n = 0;
+      while (fabric.table_read_held == 0) begin
+        @(posedge gclk);
+        n++;
+        if (n > 5000) fatal("no page walk seen for the flush of a tile from the clear value");
+      end
+    end
+    set_entry(base, raced >> 2, 24'h42_0777, 1'b1);
+    acknowledged = 0;
+    fork
+      begin
+        register_write(ADDRESS_CONTROL, 32'h1);
+        acknowledged = 1;
+      end
+    join_none
+    repeat (30) @(posedge rclk);
+    if (acknowledged) mismatch("invalidate acknowledged while a walk it must wait for is held");
+    fabric.hold_table_reads = 0;
+    set_state(ALWAYS, 1'b1, 1'b1, ALWAYS, KEEP, KEEP, REPLACE);
+    layer(1, 24'h0A_0000, 11, 13, 128);
+    tile_end();
+    while (!acknowledged) @(posedge rclk);
+    wait_quiet();
+    set_state(EQUAL, 1'b0);
+    tile_start(raced, 1'b1);
+    layer(1, 24'h0A_0000, 11, 13, 128);
+    tile_end();
+    wait_quiet();
+
+    // a page-table read with an error response: not present, TABLE_ERROR
+    register_write(ADDRESS_CONTROL, 32'h1);
+    key = (longint'(base) + 4 * longint'(faulty >> 2)) >> 5;
+    fabric.table_error[key] = 1;
+    set_state(EQUAL, 1'b1);
+    tile_start(faulty, 1'b1);
+    slice_quads(8'hFF, 80, 24'h7A_BCDE);
+    tile_end();
+    wait_quiet();
+    check_status(model.status_expected());
+    if (!fabric.table_error_seen) mismatch("the page-table read with the error response was never taken");
+    fabric.table_error.delete();
+    register_write(ADDRESS_CONTROL, 32'h1);
+    register_write(ADDRESS_STATUS, 32'h2);
+
+    // a load beat with an error response is stored as received
+    key = (tile_address(24'h44_0000, corrupt) >> 5) + 64 * 2 + 5;
+    fabric.read_error[key] = 1;
+    set_state(LESS, 1'b1);
+    tile_start(corrupt, 1'b1);
+    slice_quads(8'h04, 64, 24'hFF_FFF0);
+    for (int n = 0; n < 40; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    wait_quiet();
+    check_status(model.status_expected());
+    if (!fabric.read_error_seen) mismatch("the load beat with the error response was never taken");
+    fabric.read_error.delete();
+    register_write(ADDRESS_STATUS, 32'h4);
+
+    // a write burst with an error response: WRITE_ERROR, the flush still completes
+    key = (tile_address(24'h45_0000, refused) + 2048 * 3 + 512) >> 5;
+    fabric.write_error[key] = 1;
+    set_state(ALWAYS, 1'b1);
+    tile_start(refused, 1'b1);
+    layer(0, 24'h50_0000, -3, 9);
+    tile_end();
+    wait_quiet();
+    check_status(model.status_expected());
+    if (!fabric.write_error_seen) mismatch("the write burst with the error response was never answered");
+    fabric.write_error.delete();
+    register_write(ADDRESS_STATUS, 32'h8);
+    final_checks(0, 1'b1, 1'b1);
+  endtask
+
+  // gclk reset in mid-traffic, with a held register write pending across it
+  task automatic test_reset_gclk();
+    int tiles[5];
+    int after[3];
+    bit written;
+    longint unsigned flushed;
+    int n;
+    int first;
+    tiles = '{12'h104, 12'h189, 12'h20E, 12'h293, 12'h318};
+    after = '{12'h055, 12'h0DA, 12'h15F};
+    clear_table(40'h0);
+    foreach (tiles[i]) set_entry(40'h0, tiles[i] >> 2, 24'h50_0000 + 24'(i), 1'b1);
+    foreach (after[i]) set_entry(40'h0, after[i] >> 2, 24'h51_0000 + 24'(i), 1'b1);
+    power_up();
+    configure(24'h12_3456, 8'h99, 40'h0);
+
+    written = 0;
+    set_state(LESS, 1'b1, 1'b1, ALWAYS, KEEP, KEEP, INCR_WRAP);
+    foreach (tiles[i]) begin
+      tile_start(tiles[i], 1'b1, i < 4 ? tiles[i + 1] : -1);
+      layer(i % 4, 24'hA0_0000 - i * 24'h10_0000, 40, -30, 300);
+      tile_end();
+    end
+    while (!(model.in_tile && model.tile == tiles[1])) @(posedge gclk);
+    fork
+      begin
+        register_write(ADDRESS_CLEAR_STENCIL, 32'h5C);
+        written = 1;
+      end
+    join_none
+
+    // reset once tile 1's flush is half written
+    flushed = tile_address(24'h50_0001, tiles[1]) >> 11;
+    n = 0;
+    while (!(fabric.write_beats.exists(flushed + 3) && fabric.write_beats[flushed + 3] >= 32)) begin
+      @(posedge gclk);
+      n++;
+      if (n > 20000) fatal("tile 1 was never flushed");
+    end
+    fabric.zero_strobe_allowed = 1;
+    quad_probe = 1;
+    @(posedge gclk);
+    #0.05;
+    command_queue.delete();
+    first = taken_cycles.size();
+    tile_start(after[0], 1'b1, after[1], 1'b1);
+    layer(1, 24'h60_0000, 5, 5, 200);
+    tile_end();
+    tile_start(after[1], 1'b1);
+    layer(2, 24'h60_0000, 5, 5, 200);
+    tile_end();
+    gclk_reset_pulse(15);
+    while (gclk_window.active) @(posedge gclk);
+    n = 0;
+    while (taken_cycles.size() <= first) begin
+      @(posedge gclk);
+      n++;
+      if (n > 5000) fatal("first command after the gclk reset not taken");
+    end
+    wait_quiet();
+    while (!written) @(posedge rclk);
+    fabric.zero_strobe_allowed = 0;
+
+    // the held write completed on the reset configuration
+    register_expect(ADDRESS_CLEAR_STENCIL, 32'h5C, 32'hFF, "CLEAR_STENCIL written across the reset");
+    register_expect(ADDRESS_CLEAR_DEPTH, 32'h00FF_FFFF, 32'h00FF_FFFF, "CLEAR_DEPTH after the reset");
+    register_expect(ADDRESS_TABLE_BASE_LOW, 32'h0, '1, "TABLE_BASE_LOW after the reset");
+    set_state(ALWAYS, 1'b1, 1'b1, EQUAL, KEEP, KEEP, KEEP);
+    tile_start(after[2], 1'b0);
+    for (int k = 0; k < 32; k++) void'(quad(k % 16, k / 2, 16'hFFFF, flat(24'h10_0000 + k), 0, 0, 8'h5C));
+    tile_end();
+    final_checks(1, 1'b0, 1'b0);
+    register_expect(ADDRESS_QUAD_COUNT, model.quad_count, '1, "QUAD_COUNT since the reset");
+    register_expect(ADDRESS_TILE_COUNT, model.tile_count, '1, "TILE_COUNT since the reset");
+  endtask
+
+  // fclk resets: the last responses of an A,B,A flush, a load, a page walk
+  task automatic test_reset_fclk();
+    logic [39:0] base;
+    int tile_a;
+    int tile_b;
+    int tile_c;
+    int tile_d;
+    int tile_e;
+    longint unsigned region;
+    int n;
+    int walks;
+    base = 40'h01_0000_0000;
+    tile_a = 12'h061;
+    tile_b = 12'h0E2;
+    tile_c = 12'h163;
+    tile_d = 12'h1E4;
+    tile_e = 12'h265;
+    clear_table(base);
+    set_entry(base, tile_a >> 2, 24'h61_0001, 1'b1);
+    set_entry(base, tile_b >> 2, 24'h61_0002, 1'b1);
+    set_entry(base, tile_c >> 2, 24'h61_0003, 1'b1);
+    set_entry(base, tile_d >> 2, 24'h61_0004, 1'b1);
+    set_entry(base, tile_e >> 2, 24'h61_0005, 1'b1);
+    power_up();
+    configure(24'h01_0203, 8'h04, base);
+
+    set_state(ALWAYS, 1'b1);
+    tile_start(tile_a, 1'b1, tile_b, 1'b1);
+    layer(0, 24'h70_0000, 3, 3);
+    tile_end();
+    tile_start(tile_b, 1'b1, tile_a, 1'b1);
+    set_state(LESS, 1'b1);
+    layer(1, 24'h60_0000, 1, 1);
+    layer(0, 24'h5F_0000, 1, 1);
+    layer(3, 24'h5E_0000, 1, 1);
+    layer(2, 24'h5D_0000, 1, 1);
+    layer(1, 24'h5C_0000, 1, 1, 200);
+    tile_end();
+    tile_start(tile_a, 1'b1, tile_c, 1'b1);
+    set_state(EQUAL, 1'b0);
+    layer(0, 24'h70_0000, 3, 3);
+    layer(0, 24'h70_0000, 3, 3);
+    set_state(ALWAYS, 1'b1);
+    layer(2, 24'h50_0000, 2, 2, 300);
+    tile_end();
+    tile_start(tile_c, 1'b1, tile_d, 1'b1);
+    layer(1, 24'h40_0000, 2, 2);
+    layer(3, 24'h3F_0000, 2, 2);
+    layer(0, 24'h3E_0000, 2, 2);
+    tile_end();
+    tile_start(tile_d, 1'b1, tile_e, 1'b0);
+    layer(2, 24'h30_0000, 2, 2);
+    tile_end();
+    tile_start(tile_e, 1'b0);
+    layer(0, 24'h20_0000, 2, 2, 100);
+    tile_end();
+
+    // all of A's write data taken and its last responses pending
+    region = tile_address(24'h61_0001, tile_a) >> 11;
+    n = 0;
+    forever begin
+      int beats;
+      int responses;
+      beats = 0;
+      responses = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (fabric.write_beats.exists(region + k)) beats += fabric.write_beats[region + k];
+        if (fabric.write_responses.exists(region + k)) responses += fabric.write_responses[region + k];
+      end
+      if (beats >= 512 && responses < 32) break;
+      if (responses >= 32) fatal("A's flush answered before the reset could be placed");
+      @(posedge fclk);
+      n++;
+      if (n > 40000) fatal("A's flush never completed its data");
+    end
+    fclk_reset_and_check("the last responses of A's flush", 1'b1);
+
+    // during C's load
+    region = tile_address(24'h61_0003, tile_c) >> 14;
+    n = 0;
+    while (!(fabric.load_bursts.exists(region) && fabric.load_bursts[region] >= 6)) begin
+      @(posedge fclk);
+      n++;
+      if (n > 40000) fatal("C was never loaded");
+    end
+    if (fabric.load_end_cycle.exists(region)) fatal("C's load finished before the reset could be placed");
+    fclk_reset_and_check("C's load", 1'b0);
+
+    // during the page walk for D's load, which misses after an invalidate
+    walks = fabric.table_reads;
+    fork
+      register_write(ADDRESS_CONTROL, 32'h1);
+    join_none
+    n = 0;
+    while (fabric.table_reads == walks) begin
+      @(posedge fclk);
+      n++;
+      if (n > 80000) fatal("no page walk after the invalidate");
+    end
+    fclk_reset_and_check("a page walk", 1'b1);
+
+    // a second reset while the crossings reopen after the first
+    begin
+      int tile_f;
+      tile_f = 12'h2E6;
+      set_entry(base, tile_f >> 2, 24'h61_0006, 1'b1);
+      tile_start(tile_f, 1'b1);
+      layer(1, 24'h10_0000, 1, 1, 200);
+      tile_end();
+      while (!(model.in_tile && model.tile == tile_f)) @(posedge gclk);
+      fclk_reset_pulse(5);
+      while (fclk_window.active) @(posedge fclk);
+      @(posedge fclk);
+      fclk_reset_and_check("the reopening after a reset", 1'b1);
+    end
+    final_checks(2, 1'b0, 1'b0);
+    register_expect(ADDRESS_QUAD_COUNT, model.quad_count, '1, "QUAD_COUNT");
+    register_expect(ADDRESS_TILE_COUNT, model.tile_count, '1, "TILE_COUNT");
+  endtask
+
+  // Quads keep flowing through an fclk reset unless the tile waits for its load
+  task automatic fclk_reset_and_check(string what, bit rendering);
+    int taken_before;
+    int handshakes;
+    int n;
+    taken_before = taken_cycles.size();
+    if (model.load_needed()) rendering = 0;
+    $display("fclk reset during %s at %0.3f ns", what, $realtime);
+    fclk_reset_pulse(10);
+    while (fclk_window.active) @(posedge fclk);
+    if (rendering && command_queue.size() > 0 && taken_cycles.size() == taken_before)
+      mismatch($sformatf("no command taken during the fclk reset (%s)", what));
+    n = 0;
+    handshakes = fabric.ar_handshakes + fabric.aw_handshakes;
+    while (fabric.ar_handshakes + fabric.aw_handshakes == handshakes) begin
+      @(posedge fclk);
+      n++;
+      if (n > 2000) begin
+        mismatch($sformatf("no AXI request within 2000 fclk cycles after the fclk reset (%s)", what));
+        break;
+      end
+    end
+  endtask
+
+  // rclk resets: a held write in progress, then an access right after the reset
+  task automatic test_reset_rclk();
+    logic [39:0] base;
+    int tiles[4];
+    logic [31:0] value;
+    bit abandoned;
+    bit done;
+    base = 40'h00_0077_7700;
+    tiles = '{12'h071, 12'h0F2, 12'h173, 12'h1F4};
+    clear_table(base);
+    foreach (tiles[i]) set_entry(base, tiles[i] >> 2, 24'h70_0000 + 24'(i), 1'b1);
+    power_up();
+    configure(24'h0F_0F0F, 8'h0F, base);
+
+    set_state(LESS, 1'b1);
+    foreach (tiles[i]) begin
+      tile_start(tiles[i], i % 2, i < 3 ? tiles[i + 1] : -1, (i + 1) % 2);
+      layer(i, 24'h80_0000 - i * 24'h8_0000, -9, 4, 300);
+      tile_end();
+    end
+    while (!(model.in_tile && model.tile == tiles[1])) @(posedge gclk);
+    done = 0;
+    fork
+      begin
+        register_access(1'b1, ADDRESS_CLEAR_DEPTH, 32'h0034_5678, value, abandoned);
+        done = 1;
+      end
+    join_none
+    repeat (20) @(posedge rclk);
+    if (done) mismatch("held write acknowledged while tiles are in flight");
+    register_probe = 1;
+    rclk_reset_pulse(6);
+    while (rclk_window.active) @(posedge rclk);
+    while (!done) @(posedge rclk);
+    if (!abandoned) note("the held write was acknowledged across the rclk reset");
+    repeat (8) @(posedge rclk);
+    if (probes_served == 0) mismatch("IDENTITY read offered through the rclk reset was not served");
+
+    // the write repeated, as software would
+    register_write(ADDRESS_CLEAR_DEPTH, 32'h0034_5678);
+    wait_quiet();
+    register_expect(ADDRESS_CLEAR_DEPTH, 32'h0034_5678, 32'h00FF_FFFF, "CLEAR_DEPTH");
+    register_expect(ADDRESS_TABLE_BASE_LOW, base[31:0], 32'hFFFF_FFFC, "TABLE_BASE_LOW kept");
+    register_expect(ADDRESS_CLEAR_STENCIL, 32'h0F, 32'hFF, "CLEAR_STENCIL kept");
+
+    // a quiet rclk reset, with a read offered in the first cycle after it
+    fork
+      rclk_reset_pulse(4);
+    join_none
+    while (!rclk_window.active) @(posedge rclk);
+    register_expect(ADDRESS_TABLE_BASE_HIGH, {24'h0, base[39:32]}, 32'hFF, "TABLE_BASE_HIGH right after the rclk reset");
+
+    set_state(EQUAL, 1'b1);
+    tile_start(tiles[2], 1'b0, tiles[0], 1'b1);
+    slice_quads(8'hFF, 64, 24'h34_5678);
+    tile_end();
+    tile_start(tiles[0], 1'b1);
+    for (int n = 0; n < 60; n++) random_quad(stimulus.below(16), stimulus.below(16));
+    tile_end();
+    final_checks(0, 1'b1, 1'b1);
+  endtask
+
+  // Random command stream with stalls on results and the fabric
+  task automatic test_random();
+    logic [39:0] base;
+    int tiles[8];
+    int passes;
+    base = 40'h33_0000_1000;
+    tiles = '{12'h040, 12'h041, 12'h042, 12'h0C5, 12'h106, 12'h107, 12'h2F0, 12'h3FF};
+    clear_table(base);
+    foreach (tiles[i]) set_entry(base, tiles[i] >> 2, 24'h90_0000 + 24'(tiles[i] >> 2), tiles[i] != 12'h3FF);
+    power_up();
+    configure(24'h55_5555, 8'hAA, base);
+
+    fabric.arready_percent = 70;
+    fabric.awready_percent = 60;
+    fabric.wready_percent = 75;
+    fabric.rvalid_percent = 80;
+    fabric.bvalid_percent = 70;
+    fabric.bvalid_extra = 30;
+    result_ready_percent = 75;
+    quad_gap_percent = 15;
+    fork
+      forever begin
+        wait_gclk(traffic.between(300, 1500));
+        result_stall_until = core_cycle + traffic.between(20, 150);
+      end
+    join_none
+
+    passes = 4;
+    for (int p = 0; p < passes; p++) begin
+      int count;
+      int order[$];
+      bit sources[$];
+      bit invalidating;
+      count = stimulus.between(5, 9);
+      for (int i = 0; i < count; i++) begin
+        order.push_back(tiles[stimulus.below(8)]);
+        sources.push_back(stimulus.chance(80));
+      end
+      invalidating = 0;
+      for (int i = 0; i < count; i++) begin
+        int quads;
+        tile_start(order[i], sources[i], i + 1 < count ? order[i + 1] : -1, i + 1 < count ? sources[i + 1] : 1'b1);
+        quads = stimulus.between(10, 160);
+        for (int q = 0; q < quads; q++) begin
+          int x;
+          int y;
+          if (stimulus.chance(6)) random_state();
+          case (stimulus.below(5))
+            0: begin x = 5; y = 6; end
+            1: begin x = stimulus.below(4) * 4; y = stimulus.below(4) * 4 + 1; end
+            default: begin x = stimulus.below(16); y = stimulus.below(16); end
+          endcase
+          random_quad(x, y);
+        end
+        tile_end();
+        if (stimulus.chance(4)) void'(quad(stimulus.below(16), stimulus.below(16), 16'hFFFF, flat(3)));
+        if (i == 1 && stimulus.chance(50)) begin
+          invalidating = 1;
+          fork
+            register_write(ADDRESS_CONTROL, 32'h1);
+          join_none
+        end
+      end
+      wait_taken();
+      if (invalidating) wait_quiet();
+
+      // between passes: new clear values, sometimes a new mapping
+      if (stimulus.chance(60)) begin
+        register_write(ADDRESS_CLEAR_DEPTH, stimulus.word());
+        register_write(ADDRESS_CLEAR_STENCIL, stimulus.word());
+      end
+      if (stimulus.chance(50)) begin
+        wait_quiet();
+        set_entry(base, tiles[stimulus.below(8)] >> 2, 24'h98_0000 + 24'(stimulus.below(4096)), stimulus.chance(80));
+        register_write(ADDRESS_CONTROL, 32'h1);
+      end
+    end
+    result_ready_percent = 100;
+    result_stall_until = 0;
+    final_checks(0, 1'b1, 1'b1);
+  endtask
