@@ -455,6 +455,143 @@ budgets count from the mean arrival at their own registers, so the long
 route down to the strip costs nothing, and their own skew is held to
 30 ps too.
 
+Slice port budgets
+------------------
+
+Each slice port has a budget, which is the part of the 943 ps cycle that
+the top takes. For an input it runs from the clock edge at the top's
+register to the slice pin, and for an output from the slice pin to the
+top's register. The slice keeps the rest, less the 28.3 ps of setup
+uncertainty. Both levels count from the mean clock arrival at their own
+registers (see Clock plan), so the figures below are the slice's input
+and output delays.
+
+The top's part is worked out for the slice farthest from the strip
+register that serves the port, which is always in the far row. Its pins
+face the channel between the rows, 204 um above the top's south edge
+(strip 76 um, near row 116 um, channel 12 um), and the strip's registers
+lie at mid-strip, 38 um up. The far row's wires cross the near row on M7.
+The distributor and collector sit about 90 um west of the top's centre
+and the spill engine about 90 um east of it. Within a slice's edge the
+quad and result pins lie 34 to 53 um from its west side, the load pins
+54 to 79 um, ``gclk``, reset and scan at 80 um, and the flush and
+tracking pins 82 to 109 um. All figures are at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - clock to output of a strip register
+     - 110 ps, as in the read-modify-write budget
+   * - repeated wire on M7 (BUFx12f every 150 um, LVT), with its 5% derate
+     - 390 ps/mm
+   * - fan-out of a broadcast bus to the eight slices
+     - 30 ps
+   * - skew between a strip register and the slice's mean arrival, the
+       first and third shares under Clock plan
+     - 20 ps
+   * - setup of a strip register
+     - 20 ps
+   * - margin for detours on the top's part
+     - 15%, rounded up to 10 ps
+
+The repeated wire was measured in OpenSTA as a chain of
+BUFx12f_ASAP7_75t_L, each loaded with 150 um of M7 at the platform's
+layer capacitance, with the wire's own RC added (366 ps/mm).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 24 14 8 8
+
+   * - Group
+     - Ports
+     - Worst route
+     - Top's part
+     - Budget
+     - Slice keeps
+   * - quad bus
+     - ``quad_*`` inputs
+     - distributor to far slice 3, 483 um
+     - 110 + 188 + 30 + 20 = 348
+     - 410
+     - 504
+   * - result credit
+     - ``result_credit``
+     - collector to far slice 3, 487 um
+     - 110 + 190 + 20 = 320
+     - 370
+     - 544
+   * - load bus
+     - ``load_*``
+     - spill engine to far slice 0, 540 um
+     - 110 + 211 + 30 + 20 = 371
+     - 430
+     - 484
+   * - flush request
+     - ``flush_valid``, ``flush_slot``, ``flush_address``
+     - spill engine to far slice 0, 487 um
+     - 110 + 190 + 30 + 20 = 350
+     - 410
+     - 504
+   * - reset and scan input
+     - ``gclk_reset_n``, ``scan_in``
+     - reset register beside the distributor to far slice 3, 515 um
+     - 110 + 201 + 30 + 20 = 361
+     - 420
+     - 494
+   * - quad credit
+     - ``quad_credit``
+     - far slice 3 to the distributor's credit counter, 483 um
+     - 188 + 80 (counter) + 20 + 20 = 308
+     - 360
+     - 554
+   * - results
+     - ``result_valid``, ``result_mask``, ``result_tag``
+     - far slice 3 to the collector's entries, 487 um
+     - 190 + 40 (entry select) + 20 + 20 = 270
+     - 320
+     - 594
+   * - flush data
+     - ``flush_data``
+     - far slice 0 through its column's combiner to the spill engine, 512 um
+     - 200 + 60 (combiner and FIFO write) + 20 + 20 = 300
+     - 350
+     - 564
+   * - tracking
+     - ``touched_valid``, ``touched_slot``, ``tile_done``
+     - far slice 0 to the spill engine, 485 um
+     - 189 + 60 (tracking logic) + 20 + 20 = 289
+     - 340
+     - 574
+   * - scan output
+     - ``scan_out``
+     - far slice 3 to the next chain segment, 515 um
+     - 201 + 20 + 20 = 241
+     - 280
+     - 634
+
+The slice registers every port at its boundary: the quad bus goes into
+the input queue's entries, the load and flush requests into their
+request registers, and flush data, results, credit and tracking leave
+from registers. Its share is therefore one wire and a register, and the
+slack on its side is kept on purpose, because the top's part rests on
+estimates until the top is placed. The reset is the exception, since it
+fans out to every control flip-flop of the slice.
+
+For hold, every input has a minimum delay of 0 ps, which is a strip
+register's clock to output at FF (about 30 ps) less the 20 ps of skew,
+rounded down. Every output has a minimum delay of -30 ps, a strip
+register's hold time of about 10 ps plus the 20 ps of skew, with no wire
+delay.
+
+Every input, ``gclk`` included, is driven by a BUFx2_ASAP7_75t_R of the
+top and every output sees 4 fF. Timing views are written without the
+driving cell, because the timing model would count the clock port's
+driver into every arc. In the scan shift mode (10 ns) every port has
+4 ns, 40% of the period, and the minimum delays stay as above.
+
 Budgets
 -------
 

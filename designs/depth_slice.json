@@ -1,0 +1,88 @@
+{
+  "top": "depth_slice",
+  "files": [
+    "rtl/depth_pkg.sv",
+    "rtl/common/sram_64x256.sv",
+    "rtl/slice/depth_slice.sv",
+    "rtl/slice/plane_setup.sv",
+    "rtl/slice/render_update.sv",
+    "rtl/slice/sample_interpolator.sv",
+    "rtl/slice/sample_test.sv",
+    "rtl/slice/slice_input_queue.sv",
+    "rtl/slice/slice_memory.sv",
+    "rtl/slice/slice_sequencer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "gclk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "gclk_reset_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "depth_unit_tb",
+    "files": [
+      "rtl/common/reset_synchronizer.sv",
+      "rtl/common/sram_64x28.sv",
+      "rtl/common/synchronizer.sv",
+      "rtl/spill/async_fifo.sv",
+      "rtl/spill/axi_master.sv",
+      "rtl/spill/fifo_link.sv",
+      "rtl/spill/spill_flush.sv",
+      "rtl/spill/spill_load.sv",
+      "rtl/spill/spill_slots.sv",
+      "rtl/spill/spill_translate.sv",
+      "rtl/flush_column_select.sv",
+      "rtl/quad_distributor.sv",
+      "rtl/register_block.sv",
+      "rtl/register_port.sv",
+      "rtl/result_collector.sv",
+      "rtl/spill_engine.sv",
+      "rtl/depth_unit.sv",
+      "tb/depth_tb_pkg.sv",
+      "tb/depth_fabric.sv",
+      "tb/depth_unit_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=arithmetic",
+      "+test=tiles",
+      "+test=passes",
+      "+test=translation",
+      "+test=gclk_reset",
+      "+test=fclk_reset",
+      "+test=rclk_reset",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "flow/slice/depth_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

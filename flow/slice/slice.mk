@@ -1,0 +1,76 @@
+# depth_slice from synthesis to placement, and its checks.
+# Each stage restarts from the database of the stage before and runs again only
+# when the content of its inputs or its command changes (flow/common/stage.sh).
+
+SLICE_BUILD := build/slice
+SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/depth_slice.json"))["files"]))')
+SLICE_OPENROAD := openroad -threads 6 -no_init -exit
+SLICE_STAGE := flow/common/stage.sh
+SLICE_COMMON := flow/common/platform.tcl flow/slice/settings.tcl flow/slice/depth_slice.sdc
+
+.PHONY: slice-synth slice-floorplan slice-scan slice-global slice-stitch slice-place \
+	slice-check slice-check-negative slice-count-negative slice-early slice-image
+
+slice-synth:
+	$(SLICE_STAGE) slice-synth $(SLICE_BUILD) $(SLICE_BUILD)/1_synth.v \
+	  $(SLICE_RTL) designs/depth_slice.json flow/slice/synth.sh flow/slice/synth.tcl flow/slice/config.mk \
+	  flow/slice/depth_slice.sdc flow/slice/settings.tcl flow/common/cell_count.tcl \
+	  signoff/depth_slice.limits.toml \
+	  -- flow/slice/synth.sh $(SLICE_RTL)
+
+slice-floorplan: slice-synth
+	$(SLICE_STAGE) slice-floorplan $(SLICE_BUILD) $(SLICE_BUILD)/2_1_floorplan.odb \
+	  $(SLICE_BUILD)/1_synth.v flow/slice/floorplan.tcl $(SLICE_COMMON) \
+	  -- $(SLICE_OPENROAD) flow/slice/floorplan.tcl
+
+slice-scan: slice-floorplan
+	$(SLICE_STAGE) slice-scan $(SLICE_BUILD) $(SLICE_BUILD)/2_2_scan.odb \
+	  $(SLICE_BUILD)/2_1_floorplan.odb flow/slice/scan.tcl flow/common/scan.tcl $(SLICE_COMMON) \
+	  -- $(SLICE_OPENROAD) flow/slice/scan.tcl
+
+slice-global: slice-scan
+	$(SLICE_STAGE) slice-global $(SLICE_BUILD) $(SLICE_BUILD)/3_1_global.odb \
+	  $(SLICE_BUILD)/2_2_scan.odb flow/slice/global.tcl $(SLICE_COMMON) \
+	  -- $(SLICE_OPENROAD) flow/slice/global.tcl
+
+slice-stitch: slice-global
+	$(SLICE_STAGE) slice-stitch $(SLICE_BUILD) $(SLICE_BUILD)/3_2_stitch.odb \
+	  $(SLICE_BUILD)/3_1_global.odb flow/slice/stitch.tcl flow/common/scan.tcl $(SLICE_COMMON) \
+	  -- $(SLICE_OPENROAD) flow/slice/stitch.tcl
+
+slice-place: slice-stitch
+	$(SLICE_STAGE) slice-place $(SLICE_BUILD) $(SLICE_BUILD)/3_3_place.odb \
+	  $(SLICE_BUILD)/3_2_stitch.odb flow/slice/place.tcl flow/common/cell_count.tcl $(SLICE_COMMON) \
+	  -- $(SLICE_OPENROAD) flow/slice/place.tcl
+
+# Floorplan and scan targets of the placed slice
+slice-check: slice-place
+	SETTINGS=flow/slice/settings.tcl FLOORPLAN_DB=$(SLICE_BUILD)/2_1_floorplan.odb \
+	  PLACED_DB=$(SLICE_BUILD)/3_3_place.odb $(SLICE_OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a placed slice with one macro turned to face the edge
+slice-check-negative: slice-place
+	mkdir -p $(SLICE_BUILD)/negative
+	SOURCE_DB=$(SLICE_BUILD)/3_3_place.odb BAD_DB=$(SLICE_BUILD)/negative/rotated_macro.odb \
+	  $(SLICE_OPENROAD) flow/slice/rotate_macro.tcl
+	if SETTINGS=flow/slice/settings.tcl FLOORPLAN_DB=$(SLICE_BUILD)/2_1_floorplan.odb \
+	  PLACED_DB=$(SLICE_BUILD)/negative/rotated_macro.odb $(SLICE_OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "slice-check-negative: the check passed a rotated macro"; exit 1; \
+	else echo "slice-check-negative: the check failed as it must"; fi
+
+# The cell count must fail on a netlist whose cells are all SLVT
+slice-count-negative: slice-synth
+	mkdir -p $(SLICE_BUILD)/negative
+	sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(SLICE_BUILD)/1_synth.v > $(SLICE_BUILD)/negative/all_slvt.v
+	if tclsh flow/common/cell_count.tcl $(SLICE_BUILD)/negative/all_slvt.v depth_slice 1000000; then \
+	  echo "slice-count-negative: the count passed an all-SLVT netlist"; exit 1; \
+	else echo "slice-count-negative: the count failed as it must"; fi
+
+# Constraints and taps of the placed slice
+slice-early: slice-place
+	signoff run signoff/depth_slice.toml --early $(SLICE_BUILD)/3_3_place.odb \
+	  --out $(SLICE_BUILD)/signoff_early -j 6
+
+slice-image: slice-place
+	$(PYTHON_EXE) flow/common/layout_image.py $(SLICE_BUILD)/3_3_place.def \
+	  $(SLICE_BUILD)/reports/3_3_place.png $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef

@@ -1,0 +1,6 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or-note
+001,depth_slice,synthesis,,,,,,2671,23455,SLVT 40.5% of cells over the 35% limit; synthesis moved to LVT and RVT (2665 um2 and 23465 cells after)
+002,depth_slice,placement,-244.4,-84940.4,8.8,0,,3234,27830,macros centred on the core height; no setup repair
+003,depth_slice,placement,-116.8,-788.1,7.6,0,,3311,28123,macros against the north edge; setup repair after legalization; stage stopped at the placed cell count
+004,depth_slice,placement,-40.3,-197.3,7.9,0,,3386,28594,RTL with the new sample test and input queue; banned cells barred from repair; placement repeated to the same database
+005,depth_slice,placement,19.6,0.0,10.0,0,,2752,23465,RTL with the write planned a cycle ahead; the same flow as run 004
