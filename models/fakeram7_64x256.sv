@@ -1,0 +1,24 @@
+// Simulation model of the fakeram7_64x256 macro, with the pins of its LEF
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] words [64];
+
+  // A write leaves rd_out unchanged, and so does a cycle with ce_in low.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        words[addr_in] <= wd_in;
+      end else begin
+        rd_out <= words[addr_in];
+      end
+    end
+  end
+
+endmodule
