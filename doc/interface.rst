@@ -446,10 +446,14 @@ the rendering. A miss stalls only its own direction (flush or load).
 
 Software that changes a page-table entry that the unit may hold must write
 ``CONTROL.INVALIDATE`` afterwards and wait for its acknowledge. The write
-clears every cache entry at once. A page walk that is in flight at that time
-still serves its own request but does not fill the cache. The acknowledge
-comes only after every walk, flush and load that was translated before the
-invalidate has finished, so after it no transfer uses an old translation.
+clears every cache entry at once, and drops the translations already taken
+for flushes and loads that have not issued their first AXI burst, which are
+then walked again. A page walk that is in flight at that time still serves
+its own request but does not fill the cache. The acknowledge comes once
+every such walk has finished, and every transfer that had issued a burst
+before the invalidate or that a stale walk served has finished too, so after
+it no transfer uses an old translation. Two pages that map to the same
+physical page are not supported.
 
 AXI master
 ----------

@@ -168,6 +168,7 @@ module depth_fabric (
     if (!fabric.write_bursts.exists(region)) fabric.write_bursts[region] = 0;
     fabric.write_bursts[region]++;
     fabric.write_bursts_since_reset++;
+    fabric.write_start_cycles[region].push_back(core_cycle);
     burst = new();
     burst.address = address;
     burst.beats = 0;

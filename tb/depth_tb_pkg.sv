@@ -320,6 +320,7 @@ package depth_tb_pkg;
     longint last_response_cycle[longint unsigned];
     int load_bursts[longint unsigned];
     longint load_start_cycles[longint unsigned][$];
+    longint write_start_cycles[longint unsigned][$];
     longint load_end_cycle[longint unsigned];
     int loads_done[longint unsigned];
     int table_reads = 0;
@@ -528,6 +529,18 @@ package depth_tb_pkg;
         if (fabric.last_response_cycle[region] > last) last = fabric.last_response_cycle[region];
       end
       return (core_cycle - last > 200) ? 2 : 1;
+    endfunction
+
+    function bit burst_before(flush_event e, longint cycle);
+      for (int k = 0; k < 8; k++) begin
+        longint unsigned region;
+        if (!e.slices[k]) continue;
+        region = (e.base >> 11) + longint'(k);
+        if (!fabric.write_start_cycles.exists(region)) continue;
+        foreach (fabric.write_start_cycles[region][j])
+          if (fabric.write_start_cycles[region][j] >= e.tile_end_cycle && fabric.write_start_cycles[region][j] < cycle) return 1;
+      end
+      return 0;
     endfunction
 
     function bit event_complete(flush_event e);
@@ -957,14 +970,14 @@ package depth_tb_pkg;
           if (data[STATUS_SEQUENCE_ERROR]) status_sequence_error = 0;
         end
         ADDRESS_CONTROL: begin
+          // A flush that had issued a write burst before the invalidate must
+          // have finished by its acknowledge. Translations not yet used by a
+          // burst are dropped and walked again, so later flushes may remain.
           if (data[0]) begin
             foreach (events[i])
-              if (events[i].tile_start_cycle < issue_cycle && !event_complete(events[i]))
-                mismatch($sformatf("invalidate requested at cycle %0d acknowledged before the flush of tile %0d (started at cycle %0d) completed",
-                                   issue_cycle, events[i].tile, events[i].tile_start_cycle));
-            if (in_tile && tile_start_cycle < issue_cycle && flush_translation.present)
-              mismatch($sformatf("invalidate requested at cycle %0d acknowledged while tile %0d, started at cycle %0d, is still rendering",
-                                 issue_cycle, tile, tile_start_cycle));
+              if (!event_complete(events[i]) && burst_before(events[i], issue_cycle))
+                mismatch($sformatf("invalidate requested at cycle %0d acknowledged before the flush of tile %0d (bursts from before it) completed",
+                                   issue_cycle, events[i].tile));
           end
         end
         default: ;

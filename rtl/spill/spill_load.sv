@@ -1,0 +1,298 @@
+// Load direction. It takes the next tile to load from the slot table,
+// translates its page and settles it: kept in the rendering slot, taken from
+// the slot reserved for it once that slot's flush has finished, filled with
+// the clear value at one word per cycle to all eight slices, or read over AXI
+// into a free slot with each beat written to its slice and word as it
+// arrives. An AXI load cut off by an fclk reset is repeated from its start.
+module spill_load (
+  input  logic         gclk,
+  input  logic         gclk_reset,
+  input  logic [23:0]  clear_depth,
+  input  logic [7:0]   clear_stencil,
+  input  logic         invalidate,
+  input  logic         link_up,
+  input  logic         link_abort,
+
+  // slot table
+  input  logic         entry_valid,
+  input  logic [10:0]  entry_tile,
+  input  logic         entry_from_memory,
+  input  logic         entry_named,
+  input  logic         entry_reserved,
+  input  logic [1:0]   entry_reserved_slot,
+  output logic         entry_take,
+  output logic         busy,
+  output logic         retire_hold,
+  output logic [10:0]  query_tile,
+  input  logic [10:0]  render_tile,
+  input  logic [3:0]   parked,
+  input  logic         free_found,
+  input  logic [1:0]   free_slot,
+  output logic         keep,
+  output logic         reuse_take,
+  output logic         reuse_release,
+  output logic [1:0]   reuse_slot,
+  output logic         allocate,
+  output logic         allocate_clear,
+  output logic         allocate_page_valid,
+  output logic         allocate_page_present,
+  output logic [23:0]  allocate_page_number,
+  output logic         fill_done,
+  output logic [1:0]   fill_slot,
+
+  // translation
+  output logic         translate_valid,
+  output logic [8:0]   translate_page,
+  input  logic         translate_done,
+  input  logic         translate_present,
+  input  logic [23:0]  translate_number,
+  input  logic         translate_stale,
+
+  // read requests and beats
+  output logic         descriptor_valid,
+  output logic [34:0]  descriptor_address,
+  input  logic         descriptor_ready,
+  input  logic         beat_valid,
+  input  logic [255:0] beat_data,
+  input  logic [1:0]   beat_response,
+
+  // load bus
+  output logic [7:0]   load_valid,
+  output logic [1:0]   load_slot,
+  output logic [5:0]   load_address,
+  output logic [255:0] load_data,
+
+  output logic         old_translation,
+  output logic         read_error,
+  output logic         load_event
+);
+
+  typedef enum logic [2:0] {
+    LOAD_IDLE,
+    LOAD_TRANSLATE,
+    LOAD_ALLOCATE,
+    LOAD_FILL,
+    LOAD_READ,
+    LOAD_REUSE
+  } load_state_t;
+
+  load_state_t  state;
+  logic [10:0]  tile;
+  logic         named;
+  logic         reserved;
+  logic [1:0]   reserved_slot;
+  logic         clear_mode;
+  logic         translated;
+  logic         stale;
+  logic         present;
+  logic [23:0]  number;
+  logic [1:0]   slot;
+  logic [8:0]   count;
+  logic         requested;
+  logic         old;
+  logic         decide;
+  logic         decide_keep;
+  logic         decide_reuse;
+  logic         release_slot;
+  logic         retranslate;
+  logic         fill_word;
+  logic         read_beat;
+  logic         last_word;
+  logic         finished;
+
+  logic [7:0]   bus_valid;
+  logic [1:0]   bus_slot;
+  logic [5:0]   bus_address;
+  logic [255:0] bus_data;
+
+  assign entry_take = state == LOAD_IDLE && entry_valid;
+  assign decide = state == LOAD_TRANSLATE && translate_done;
+  assign decide_keep = decide && translate_present && named && tile == render_tile;
+  assign decide_reuse = decide && translate_present && !decide_keep && reserved;
+  assign release_slot = decide && !translate_present && reserved;
+  assign retranslate = state == LOAD_ALLOCATE && translated && invalidate;
+  assign allocate = state == LOAD_ALLOCATE && !retranslate && free_found
+                    && (clear_mode || descriptor_ready);
+  assign fill_word = state == LOAD_FILL;
+  assign read_beat = state == LOAD_READ && beat_valid;
+  assign last_word = count == (clear_mode ? 9'd63 : 9'd511);
+
+  // state
+  always_ff @(posedge gclk) begin
+    if (gclk_reset) begin
+      state <= LOAD_IDLE;
+    end else begin
+      unique case (state)
+        LOAD_IDLE: begin
+          if (entry_take && entry_from_memory) begin
+            state <= LOAD_TRANSLATE;
+          end else if (entry_take) begin
+            state <= LOAD_ALLOCATE;
+          end
+        end
+        LOAD_TRANSLATE: begin
+          if (decide_keep) begin
+            state <= LOAD_IDLE;
+          end else if (decide_reuse) begin
+            state <= LOAD_REUSE;
+          end else if (decide) begin
+            state <= LOAD_ALLOCATE;
+          end
+        end
+        LOAD_ALLOCATE: begin
+          if (retranslate) begin
+            state <= LOAD_TRANSLATE;
+          end else if (allocate && clear_mode) begin
+            state <= LOAD_FILL;
+          end else if (allocate) begin
+            state <= LOAD_READ;
+          end
+        end
+        LOAD_FILL: begin
+          if (last_word) begin
+            state <= LOAD_IDLE;
+          end
+        end
+        LOAD_READ: begin
+          if (read_beat && last_word) begin
+            state <= LOAD_IDLE;
+          end
+        end
+        LOAD_REUSE: begin
+          if (parked[reserved_slot]) begin
+            state <= LOAD_IDLE;
+          end
+        end
+        default: begin
+          state <= LOAD_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // tile and translation of the load
+  always_ff @(posedge gclk) begin
+    if (entry_take) begin
+      tile <= entry_tile;
+      named <= entry_named;
+      reserved <= entry_reserved;
+      reserved_slot <= entry_reserved_slot;
+      clear_mode <= !entry_from_memory;
+      translated <= 1'b0;
+    end else if (decide) begin
+      clear_mode <= !translate_present;
+      translated <= 1'b1;
+      stale <= translate_stale;
+      present <= translate_present;
+      number <= translate_number;
+    end
+    if (allocate) begin
+      slot <= free_slot;
+    end
+  end
+
+  // A translation taken before an invalidate keeps the invalidate waiting
+  // until the AXI load that uses it has finished.
+  always_ff @(posedge gclk) begin
+    if (gclk_reset) begin
+      old <= 1'b0;
+    end else if (decide) begin
+      old <= translate_stale && translate_present && !decide_keep && !decide_reuse;
+    end else if (retranslate || fill_done) begin
+      old <= 1'b0;
+    end else if (invalidate && state == LOAD_READ) begin
+      old <= 1'b1;
+    end
+  end
+
+  // An AXI load claims its slot only in the cycle its read request enters the
+  // crossing, so an invalidate before then can still drop its translation.
+  // The request is repeated after the crossings reopen.
+  always_ff @(posedge gclk) begin
+    if (gclk_reset) begin
+      count <= 9'd0;
+      requested <= 1'b0;
+    end else if (allocate) begin
+      count <= 9'd0;
+      requested <= !clear_mode;
+    end else if (link_abort && state == LOAD_READ) begin
+      count <= 9'd0;
+      requested <= 1'b0;
+    end else begin
+      if (fill_word || read_beat) begin
+        count <= count + 9'd1;
+      end
+      if (descriptor_valid && descriptor_ready) begin
+        requested <= 1'b1;
+      end
+    end
+  end
+
+  assign descriptor_valid = link_up && ((state == LOAD_ALLOCATE && !clear_mode && !retranslate && free_found)
+                                       || (state == LOAD_READ && !requested));
+  assign descriptor_address = {number, tile[1:0], 9'd0};
+
+  // load bus
+  always_ff @(posedge gclk) begin
+    if (gclk_reset) begin
+      bus_valid <= 8'd0;
+    end else if (fill_word) begin
+      bus_valid <= 8'hFF;
+    end else if (read_beat) begin
+      bus_valid <= 8'd1 << count[8:6];
+    end else begin
+      bus_valid <= 8'd0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (fill_word || read_beat) begin
+      bus_slot <= slot;
+      bus_address <= count[5:0];
+    end
+    if (fill_word) begin
+      bus_data <= {8{clear_stencil, clear_depth}};
+    end else if (read_beat) begin
+      bus_data <= beat_data;
+    end
+  end
+
+  // The load counts as finished once its last word has been written, one
+  // cycle after that word was put on the bus.
+  always_ff @(posedge gclk) begin
+    if (gclk_reset) begin
+      finished <= 1'b0;
+    end else begin
+      finished <= (fill_word || read_beat) && last_word;
+    end
+  end
+
+  assign load_valid = bus_valid & {8{!gclk_reset}};
+  assign load_slot = bus_slot;
+  assign load_address = bus_address;
+  assign load_data = bus_data;
+
+  // slot table
+  assign busy = state != LOAD_IDLE || finished;
+  assign retire_hold = (state == LOAD_TRANSLATE && named && tile == render_tile)
+                       || (entry_take && entry_named && entry_tile == render_tile);
+  assign query_tile = tile;
+  assign keep = decide_keep;
+  assign reuse_take = state == LOAD_REUSE && parked[reserved_slot];
+  assign reuse_release = release_slot;
+  assign reuse_slot = reserved_slot;
+  assign allocate_clear = clear_mode;
+  assign allocate_page_valid = translated && !stale;
+  assign allocate_page_present = present;
+  assign allocate_page_number = number;
+  assign fill_done = finished;
+  assign fill_slot = slot;
+
+  assign translate_valid = state == LOAD_TRANSLATE;
+  assign translate_page = tile[10:2];
+
+  assign old_translation = old;
+  assign read_error = read_beat && beat_response != 2'b00 && !gclk_reset;
+  assign load_event = read_beat && last_word && !gclk_reset;
+
+endmodule
