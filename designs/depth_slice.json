@@ -55,15 +55,18 @@
     "instance": "dut.slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=arithmetic",
+      "+test=directed",
       "+test=tiles",
       "+test=passes",
       "+test=translation",
-      "+test=gclk_reset",
-      "+test=fclk_reset",
-      "+test=rclk_reset",
-      "+test=random"
-    ]
+      "+test=reset_gclk",
+      "+test=reset_fclk",
+      "+test=reset_rclk",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 5
   },
   "spec": "doc/plan.rst",
   "model": null,

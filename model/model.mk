@@ -7,7 +7,7 @@ MODEL_SECONDS := 300
 
 MODEL_VERIFIERS := $(MODEL_NAMES:%=$(MODEL_DIRECTORY)/%.verifier)
 
-.PHONY: model
+.PHONY: model model-tools
 model: $(MODEL_VERIFIERS)
 	@for name in $(MODEL_NAMES); do \
 	  echo "model $$name"; \
@@ -21,7 +21,11 @@ model: $(MODEL_VERIFIERS)
 	  fi; \
 	done
 
-$(MODEL_DIRECTORY)/%.c: model/%.m
+# Debian's rumur, installed on first use
+model-tools:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+
+$(MODEL_DIRECTORY)/%.c: model/%.m | model-tools
 	mkdir -p $(MODEL_DIRECTORY)
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 

@@ -4,3 +4,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 003,depth_slice,placement,-116.8,-788.1,7.6,0,,3311,28123,macros against the north edge; setup repair after legalization; stage stopped at the placed cell count
 004,depth_slice,placement,-40.3,-197.3,7.9,0,,3386,28594,RTL with the new sample test and input queue; banned cells barred from repair; placement repeated to the same database
 005,depth_slice,placement,19.6,0.0,10.0,0,,2752,23465,RTL with the write planned a cycle ahead; the same flow as run 004
+006,depth_unit,synthesis,,,,,,,39448,first synthesis of the top; 36287 logic cells against the planned 16000 (ceiling 48000); SLVT 20.0%; banned 0.67%
+007,depth_unit,placement,-50.7,-14801.5,23.8,220303,,5793,38422,slice views from its placed database; strip region in place of channel blockages; overflow over the near row: the global router takes M7 away over a block whose abstract obstructs M6

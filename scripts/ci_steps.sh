@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Continuous-integration steps: each is a make target, run in two parallel lanes.
+# Continuous-integration steps: each is a make target, run in three parallel lanes.
 # Prints one line per step and the closing count; exits non-zero on any failure.
 set -u
 cd "$(dirname "$0")/.."
@@ -28,11 +28,13 @@ rm -f "$log_dir"/lane_*.txt "$log_dir"/lane_*.tail
 run_lane physical ci-slice-place ci-slice-early ci-slice-floorplan ci-unit-synth ci-unit-early &
 physical=$!
 
-# Function lane: sign-off's lock, design, bench and mutant checks at both levels
-run_lane function ci-unit-function ci-slice-function &
-function=$!
+# Function lanes: sign-off's lock, design, bench and mutant checks, a level each
+run_lane unit ci-unit-signoff &
+unit=$!
+run_lane slice ci-slice-signoff &
+slice=$!
 
-wait "$physical" "$function"
+wait "$physical" "$unit" "$slice"
 
 cat "$log_dir"/lane_*.txt
 if ls "$log_dir"/lane_*.tail >/dev/null 2>&1; then

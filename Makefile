@@ -1,0 +1,42 @@
+# Dholak-ZTU tile depth/stencil unit: build, checks and hand-off views
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR ?= /tmp
+
+SIGNOFF_CORES ?= 4
+
+include flow/slice/slice.mk
+include flow/unit/unit.mk
+include model/model.mk
+
+.PHONY: help ci ci-slice-place ci-slice-early ci-slice-floorplan ci-slice-signoff ci-unit-signoff
+
+help:
+	@echo "make ci            continuous-integration checks (the README's test command)"
+	@echo "make slice-place   depth_slice from synthesis to global placement"
+	@echo "make unit-place    depth_unit from synthesis to global placement"
+	@echo "make model         Murphi models of the spill protocol and the read-modify-write pipeline"
+
+# Continuous integration
+ci:
+	scripts/ci_steps.sh
+
+ci-slice-place: slice-place
+
+ci-slice-early: slice-early
+
+ci-slice-floorplan: slice-check slice-check-negative
+
+# The bench passes at both levels, so its mutants run with it
+ci-slice-signoff:
+	signoff run signoff/depth_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/slice_signoff
+
+ci-unit-signoff:
+	signoff run signoff/depth_unit.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/unit_signoff
+
+# Layout pictures for the documents, from the placed databases
+.PHONY: doc-images
+doc-images: slice-image unit-image
+	mkdir -p doc/images
+	convert build/slice/reports/3_3_place.png -filter point -resize 800x -colors 32 PNG8:doc/images/depth_slice_placed.png
+	convert build/unit/reports/3_3_place.png -filter point -resize 800x -colors 32 PNG8:doc/images/depth_unit_placed.png

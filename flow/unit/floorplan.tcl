@@ -1,0 +1,214 @@
+# Floorplan of depth_unit: outline, slices, mapping cache, pins, rows, taps,
+# scan flops and power grid
+
+source flow/unit/settings.tcl
+source flow/unit/views.tcl
+source flow/unit/scan.tcl
+read_unit_lefs
+read_unit_libs SS
+read_verilog $build/1_synth.v
+link_design depth_unit
+read_unit_sdc
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc dbu {microns} {
+  global dbu
+  return [expr {round($microns * $dbu)}]
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc instances_of {master_name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Outline
+# Two rows of four slices over a strip along the south edge. The strip holds
+# the top's logic and the buses that run along it to the spill engine (four
+# flush buses, the load bus and the quad bus, about 1,060 wires west of the
+# spill engine), which set its height. The north margin takes the north pins
+# and their buffers.
+set slice_master [[ord::get_db] findMaster depth_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+# Origins lie on the M5 track grid and the cell site grid (0.432 um) in x and
+# on pairs of rows in y. Each next column and the far row are rounded down,
+# so no channel grows past its width.
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+set column_x [list [snap $side_margin 0.432]]
+for {set column 1} {$column < 4} {incr column} {
+  lappend column_x [snap_down [expr {[lindex $column_x end] + $slice_width + $column_channel}] 0.432]
+}
+set row_y [list [snap $strip_height 0.54]]
+lappend row_y [snap_down [expr {[lindex $row_y 0] + $slice_height + $row_channel}] 0.54]
+
+set die_width [snap [expr {[lindex $column_x end] + $slice_width + $side_margin}] 0.432]
+set die_height [snap [expr {[lindex $row_y end] + $slice_height + $north_margin}] 0.54]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+puts [format "die %.3f x %.3f um, slice %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+
+# Slices
+# Slice k sits in column k mod 4 from the west, the near row holding 0 to 3.
+set slices [instances_of depth_slice]
+if {[llength $slices] != 8} {
+  error "expected 8 depth_slice instances, found [llength $slices]"
+}
+foreach slice $slices {
+  if {![regexp {(\d+)$} [$slice getName] -> index]} {
+    error "cannot tell the index of [$slice getName]"
+  }
+  set x [lindex $column_x [expr {$index % 4}]]
+  set y [lindex $row_y [expr {$index / 4}]]
+  $slice setOrient R0
+  $slice setLocation [dbu $x] [dbu $y]
+  $slice setPlacementStatus FIRM
+  puts [format "%s at (%.3f, %.3f)" [$slice getName] $x $y]
+}
+
+# Pins
+# South: quad, result, AXI read and AXI write from west to east, each bus
+# bit-ascending. The quad and result pins end at the middle of the edge,
+# beside the distributor and collector, and the AXI pins start there, beside
+# the spill engine. Pins are on M5 every fourth track.
+set south_groups {
+  {quad_valid quad_ready quad_command quad_x quad_y quad_coverage quad_depth
+   quad_depth_dx quad_depth_dy quad_stencil_reference quad_tag}
+  {result_valid result_ready result_mask result_tag}
+  {axi_arvalid axi_arready axi_araddr axi_arlen axi_rvalid axi_rready axi_rdata
+   axi_rresp axi_rlast}
+  {axi_awvalid axi_awready axi_awaddr axi_awlen axi_wvalid axi_wready axi_wdata
+   axi_wstrb axi_wlast axi_bvalid axi_bready axi_bresp}
+}
+
+# North: register port, clocks and resets, then scan, with gclk at the
+# middle of the edge above the central channel
+set north_order {
+  reg_request reg_acknowledge reg_write reg_address reg_write_data reg_read_data
+  rclk rclk_reset_n fclk fclk_reset_n gclk_reset_n gclk
+  scan_enable scan_mode scan_in scan_out
+}
+
+# Bits of a port, ascending
+proc port_bits {name} {
+  global block
+  if {[$block findBTerm $name] ne "NULL"} {
+    return [list $name]
+  }
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^$name\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+      lappend bits [list $bit [$bterm getName]]
+    }
+  }
+  if {![llength $bits]} {
+    error "no port $name"
+  }
+  return [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
+}
+
+set placed_pins {}
+proc place_row {names x y} {
+  global pin_pitch pin_layer placed_pins
+  foreach name $names {
+    place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size {0.024 0.24} -placed_status
+    lappend placed_pins $name
+    set x [expr {$x + $pin_pitch}]
+  }
+  return $x
+}
+
+set track_origin 0.012
+set centre [expr {$die_width / 2}]
+set west_count 0
+foreach port [concat {*}[lrange $south_groups 0 1]] {
+  incr west_count [llength [port_bits $port]]
+}
+set x [expr {[snap [expr {$centre - $west_count * $pin_pitch - $pin_group_gap}] 0.048] + $track_origin}]
+foreach group $south_groups {
+  set names [concat {*}[lmap port $group {port_bits $port}]]
+  set x [expr {[place_row $names $x 0.12] - $pin_pitch + $pin_group_gap}]
+  if {[lindex $group 0] eq "result_valid"} {
+    set south_middle $x
+  }
+}
+set south_east [expr {$x - $pin_group_gap}]
+
+set north_names [concat {*}[lmap port $north_order {port_bits $port}]]
+set gclk_index [lsearch $north_names gclk]
+set x [expr {[snap [expr {$centre - $gclk_index * $pin_pitch}] 0.048] + $track_origin}]
+place_row $north_names $x [expr {$die_height - 0.12}]
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed_pins} {
+    error "port [$bterm getName] has no place in the pin order"
+  }
+}
+puts [format "south pins %.1f to %.1f um, AXI from %.1f; north pins around %.1f um" \
+  [expr {$centre - $west_count * $pin_pitch}] $south_east $south_middle $centre]
+
+# Mapping cache
+# East of the AXI write pins in the strip, pins (west edge) towards the page
+# walker and translation logic
+set caches [instances_of fakeram7_64x28]
+if {[llength $caches] != 1} {
+  error "expected one fakeram7_64x28, found [llength $caches]"
+}
+set cache [lindex $caches 0]
+set cache_x [snap [expr {$south_east + 20.0}] 0.432]
+set cache_y [snap [expr {[lindex $row_y 0] / 2}] 0.54]
+$cache setOrient R0
+$cache setLocation [dbu $cache_x] [dbu $cache_y]
+$cache setPlacementStatus FIRM
+puts [format "%s at (%.3f, %.3f)" [$cache getName] $cache_x $cache_y]
+
+# Rows and taps
+# Rows stop 2 um short of every macro. Taps every 25 um keep each cell within
+# the kit's 30 um of one, also in the 6 um rows left in the channels.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Scan flops, and clock gates open in shift
+set flops [scan_replace_flops $block $scan_enable_port]
+set gates [scan_connect_gates $block $scan_enable_port]
+puts "scan: $flops flip-flops replaced, $gates clock gates enabled by $scan_enable_port"
+global_connect
+
+# Strip
+# The top's logic belongs in the strip, below the slices' keep-out. A region
+# holds every cell of the synthesized netlist there; the channels and the
+# north margin stay free for repeaters on the far row's buses and the
+# buffers of the north pins, which join no group.
+set core [$block getCoreArea]
+set strip [odb::dbRegion_create $block strip]
+$strip setRegionType INCLUSIVE
+odb::dbBox_create $strip [$core xMin] [$core yMin] [$core xMax] [dbu [expr {[lindex $row_y 0] - $macro_halo}]]
+set strip_logic [odb::dbGroup_create $strip strip_logic]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+    $strip_logic addInst $inst
+  }
+}
+puts "strip: [llength [$strip_logic getInsts]] cells of the top's logic"
+
+# Power grid
+source flow/unit/pdn.tcl
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,42 @@
+# Floorplan, scan and placement settings of depth_unit
+
+set design depth_unit
+set build build/unit
+set macro_master fakeram7_64x28
+
+# Outline: two rows of four slices, all R0, over a strip along the south
+# edge. The strip's height is set by the buses that run along it, the north
+# margin takes the north pins and their buffers.
+set side_margin 5.0
+set column_channel 10.0
+set row_channel 12.0
+set strip_height 72.0
+set north_margin 10.0
+set core_margin 1.08
+set macro_halo 2.0
+
+# Pins on M5, every fourth track
+set pin_layer M5
+set pin_pitch 0.192
+set pin_group_gap 1.92
+
+# Routing layers of the top, power pins of the slices on M6
+set min_routing_layer M2
+set max_routing_layer M7
+set power_pin_layer M6
+
+# Taps, ASAP7 rule 30 um
+set tap_distance 25
+set tap_rule_um 30
+
+# Scan: the top's chains by clock
+set unit_chains {gclk {16 17 18 19 20} fclk {21 22} rclk {23}}
+set scan_enable_port scan_enable
+
+# Placement
+set place_density 0.60
+
+# Cells that repair leaves alone: the platform's bars, scan flops and clock
+# gates (added by the flow itself), DFFHQx4, which has no scan twin, and the
+# cells that the kit update bans (FA, HA, SLVT XOR and XNOR)
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1_* XOR*_ASAP7_75t_SL XNOR*_ASAP7_75t_SL}

@@ -1,0 +1,120 @@
+# depth_unit from synthesis to placement, the slice's views for it, and its checks.
+# Each stage restarts from the database of the stage before and runs again only
+# when the content of its inputs or its command changes (flow/common/stage.sh).
+
+UNIT_BUILD := build/unit
+UNIT_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+UNIT_OPENROAD := openroad -threads 4 -no_init -exit
+UNIT_STAGE := flow/common/stage.sh
+UNIT_COMMON := flow/common/platform.tcl flow/unit/settings.tcl flow/unit/views.tcl \
+	flow/unit/depth_unit.sdc flow/unit/depth_unit_scan.sdc
+
+# The slice enters as a hardened block, by the abstract and timing views written
+# from its placed database. UNIT_SLICE_VIEW=outline gives the planned outline
+# instead, a LEF with no timing, which serves only to work on the scripts before
+# the slice's database exists.
+SLICE_PLACED ?= build/slice/3_3_place.odb
+UNIT_SLICE_VIEW ?= placed
+UNIT_SLICE_CORNERS := SS TT FF
+ifeq ($(UNIT_SLICE_VIEW),outline)
+UNIT_SLICE_LEF := $(UNIT_BUILD)/depth_slice_outline.lef
+UNIT_SLICE_TARGET := unit-outline
+UNIT_SLICE_FILES := $(UNIT_SLICE_LEF)
+else
+UNIT_SLICE_LEF := $(UNIT_BUILD)/slice/depth_slice.lef
+UNIT_SLICE_TARGET := unit-slice-views
+UNIT_SLICE_FILES := $(UNIT_SLICE_LEF) $(foreach corner,$(UNIT_SLICE_CORNERS),$(UNIT_BUILD)/slice/depth_slice_$(corner).lib)
+endif
+export UNIT_SLICE_LEF
+
+.PHONY: unit-outline unit-slice-views unit-synth unit-floorplan unit-global unit-stitch \
+	unit-place unit-image unit-design unit-early-synth unit-early unit-check unit-check-negative unit-congestion \
+	ci-unit-synth ci-unit-early ci-unit-function
+
+unit-outline:
+	mkdir -p $(UNIT_BUILD)
+	$(PYTHON_EXE) flow/unit/slice_outline_lef.py --output $(UNIT_BUILD)/depth_slice_outline.lef
+
+# One session a corner, from the slice's SDC without its driving cell
+UNIT_SLICE_PREREQUISITE ?= slice-place
+unit-slice-views: $(UNIT_SLICE_PREREQUISITE)
+	for corner in $(UNIT_SLICE_CORNERS); do \
+	  SLICE_CORNER=$$corner SLICE_PLACED=$(SLICE_PLACED) \
+	  $(UNIT_STAGE) unit-slice-view-$$corner $(UNIT_BUILD) $(UNIT_BUILD)/slice/depth_slice_$$corner.lib \
+	    $(SLICE_PLACED) flow/unit/slice_views.tcl flow/slice/depth_slice.sdc flow/common/platform.tcl \
+	    -- $(UNIT_OPENROAD) flow/unit/slice_views.tcl || exit 1; \
+	done
+	test -f $(UNIT_BUILD)/slice/depth_slice.lef
+
+unit-synth:
+	$(UNIT_STAGE) unit-synth $(UNIT_BUILD) $(UNIT_BUILD)/1_synth.v \
+	  $(UNIT_RTL) design.json flow/unit/synth.sh flow/unit/synth.tcl flow/unit/config.mk \
+	  flow/common/cell_count.tcl signoff/depth_unit.limits.toml \
+	  -- flow/unit/synth.sh $(UNIT_RTL)
+
+unit-floorplan: unit-synth $(UNIT_SLICE_TARGET)
+	$(UNIT_STAGE) unit-floorplan $(UNIT_BUILD) $(UNIT_BUILD)/2_floorplan.odb \
+	  $(UNIT_BUILD)/1_synth.v $(UNIT_SLICE_FILES) flow/unit/floorplan.tcl flow/unit/pdn.tcl \
+	  flow/unit/scan.tcl flow/common/scan.tcl $(UNIT_COMMON) \
+	  -- $(UNIT_OPENROAD) flow/unit/floorplan.tcl
+
+unit-global: unit-floorplan
+	$(UNIT_STAGE) unit-global $(UNIT_BUILD) $(UNIT_BUILD)/3_1_global.odb \
+	  $(UNIT_BUILD)/2_floorplan.odb flow/unit/global.tcl $(UNIT_COMMON) \
+	  -- $(UNIT_OPENROAD) flow/unit/global.tcl
+
+unit-stitch: unit-global
+	$(UNIT_STAGE) unit-stitch $(UNIT_BUILD) $(UNIT_BUILD)/3_2_stitch.odb \
+	  $(UNIT_BUILD)/3_1_global.odb flow/unit/stitch.tcl flow/unit/scan.tcl flow/common/scan.tcl $(UNIT_COMMON) \
+	  -- $(UNIT_OPENROAD) flow/unit/stitch.tcl
+
+unit-place: unit-stitch
+	$(UNIT_STAGE) unit-place $(UNIT_BUILD) $(UNIT_BUILD)/3_3_place.odb \
+	  $(UNIT_BUILD)/3_2_stitch.odb flow/unit/place.tcl $(UNIT_COMMON) \
+	  -- $(UNIT_OPENROAD) flow/unit/place.tcl
+
+# Placement picture of the top: slices, mapping cache, logic, buffers and taps
+UNIT_PICTURE_LEFS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(UNIT_SLICE_LEF)
+unit-image: unit-place
+	$(PYTHON_EXE) flow/unit/picture.py --def $(UNIT_BUILD)/3_3_place.def \
+	  $(foreach lef,$(UNIT_PICTURE_LEFS),--lef $(lef)) --output $(UNIT_BUILD)/reports/3_3_place.png
+
+# Sign-off's lock and design checks, and its early checks of the constraints
+unit-design:
+	signoff run signoff/depth_unit.toml --only lock,design --out $(UNIT_BUILD)/signoff_design
+
+unit-early-synth: unit-synth
+	signoff run signoff/depth_unit.toml --early $(UNIT_BUILD)/1_synth.v \
+	  --out $(UNIT_BUILD)/signoff_early_synth -j 4
+
+unit-early: unit-place
+	signoff run signoff/depth_unit.toml --early $(UNIT_BUILD)/3_3_place.odb \
+	  --out $(UNIT_BUILD)/signoff_early -j 4
+
+# Continuous integration: the top is synthesized and its constraints held to
+# the limits on the netlist, with the views of the slice that CI has placed
+ci-unit-synth: unit-synth
+ci-unit-early: unit-slice-views unit-early-synth
+ci-unit-function:
+	signoff run signoff/depth_unit.toml --only lock,design,bench --out $(UNIT_BUILD)/signoff_function -j 4
+
+# Floorplan and scan targets of the placed top
+unit-check: unit-place
+	PLACED_DB=$(UNIT_BUILD)/3_3_place.odb $(UNIT_OPENROAD) flow/unit/check_floorplan.tcl
+
+# The check must fail on a placed top whose far row is lifted by 2 um, which
+# widens the channel between the rows past 12 um
+unit-check-negative: unit-place
+	mkdir -p $(UNIT_BUILD)/negative
+	SOURCE_DB=$(UNIT_BUILD)/3_3_place.odb BAD_DB=$(UNIT_BUILD)/negative/lifted_row.odb \
+	  $(UNIT_OPENROAD) flow/unit/lift_far_row.tcl
+	if PLACED_DB=$(UNIT_BUILD)/negative/lifted_row.odb $(UNIT_OPENROAD) flow/unit/check_floorplan.tcl; then \
+	  echo "unit-check-negative: the check passed a 14 um channel"; exit 1; \
+	else echo "unit-check-negative: the check failed as it must"; fi
+
+# Global route of the placed top, for its congestion
+unit-congestion: unit-place
+	$(UNIT_STAGE) unit-congestion $(UNIT_BUILD) $(UNIT_BUILD)/3_4_route.guide \
+	  $(UNIT_BUILD)/3_3_place.odb flow/unit/congestion.tcl $(UNIT_COMMON) \
+	  -- $(UNIT_OPENROAD) flow/unit/congestion.tcl

@@ -1,0 +1,111 @@
+# Sign-off of depth_unit, the top level with its eight depth_slice blocks
+include = "signoff/depth_unit.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/unit/1_synth.v"
+odb = "build/unit/6_final.odb"
+gds = "build/unit/6_final.gds"
+
+# Modes: the same constraints, told apart by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["flow/unit/depth_unit.sdc", "flow/unit/depth_unit_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/unit/depth_unit.sdc", "flow/unit/depth_unit_scan.sdc"]
+
+# Scan chain ends: the tester takes 40% of the 10 ns period in shift. In
+# functional mode the chains carry nothing and it takes a tenth of the chain
+# clock's period, at least the gclk chains' 0.0943 ns.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.094]
+output_ns = [0.0, 0.094]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# In shift, the functional ports keep their functional budgets, of which the
+# result bus's 0.4 ns is the least
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# The tile router drives and loads every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Hardened slice, from the views that flow/unit/unit.mk writes from its database
+[[macro]]
+name = "depth_slice"
+lef = "build/unit/slice/depth_slice.lef"
+gds = "build/slice/6_final.gds"
+lib = { slow = "build/unit/slice/depth_slice_SS.lib", typical = "build/unit/slice/depth_slice_TT.lib", fast = "build/unit/slice/depth_slice_FF.lib" }
+
+# Memories: the slice's, and the mapping cache of the spill engine
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# Scan of the top's own flip-flops
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_in[20]", "scan_in[21]", "scan_in[22]", "scan_in[23]",
+         "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]"]
+stage = "layout"
+reason = "the top's flip-flops become scan flip-flops after synthesis and are stitched into chains 16 to 23 after global placement, where the RTL ties those outputs low"
+
+# Constant output
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen"]
+reason = "AXI needs the write length, and every write burst of this master has 16 beats"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["reg_address[0]", "reg_address[1]"]
+reason = "register addresses are word addresses; bits 1:0 select a byte and are ignored"
+
+# Resets: each pin enters its own synchronizer, which scan_mode bypasses in test modes
+[[crossing]]
+scheme = "reset"
+from = ["gclk_reset_n", "fclk_reset_n", "rclk_reset_n"]
+modes = ["func"]
+reason = "outside pins, asserted at any time and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["gclk_reset_n", "fclk_reset_n", "rclk_reset_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so each reset pin drives its domain directly; all three are held during shift"
+
+# Levels between gclk and the other clocks, each into a two-flop synchronizer:
+# the FIFOs' Gray pointers and the reset phases of their two sides, and the
+# register port's request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["spill/*_fifo/write_gray*", "spill/*_fifo/read_gray*", "spill/*_fifo/*_link/phase*",
+        "port/access_request*", "registers/access_acknowledge*"]
+reason = "Gray pointers, which change one bit a step; reset phases, which step in Gray order; a four-phase request and acknowledge"
+
+# Words held while the other side reads them, qualified by a synchronized level
+[[crossing]]
+scheme = "qualified"
+from = ["spill/*_fifo/entries*", "port/access_write*", "port/access_address*", "registers/access_read_data*"]
+reason = "a FIFO entry is read only once the Gray pointer that announces it has passed its synchronizer; the register access and its read data are held until the request or acknowledge has passed its synchronizer"
