@@ -455,6 +455,11 @@ package depth_tb_pkg;
     int lone_tag = -1;
     longint lone_latency = -1;
 
+    // mapping cache as specified: 64 entries, index page[5:0], tag page[8:6]
+    bit cache_valid[64];
+    logic [2:0] cache_tag[64];
+    int walks_expected;
+
     // tiles as they ended, for the figures
     int tile_log[$];
     longint tile_last_quad_cycle[$];
@@ -491,6 +496,8 @@ package depth_tb_pkg;
       status_sequence_error = 0;
       quad_count = 0;
       tile_count = 0;
+      invalidate_cache();
+      walks_expected = 0;
       pending.delete();
       for (int k = 0; k < 8; k++) order[k].delete();
     endfunction
@@ -514,6 +521,20 @@ package depth_tb_pkg;
       result.present = entry[0];
       result.ppn = entry[31:8];
       return result;
+    endfunction
+
+    function void invalidate_cache();
+      foreach (cache_valid[i]) cache_valid[i] = 0;
+    endfunction
+
+    // A translation request for the tile's page, which walks on a miss
+    function void lookup(int t);
+      int page;
+      page = (t >> 2) & 511;
+      if (cache_valid[page % 64] && cache_tag[page % 64] == 3'(page / 64)) return;
+      cache_valid[page % 64] = 1;
+      cache_tag[page % 64] = 3'(page / 64);
+      walks_expected++;
     endfunction
 
     // 0 certainly pending, 1 unknown, 2 certainly complete
@@ -685,6 +706,7 @@ package depth_tb_pkg;
         end
       end else begin
         load_translation = translate(t);
+        if (from_memory) lookup(t);
         reads = 0;
         if (from_memory && load_translation.present) begin
           reads = load_reads(t, load_translation);
@@ -697,6 +719,7 @@ package depth_tb_pkg;
         end
       end
       flush_translation = translate(t);
+      lookup(t);
 
       // the tile's image at its start
       if (from_memory && load_translation.present) begin
@@ -722,6 +745,7 @@ package depth_tb_pkg;
         next_tile = int'(c.depth_dy[10:0]);
         next_from_memory = c.depth_dy[11];
         next_translation = translate(next_tile);
+        if (next_from_memory) lookup(next_tile);
         next_reads = 0;
         next_gate_valid = 0;
         if (next_from_memory && next_translation.present && next_tile != t) begin
@@ -974,6 +998,7 @@ package depth_tb_pkg;
           // have finished by its acknowledge. Translations not yet used by a
           // burst are dropped and walked again, so later flushes may remain.
           if (data[0]) begin
+            invalidate_cache();
             foreach (events[i])
               if (!event_complete(events[i]) && burst_before(events[i], issue_cycle))
                 mismatch($sformatf("invalidate requested at cycle %0d acknowledged before the flush of tile %0d (bursts from before it) completed",

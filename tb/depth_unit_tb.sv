@@ -788,6 +788,14 @@ module depth_unit_tb;
     return (longint'(ppn) << 16) + (longint'(tile & 3) << 14);
   endfunction
 
+  function automatic int tile_write_bursts(longint unsigned address);
+    int count;
+    count = 0;
+    for (int k = 0; k < 8; k++)
+      if (fabric.write_bursts.exists((address >> 11) + longint'(k))) count += fabric.write_bursts[(address >> 11) + longint'(k)];
+    return count;
+  endfunction
+
   // End-of-run checks
   function automatic string beat_text(longint unsigned key, logic [255:0] expected, logic [255:0] got);
     longint unsigned address;

@@ -9,6 +9,7 @@
     int first_tile;
     longint cycles;
     int worst;
+    int warm_walks;
     base = 40'h7F_0012_3404;
     clear_table(base);
     foreach (tiles[i]) set_entry(base, tiles[i] >> 2, 24'h3A_0000 + 24'(i * 19 + 5), 1'b1);
@@ -37,6 +38,7 @@
     wait_quiet();
 
     // measured pass: tiles 1 to 5, each named as the next tile and loaded from memory
+    warm_walks = fabric.table_reads;
     first_tile = model.tile_log.size();
     set_state(LESS, 1'b1);
     first_index = 0;
@@ -52,6 +54,11 @@
       if (i == 5) last_index = commands_pushed - 1;
     end
     wait_quiet();
+
+    // every page of the pass was walked while warming, with no invalidate since
+    if (fabric.table_reads != warm_walks)
+      mismatch($sformatf("%0d page-table reads during the measured pass, whose translations were all cached",
+                         fabric.table_reads - warm_walks));
 
     cycles = taken_cycles[last_index] - taken_cycles[first_index] + 1;
     $display("FIGURE quads_per_cycle %0.4f", real'(last_index - first_index + 1) / real'(cycles));
@@ -99,6 +106,9 @@
     end
     final_checks(0, 1'b1, 1'b1);
     if (fabric.table_reads_since_reset < 66) mismatch($sformatf("%0d page walks for a surface over 66 pages", fabric.table_reads_since_reset));
+    register_expect(ADDRESS_MISS_COUNT, model.walks_expected, '1, "MISS_COUNT against the misses of the mapping cache");
+    note($sformatf("%0d page walks expected by the mapping cache model, %0d page-table reads seen", model.walks_expected,
+                   fabric.table_reads_since_reset));
   endtask
 
   // Arithmetic, functions, operations, forwarding and grammar
@@ -109,6 +119,7 @@
     int tile_c;
     int tile_d;
     int tile_e;
+    int tile_f;
     longint extremes[12][3];
     logic [31:0] value;
     base = 40'h12_8000_0044;
@@ -117,6 +128,7 @@
     tile_c = 12'h013;
     tile_d = 12'h150;
     tile_e = 12'h1A7;
+    tile_f = 12'h022;
     clear_table(base);
     set_entry(base, tile_a >> 2, 24'h00_0101, 1'b1);
     set_entry(base, tile_b >> 2, 24'h80_0202, 1'b1);
@@ -290,6 +302,34 @@
     register_expect(ADDRESS_CLEAR_STENCIL, 32'h80, 32'hFF, "CLEAR_STENCIL");
     register_expect(ADDRESS_TABLE_BASE_LOW, base[31:0], 32'hFFFF_FFFC, "TABLE_BASE_LOW");
     register_expect(ADDRESS_TABLE_BASE_HIGH, {24'h0, base[39:32]}, 32'hFF, "TABLE_BASE_HIGH");
+
+    // results held back for 300 cycles while one slice receives 30 quads, so
+    // that its four collector entries fill and it has to wait for credits
+    tile_start(tile_f, 1'b0);
+    set_state(LESS, 1'b1);
+    for (int k = 0; k < 8; k++) begin
+      int positions[$];
+      int taken_earlier;
+      int taken;
+      positions.delete();
+      for (int a = 0; a < 256; a++) if (slice_of(a % 16, a / 16) == k) positions.push_back(a);
+      wait_results();
+      taken_earlier = model.quads_taken;
+      result_stall_until = core_cycle + 300;
+      for (int n = 0; n < 30; n++)
+        void'(quad(positions[n] % 16, positions[n] / 16, stimulus.word(),
+                   flat(24'h40_0000 + stimulus.between(-3000, 3000)), stimulus.between(-300000, 300000),
+                   stimulus.between(-300000, 300000)));
+      wait_gclk(295);
+      taken = model.quads_taken - taken_earlier;
+      note($sformatf("%0d of 30 quads to slice %0d taken while results were held", taken, k));
+      if (taken <= 5)
+        mismatch($sformatf("only %0d quads to slice %0d taken while results were held, too few to fill its collector entries", taken, k));
+      if (taken >= 30)
+        mismatch($sformatf("all 30 quads to slice %0d taken while results were held for 300 cycles", k));
+    end
+    wait_results();
+    tile_end();
     final_checks(0, 1'b1, 1'b0);
     register_expect(ADDRESS_QUAD_COUNT, model.quad_count, '1, "QUAD_COUNT");
     register_expect(ADDRESS_MISS_COUNT, fabric.table_reads_since_reset, '1, "MISS_COUNT");
@@ -537,6 +577,10 @@
     int refused;
     longint unsigned key;
     bit acknowledged;
+    longint unsigned old_place;
+    longint unsigned new_place;
+    int old_writes;
+    int new_loads;
     base = 40'h00_0300_0000;
     conflict = '{12'h014, 12'h115, 12'h216, 12'h017, 12'h316, 12'h114};
     unmapped = 12'h2A1;
@@ -579,7 +623,14 @@
     tile_end();
     wait_quiet();
 
-    // an invalidate while the fabric holds the walk of the tile's flush
+    // An invalidate while the fabric holds the walk of the tile's flush. The
+    // page is walked once before, so a stale walk that marked the cache entry
+    // valid again would hand the old translation to the next tile.
+    set_state(ALWAYS, 1'b1);
+    tile_start(raced, 1'b1);
+    layer(2, 24'h0C_0000, -5, 3, 96);
+    tile_end();
+    wait_quiet();
     register_write(ADDRESS_CONTROL, 32'h1);
     fabric.hold_table_reads = 1;
     tile_start(raced, 1'b0);
@@ -608,10 +659,27 @@
     tile_end();
     while (!acknowledged) @(posedge rclk);
     wait_quiet();
-    set_state(EQUAL, 1'b0);
+
+    // the next tile on the page loads from and flushes to the new physical page
+    old_place = tile_address(24'h42_0001, raced);
+    new_place = tile_address(24'h42_0777, raced);
+    old_writes = tile_write_bursts(old_place);
+    new_loads = fabric.load_bursts.exists(new_place >> 14) ? fabric.load_bursts[new_place >> 14] : 0;
     tile_start(raced, 1'b1);
+    set_state(EQUAL, 1'b0);
+    wait_taken();
+    if (!fabric.load_bursts.exists(new_place >> 14) || fabric.load_bursts[new_place >> 14] != new_loads + 32)
+      mismatch($sformatf("tile %03h was not loaded from its new physical page %010h after the invalidate", raced, new_place));
     layer(1, 24'h0A_0000, 11, 13, 128);
+    set_state(ALWAYS, 1'b1);
+    layer(3, 24'h0B_0000, -7, 5, 64);
     tile_end();
+    wait_results();
+    for (int n = 0; n < 4000 && model.flushes_pending(); n++) @(posedge gclk);
+    if (tile_write_bursts(old_place) != old_writes)
+      mismatch($sformatf("tile %03h wrote to its old physical page %010h after the invalidate", raced, old_place));
+    if (tile_write_bursts(new_place) == 0)
+      mismatch($sformatf("tile %03h was not flushed to its new physical page %010h after the invalidate", raced, new_place));
     wait_quiet();
 
     // a page-table read with an error response: not present, TABLE_ERROR
