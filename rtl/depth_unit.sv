@@ -484,8 +484,9 @@ module depth_unit (
     .result_tag          (result_tag)
   );
 
-  // Flush columns, one multiplexer below each column
+  // Flush columns, one multiplexer and register below each column
   flush_column_select flush_select_0 (
+    .gclk        (gclk),
     .far_row     (flush_far_row),
     .near_data   (slice_flush_data[0]),
     .far_data    (slice_flush_data[4]),
@@ -493,6 +494,7 @@ module depth_unit (
   );
 
   flush_column_select flush_select_1 (
+    .gclk        (gclk),
     .far_row     (flush_far_row),
     .near_data   (slice_flush_data[1]),
     .far_data    (slice_flush_data[5]),
@@ -500,6 +502,7 @@ module depth_unit (
   );
 
   flush_column_select flush_select_2 (
+    .gclk        (gclk),
     .far_row     (flush_far_row),
     .near_data   (slice_flush_data[2]),
     .far_data    (slice_flush_data[6]),
@@ -507,6 +510,7 @@ module depth_unit (
   );
 
   flush_column_select flush_select_3 (
+    .gclk        (gclk),
     .far_row     (flush_far_row),
     .near_data   (slice_flush_data[3]),
     .far_data    (slice_flush_data[7]),

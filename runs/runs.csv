@@ -6,3 +6,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 005,depth_slice,placement,19.6,0.0,10.0,0,,2752,23465,RTL with the write planned a cycle ahead; the same flow as run 004
 006,depth_unit,synthesis,,,,,,,39448,first synthesis of the top; 36287 logic cells against the planned 16000 (ceiling 48000); SLVT 20.0%; banned 0.67%
 007,depth_unit,placement,-50.7,-14801.5,23.8,220303,,5793,38422,slice views from its placed database; strip region in place of channel blockages; overflow over the near row: the global router takes M7 away over a block whose abstract obstructs M6
+008,depth_unit,placement,16.3,0.0,23.7,,,,39964,flush select copied and flush word registered below each column; the W crossing read four cycles after flush_valid with one word held in the column registers; no congestion route

@@ -1,11 +1,12 @@
 // Flush direction. It takes the oldest retired tile, drops it when its page is
 // not present or no slice is touched, and otherwise reads each touched slice
-// word by word through the flush ports into the W crossing, with the address
-// of each 16-beat burst pushed as its first word is read, and then counts the
-// write responses. A read is issued only against a free W entry, counting the
-// reads still in the slice pipeline, so the W stream is fed as fast as the
-// fabric takes it. The direction also translates the pages of granted tiles
-// ahead of their flushes.
+// word by word through the flush ports and the column registers into the W
+// crossing, with the address of each 16-beat burst pushed as its first word is
+// read, and then counts the write responses. A read is issued only against a
+// free place in the W entries or one word held in the column registers,
+// counting the reads still in the slices and column registers, so the W
+// stream is fed as fast as the fabric takes it. The direction also translates
+// the pages of granted tiles ahead of their flushes.
 module spill_flush #(
   parameter int DATA_ADDRESS_BITS = 4
 ) (
@@ -94,8 +95,11 @@ module spill_flush #(
   logic [1:0]  read_slot;
   logic [5:0]  read_address;
   logic [2:0]  read_slice;
-  logic [3:1]  stage_valid;
-  logic [2:0]  stage_slice [3:1];
+  logic [4:1]  stage_valid;
+  logic [2:0]  stage_slice [2:1];
+  logic [1:0]  stage_column [4:3];
+  logic        crossing_full;
+  logic        held;
 
   logic [3:0]  events;
   logic        translating;
@@ -179,7 +183,7 @@ module spill_flush #(
 
   // Touched slices are read in ascending order, 64 words each. The reads
   // start again from the first touched slice when the crossings close.
-  assign room = 32'(data_used) + 32'(in_flight) < DATA_DEPTH;
+  assign room = 32'(data_used) + 32'(in_flight) + 32'(held) < DATA_DEPTH + 1;
   assign issue = running && link_up && !reads_done && room && (word[3:0] != 4'd0 || burst_ready);
   assign burst_valid = running && link_up && !reads_done && room && word[3:0] == 4'd0;
   assign burst_address = {number, tile_quarter, slice, word[5:4]};
@@ -216,14 +220,14 @@ module spill_flush #(
     end
   end
 
-  // slice reads: data comes three cycles after flush_valid
+  // slice reads: the word reaches the W crossing four cycles after flush_valid
   always_ff @(posedge gclk) begin
     if (gclk_reset || link_abort) begin
       read_valid <= 8'd0;
-      stage_valid <= 3'd0;
+      stage_valid <= 4'd0;
     end else begin
       read_valid <= issue ? 8'd1 << slice : 8'd0;
-      stage_valid <= {stage_valid[2:1], read_valid != 8'd0};
+      stage_valid <= {stage_valid[3:1], read_valid != 8'd0};
     end
   end
 
@@ -240,24 +244,45 @@ module spill_flush #(
       stage_slice[2] <= stage_slice[1];
     end
     if (stage_valid[2]) begin
-      stage_slice[3] <= stage_slice[2];
+      stage_column[3] <= stage_slice[2][1:0];
+    end
+    if (stage_valid[3]) begin
+      stage_column[4] <= stage_column[3];
     end
   end
 
   assign in_flight = 4'(read_valid != 8'd0) + 4'(stage_valid[1]) + 4'(stage_valid[2])
-                     + 4'(stage_valid[3]);
+                     + 4'(stage_valid[3]) + 4'(stage_valid[4]);
 
   assign flush_valid = read_valid & {8{!gclk_reset}};
   assign flush_slot = read_slot;
   assign flush_address = read_address;
 
-  // Column c carries slice c, or slice c+4 while flush_far_row is high. The
-  // flag is high exactly in the cycle, three cycles after a far slice's
-  // flush_valid, in which its word is taken from the columns here, so the
-  // top selects the columns with it combinationally.
-  assign flush_far_row = stage_slice[3][2];
-  assign data_valid = stage_valid[3];
-  assign data_word = flush_column_data[256*stage_slice[3][1:0] +: 256];
+  // Column c carries slice c, or slice c+4 when flush_far_row was high two
+  // cycles before. The flag is high in the cycle two cycles after a far
+  // slice's flush_valid, and each column registers it and then the selected
+  // word, so the word is taken here four cycles after flush_valid and no path
+  // goes out to the columns and back in one cycle.
+  assign flush_far_row = stage_slice[2][2];
+  assign data_word = flush_column_data[256*stage_column[4] +: 256];
+
+  // The column registers lengthen the round trip of a W entry, through the
+  // reads and both pointer synchronizers, beyond what the crossing's entries
+  // cover at one beat per fclk cycle, so the reads count one more entry. A
+  // word that finds the crossing full is held until it has room. It stays in
+  // its column register meanwhile, because the count then stops every read
+  // and the slice keeps its flush_data until the next one.
+  assign crossing_full = data_used[DATA_ADDRESS_BITS];
+
+  always_ff @(posedge gclk) begin
+    if (gclk_reset || link_abort) begin
+      held <= 1'b0;
+    end else begin
+      held <= crossing_full && (held || stage_valid[4]);
+    end
+  end
+
+  assign data_valid = held || stage_valid[4];
 
   // write responses
   assign response_pop = running && link_up && response_valid;
