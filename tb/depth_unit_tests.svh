@@ -200,6 +200,21 @@
         end
       end
 
+      // single-bit write masks, each bit alone
+      for (int b = 0; b < 8; b++) begin
+        int x;
+        int y;
+        x = position % 16;
+        y = position / 16;
+        position++;
+        set_state(ALWAYS, 1'b0, 1'b1, ALWAYS, KEEP, KEEP, REPLACE);
+        void'(quad(x, y, 16'hFFFF, flat(0), 0, 0, 8'hFF));
+        set_state(ALWAYS, 1'b0, 1'b1, ALWAYS, KEEP, KEEP, REPLACE, 8'hFF, 8'h01 << b);
+        void'(quad(x, y, 16'hFFFF, flat(0), 0, 0, 8'h00));
+        set_state(ALWAYS, 1'b0, 1'b1, EQUAL, KEEP, KEEP, KEEP, 8'hFF, 8'h00);
+        void'(quad(x, y, 16'hFFFF, flat(0), 0, 0, 8'hFF & ~(8'h01 << b)));
+      end
+
       // every stencil function against lower, equal and higher references, and a read mask
       for (int f = 0; f < 8; f++) begin
         int x;
