@@ -3,8 +3,9 @@ Tile depth/stencil unit: design review
 
 The design review of the plan worked concrete cases through it and
 reported the faults below (R1 to R10 serious, m1 to m17 minor). A second
-review of the plan added S1 to S6. Each row gives the failing case, the fix that the design
-takes, and the test, model or run that would fail if the fix were undone.
+review of the plan added S1 to S6, and the protocol models found C1 to C4.
+Each row gives the failing case, the fix that the design takes, and the
+test, model or run that would fail if the fix were undone.
 
 Testbench runs are named by their plusargs (``+test=workload`` and so
 on). The Murphi models ``model/spill_protocol.m`` and
@@ -165,12 +166,15 @@ scripts, and the other checks are those of ``signoff`` at each level.
    * - m12
      - Forwarding by address alone carries tile N's write into tile N+1.
      - minor
-     - Entries carry the slot.
-     - ``model/rmw_pipeline.m``, ``+test=tiles`` (tile boundary)
+     - The bypass into the read register matches on slot and word.
+     - ``model/rmw_pipeline.m`` (two-deep forwarding, see S3),
+       ``+test=tiles`` (tile boundary)
    * - m13
      - A quad that only reads marks its slice touched.
      - minor
-     - Write back only changed words.
+     - Only a write-back that changes its word marks the slice touched.
+       The write itself is decided a cycle ahead, so an unchanged word
+       may be written (plan, Write-back, loads and flushes).
      - ``+test=directed`` (depth writes off, no AXI writes)
    * - m14
      - Surfaces over 256 tiles miss every fourth tile and stall.
@@ -213,9 +217,13 @@ scripts, and the other checks are those of ``signoff`` at each level.
      - Held write-backs forward stale data into a slot that was refilled
        or renders its tile again.
      - serious
-     - Forwarding entries expire two cycles after their write.
-     - ``model/rmw_pipeline.m``, ``+test=tiles`` (A, B, A with short
-       tiles)
+     - No write-back is held beyond one cycle: the write of the cycle
+       after a read is bypassed into the read register, and nothing else
+       is forwarded.
+     - ``+test=tiles`` (A, B, A with short tiles), ``+test=random``.
+       ``model/rmw_pipeline.m`` checks the two-deep forwarding with
+       expiry that the plan first had, and found its older entry never
+       valid at 8 lanes; the bypass that replaced it is not modelled
    * - S4
      - The first tile of a pass is loaded from L2 before the previous
        pass's flush of the same tile is written.
@@ -240,3 +248,37 @@ scripts, and the other checks are those of ``signoff`` at each level.
        closed.
      - ``+test=reset_gclk``, ``+test=reset_fclk``,
        ``model/spill_protocol.m``, ``signoff`` crossings
+   * - C1
+     - The protocol model: an invalidate pending over a ``gclk`` reset is
+       taken again and acknowledged while a read of the old page is still
+       outstanding in the fabric.
+     - serious
+     - The acknowledge waits until every response from before the reset
+       has been discarded (interface, Page table and mapping cache).
+     - ``model/spill_protocol.m``. The testbench case of the models
+       document is not written yet, so the RTL is not shown to follow
+       the rule (open)
+   * - C2
+     - The protocol model: a grant that looks up the tile number gives
+       the second of A, A, A (the third from the clear value) the cleared
+       slot.
+     - serious
+     - Grants come from a queue of prepared slots in tile-start order.
+     - ``model/spill_protocol.m``. Testbench case not written yet (open)
+   * - C3
+     - The protocol model: a keep match made only against the slot in
+       RENDER misses a TILE_START that still waits for its grant, and
+       loads a stale image.
+     - serious
+     - The load is compared with the tile of the TILE_START that named
+       it, granted or not.
+     - ``model/spill_protocol.m``. Testbench case not written yet (open)
+   * - C4
+     - The protocol model: ``tile_done`` raised when TILE_END leaves the
+       sequencer lets a flush read a word before its last write-back.
+     - serious
+     - ``tile_done`` follows the tile's last write-back, as the
+       partition ports specify.
+     - ``model/rmw_pipeline.m``, ``+test=tiles`` (a tile ending with
+       quads queued in one slice). The case with a lone partial quad is
+       not written yet (open)

@@ -452,8 +452,11 @@ then walked again. A page walk that is in flight at that time still serves
 its own request but does not fill the cache. The acknowledge comes once
 every such walk has finished, and every transfer that had issued a burst
 before the invalidate or that a stale walk served has finished too, so after
-it no transfer uses an old translation. Two pages that map to the same
-physical page are not supported.
+it no transfer uses an old translation. An invalidate that is pending
+over a ``gclk`` reset is taken again after it, and is then acknowledged only
+once every AXI response outstanding from before the reset has been
+discarded. Two pages that map to the same physical page are not
+supported.
 
 AXI master
 ----------

@@ -132,35 +132,44 @@ edges at 8 lanes, counted from the edge that takes it:
 At 4 lanes each word's compare takes two cycles, which adds two edges.
 
 The read data of the render macro passes a 4:1 slot multiplexer into the
-read register. From that register, through the forwarding multiplexer,
-depth compare, stencil operation and merge, to the write pins of all four
-macros is one cycle. This read-modify-write loop is the slice's critical
-path, and the latency cap leaves no cycle to pipeline it.
+read register. From that register, through depth compare, stencil
+operation and merge, to the write pins of all four macros is one cycle.
+This read-modify-write loop is the slice's critical path, and the latency
+cap leaves no cycle to pipeline it.
 
-Forwarding
-~~~~~~~~~~
+Bypass
+~~~~~~
 
-A read issued in cycle t reaches the compare stage in cycle t+2, so a
-write of the same word in cycle t+1 is not in the read data. This happens
-after a partial quad, which has one row uncovered and needs one read and
-one write. The port sequencer issues the next quad's read into the free
-cycle, up to two cycles before a pending write to the same word.
-
-The slice therefore keeps the write-backs of the last two cycles in a
-two-deep shift register of valid, slot, address and data. It shifts every
-cycle, with valid 0 in a cycle without a write. The compare stage takes
-the newer entry that matches on slot and address, and the read data
-otherwise. Because an entry expires two cycles after its write, a slot
-that has been refilled or is rendering its tile again can never be served
-stale data.
+A read issued in cycle t reaches the compare stage in cycle t+2. The macro
+has one port, so no write of the render slot shares cycle t with the read,
+and the only write that the read data can miss is the one in cycle t+1.
+That happens after a partial quad, which has one row uncovered and needs
+one read and one write, when the port sequencer issues the next quad's read
+into the free cycle. The plan first kept the write-backs of the last two
+cycles in a two-deep forwarding register in front of the compare. The
+protocol model showed that the older entry can never match at 8 lanes, and
+the forwarding multiplexer sat at the start of the loop. The slice
+therefore bypasses instead: when the write of cycle t+1 is to the slot and
+word of the read issued in cycle t (decided from registers in cycle t),
+the read register takes that write's data in place of the macro's. Nothing
+is held beyond one cycle, so a slot that has been refilled or renders its
+tile again can never be served stale data.
 
 Write-back, loads and flushes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A word is written back only when its content changes, and each such write
-pulses ``touched_valid`` with its slot. A quad that only reads, or fails
-everywhere, thus costs no flush. After the last write-back of a tile the
-slice pulses ``tile_done``.
+The render macro's ``ce_in`` and ``we_in`` for a write cycle come from
+flip-flops, decided a cycle ahead from the reserved write cycle and from
+whether the word can change at all (the quad covers samples in it and the
+state lets a covered sample change). The word is then written even when
+the compare leaves it unchanged. The plan first wrote a word only when its
+content changed, which put the compare of all eight lanes and the OR of
+their change bits in front of the macros' control pins (117 ps short at
+placement, run 003). Whether the word did change is found a cycle later
+from registered copies, and only a changed word pulses ``touched_valid``
+with its slot, so a quad that only reads, or fails everywhere, still costs
+no flush. After the last write-back of a tile the slice pulses
+``tile_done``.
 
 The load port writes words from the spill engine (or the clear value) into
 a slot that is not rendering. The flush port reads words out of such a
