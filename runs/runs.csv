@@ -7,3 +7,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 006,depth_unit,synthesis,,,,,,,39448,first synthesis of the top; 36287 logic cells against the planned 16000 (ceiling 48000); SLVT 20.0%; banned 0.67%
 007,depth_unit,placement,-50.7,-14801.5,23.8,220303,,5793,38422,slice views from its placed database; strip region in place of channel blockages; overflow over the near row: the global router takes M7 away over a block whose abstract obstructs M6
 008,depth_unit,placement,16.3,0.0,23.7,,,,39964,flush select copied and flush word registered below each column; the W crossing read four cycles after flush_valid with one word held in the column registers; no congestion route
+009,depth_slice,placement,0.1,0.0,8.3,,,2560,23498,RTL with the bypass into the read register and the write decided a cycle ahead; 40 ps kit-update margin not reached

@@ -57,7 +57,13 @@ module depth_slice #(
   assign scan_out = 2'b00;
 
   // Input queue
-  localparam int ENTRY_BITS = 2 + 5 + 16 + 35 + 32 + 32 + 8 + 16 + 2;
+  // The rows that a quad covers are found on the way in, to keep the coverage
+  // OR off the port sequencer's issue decision.
+  localparam int ENTRY_BITS = 2 + 5 + 16 + 2 + 35 + 32 + 32 + 8 + 16 + 2;
+
+  logic [1:0]            quad_rows_covered;
+
+  assign quad_rows_covered = {|quad_coverage[15:8], |quad_coverage[7:0]};
 
   logic                  head_valid;
   logic [ENTRY_BITS-1:0] head_entry;
@@ -65,6 +71,7 @@ module depth_slice #(
   logic [1:0]            head_command;
   logic [4:0]            head_position;
   logic [15:0]           head_coverage;
+  logic [1:0]            head_rows_covered;
   logic [34:0]           head_depth;
   logic [31:0]           head_depth_dx;
   logic [31:0]           head_depth_dy;
@@ -78,16 +85,16 @@ module depth_slice #(
     .gclk         (gclk),
     .gclk_reset_n (gclk_reset_n),
     .push         (quad_valid),
-    .push_entry   ({quad_command, quad_position, quad_coverage, quad_depth, quad_depth_dx,
-                    quad_depth_dy, quad_stencil_reference, quad_tag, quad_slot}),
+    .push_entry   ({quad_command, quad_position, quad_coverage, quad_rows_covered, quad_depth,
+                    quad_depth_dx, quad_depth_dy, quad_stencil_reference, quad_tag, quad_slot}),
     .pop          (pop),
     .head_valid   (head_valid),
     .head_entry   (head_entry),
     .credit       (quad_credit)
   );
 
-  assign {head_command, head_position, head_coverage, head_depth, head_depth_dx,
-          head_depth_dy, head_stencil_reference, head_tag, head_slot} = head_entry;
+  assign {head_command, head_position, head_coverage, head_rows_covered, head_depth,
+          head_depth_dx, head_depth_dy, head_stencil_reference, head_tag, head_slot} = head_entry;
 
   // Port sequencer
   logic        read_valid;
@@ -98,6 +105,7 @@ module depth_slice #(
   logic        stage1_valid;
   logic        stage1_access;
   logic        stage1_pass;
+  logic        stage1_write;
   logic [1:0]  stage1_slot;
   logic [5:0]  stage1_address;
   logic        stage2_valid;
@@ -111,6 +119,7 @@ module depth_slice #(
   logic [5:0]  stage2_address;
   logic [7:0]  stage2_coverage;
   logic [7:0]  stage2_stencil_reference;
+  logic [7:0]  stage2_masked_reference;
   logic [15:0] stage2_tag;
   logic [2:0]  depth_function;
   logic        depth_write;
@@ -133,6 +142,7 @@ module depth_slice #(
     .head_command             (head_command),
     .head_position            (head_position),
     .head_coverage            (head_coverage),
+    .head_rows_covered        (head_rows_covered),
     .head_state_low           (head_depth_dx[16:0]),
     .head_state_high          (head_depth_dy[15:0]),
     .head_stencil_reference   (head_stencil_reference),
@@ -148,6 +158,7 @@ module depth_slice #(
     .stage1_valid             (stage1_valid),
     .stage1_access            (stage1_access),
     .stage1_pass              (stage1_pass),
+    .stage1_write             (stage1_write),
     .stage1_slot              (stage1_slot),
     .stage1_address           (stage1_address),
     .stage2_valid             (stage2_valid),
@@ -161,6 +172,7 @@ module depth_slice #(
     .stage2_address           (stage2_address),
     .stage2_coverage          (stage2_coverage),
     .stage2_stencil_reference (stage2_stencil_reference),
+    .stage2_masked_reference  (stage2_masked_reference),
     .stage2_tag               (stage2_tag),
     .depth_function           (depth_function),
     .depth_write              (depth_write),
@@ -215,8 +227,8 @@ module depth_slice #(
 
   // Compare stage
   logic [255:0] read_data;
+  logic         next_write_valid;
   logic         write_reserved;
-  logic         write_valid;
   logic [1:0]   write_slot;
   logic [5:0]   write_address;
   logic [255:0] write_word;
@@ -238,9 +250,10 @@ module depth_slice #(
     .stage2_address           (stage2_address),
     .stage2_coverage          (stage2_coverage),
     .stage2_stencil_reference (stage2_stencil_reference),
+    .stage2_masked_reference  (stage2_masked_reference),
     .stage2_tag               (stage2_tag),
-    .stage1_slot              (stage1_slot),
-    .stage1_address           (stage1_address),
+    .stage1_valid             (stage1_valid),
+    .stage1_write             (stage1_write),
     .lane_depths              (lane_depths),
     .read_data                (read_data),
     .depth_function           (depth_function),
@@ -252,8 +265,8 @@ module depth_slice #(
     .pass_operation           (pass_operation),
     .stencil_read_mask        (stencil_read_mask),
     .stencil_write_mask       (stencil_write_mask),
+    .next_write_valid         (next_write_valid),
     .write_reserved           (write_reserved),
-    .write_valid              (write_valid),
     .write_slot               (write_slot),
     .write_address            (write_address),
     .write_word               (write_word),
@@ -267,25 +280,27 @@ module depth_slice #(
 
   // Slot macros
   slice_memory memory (
-    .gclk           (gclk),
-    .gclk_reset_n   (gclk_reset_n),
-    .read_valid     (read_valid),
-    .read_slot      (read_slot),
-    .read_address   (read_address),
-    .read_data      (read_data),
-    .write_reserved (write_reserved),
-    .write_valid    (write_valid),
-    .write_slot     (write_slot),
-    .write_address  (write_address),
-    .write_word     (write_word),
-    .load_valid     (load_valid),
-    .load_slot      (load_slot),
-    .load_address   (load_address),
-    .load_data      (load_data),
-    .flush_valid    (flush_valid),
-    .flush_slot     (flush_slot),
-    .flush_address  (flush_address),
-    .flush_data     (flush_data)
+    .gclk               (gclk),
+    .gclk_reset_n       (gclk_reset_n),
+    .read_valid         (read_valid),
+    .read_slot          (read_slot),
+    .read_address       (read_address),
+    .read_data          (read_data),
+    .next_write_valid   (next_write_valid),
+    .next_write_slot    (stage1_slot),
+    .next_write_address (stage1_address),
+    .write_reserved     (write_reserved),
+    .write_slot         (write_slot),
+    .write_address      (write_address),
+    .write_word         (write_word),
+    .load_valid         (load_valid),
+    .load_slot          (load_slot),
+    .load_address       (load_address),
+    .load_data          (load_data),
+    .flush_valid        (flush_valid),
+    .flush_slot         (flush_slot),
+    .flush_address      (flush_address),
+    .flush_data         (flush_data)
   );
 
   // Checks
