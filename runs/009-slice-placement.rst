@@ -15,10 +15,9 @@ one of runs 004 and 005, run from synthesis with 6 threads. From the log::
 
 The placed slice meets setup at SS with ideal clocks, but with 0.1 ps
 where run 005 had 19.6 ps on the RTL before the bypass. The 40 ps margin
-that the plan keeps for the kit update is not there. The worst paths run
-from the stencil state registers of the sequencer's second stage into
-the macros' pins; that is the next thing to shorten. The placed netlist
-holds 23,498 cells.
+that the plan keeps for the kit update is not there. The report of the
+worst paths of this run was not kept, so the paths that set the 0.1 ps
+are not recorded here. The placed netlist holds 23,498 cells.
 
 .. list-table::
    :header-rows: 1
