@@ -36,7 +36,7 @@ and the runs named.
 | FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.48% | runs/009, runs/008 |
 | Slice starting utilization | 48% | 47.96% | runs/009, `make slice-check` |
 | Bench coverage, lines and branches | 90% | passed at both levels | `signoff run --only coverage`, before the last bench additions |
-| Mutants caught | 26 of 30, and 14 of 20 in control | passed at both levels, three survivors each | `signoff run --only mutants`; CI repeats it |
+| Mutants caught | 26 of 30, and 14 of 20 in control | passed at both levels: no survivor at the top, two at the slice | `make ci` on commit e81270e |
 
 Open: clock trees, routing, GDS and every check that needs them (timing with
 parasitics, power, IR drop, DRC, LVS, equivalence, crossings on the final
@@ -54,10 +54,10 @@ Each stands in `signoff/pending` with its reason. Also open:
   FIFOs are flip-flops.
 - The protocol models found four cases (review table, C1 to C4) whose
   testbench cases are not written yet.
-- Three mutants survived at each level. The top's three and one of the
-  slice's were answered by better tests. The slice's other two (a read
-  issued while its input queue is empty, and a queue entry's shift enable)
-  have no test that catches them yet.
+- Two slice mutants survive (a read issued while the input queue is
+  empty, and a queue entry's shift enable) with no test that catches them
+  yet. The earlier survivors, three at the top and one in the slice, were
+  answered by better tests.
 
 `LANES` is 8, as planned.
 
