@@ -94,7 +94,8 @@ scripts, and the other checks are those of ``signoff`` at each level.
        cycles per tile, below the rate.
      - serious
      - Each slice switches its render slot when the TILE_START leaves its
-       own queue, and forwarding entries carry the slot.
+       own queue, and the bypass into the read register matches on the
+       slot.
      - ``+test=workload`` (``quads_per_cycle`` at the chosen lane count),
        ``+test=tiles`` (other slices take the next tile while one slice
        is backlogged), ``model/spill_protocol.m``

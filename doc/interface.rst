@@ -704,12 +704,14 @@ reset is the top's synchronized ``gclk`` reset (active low, synchronous).
    * - ``touched_valid``, ``touched_slot``
      - out
      - 1, 2
-     - pulse with each write-back of a changed word, naming its slot
+     - pulse two cycles after each write-back that changed its word,
+       naming its slot
    * - ``tile_done``
      - out
      - 1
-     - pulse once per TILE_END, when the slice's last write-back of the
-       tile has been issued to its macro
+     - pulse once per TILE_END, after the slice's last write-back of the
+       tile has been issued to its macro and after every ``touched_valid``
+       pulse of the tile
    * - ``scan_enable``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 2, 2

@@ -165,11 +165,13 @@ state lets a covered sample change). The word is then written even when
 the compare leaves it unchanged. The plan first wrote a word only when its
 content changed, which put the compare of all eight lanes and the OR of
 their change bits in front of the macros' control pins (117 ps short at
-placement, run 003). Whether the word did change is found a cycle later
-from registered copies, and only a changed word pulses ``touched_valid``
-with its slot, so a quad that only reads, or fails everywhere, still costs
-no flush. After the last write-back of a tile the slice pulses
-``tile_done``.
+placement, run 003). Each lane's change flags are registered with the
+write and ORed in the next cycle, and only a changed word pulses
+``touched_valid`` with its slot, two cycles after its write-back. A quad
+that only reads, or fails everywhere, therefore still costs no flush. The
+slice pulses ``tile_done`` after the last write-back of a tile and after
+every ``touched_valid`` pulse of that tile, since the spill engine relies
+on that order.
 
 The load port writes words from the spill engine (or the clear value) into
 a slot that is not rendering. The flush port reads words out of such a
@@ -326,7 +328,7 @@ edge. Their pins are all on one side (M4), which faces the central logic
 column, so the west pair is mirrored about the y axis. The lower pair is
 mirrored about the x axis, so that the read-data pins of all four macros
 lie within 12.3 um of the line between the two macro rows, with the
-write-data pins 15 to 27 um from it. The read register, forwarding,
+write-data pins 15 to 27 um from it. The read register with its bypass,
 compare and merge sit in the logic column on that line. The width is two
 macros (66.5 um) and a logic column of 93.5 um. The height is two macros
 (93.6 um) and a band of 22.4 um along the south edge for the pins and
@@ -617,7 +619,11 @@ Budgets
      - clock to output of the scan flip-flop 110 ps, forwarding 25, 24-bit
        depth compare 320 (stencil in parallel), pass fan-out, merge and
        slot select 120, wire to the 1,024 write-data pins 90, macro setup
-       55 with its 10% derate, uncertainty 28, in all 748 of 943 ps
+       55 with its 10% derate, uncertainty 28, in all 748 of 943 ps as
+       first planned. The bypass took the 25 ps of forwarding out of the
+       loop, whose worst path at placement is now the read register,
+       one lane's depth compare and the write-data net to all four macros
+       (run 009)
    * - Flush of a fully touched tile, from its last quad
      - drain of the slice queues 4 x 4 = 16 cycles, 512 write beats at one
        per ``fclk`` cycle 512 x 1.25 / 0.943 = 679, last response 40

@@ -15,9 +15,18 @@ one of runs 004 and 005, run from synthesis with 6 threads. From the log::
 
 The placed slice meets setup at SS with ideal clocks, but with 0.1 ps
 where run 005 had 19.6 ps on the RTL before the bypass. The 40 ps margin
-that the plan keeps for the kit update is not there. The report of the
-worst paths of this run was not kept, so the paths that set the 0.1 ps
-are not recorded here. The placed netlist holds 23,498 cells.
+that the plan keeps for the kit update is not there. The worst path runs
+from the read register through one lane's 24-bit depth compare and a
+select with 24 loads to an INVx2 that drives the 24 fF write-data net to
+all four macros (83 ps), then the write-data multiplexer to ``wd_in``.
+By endpoint group the worst slacks were ``wd_in`` +0.1, read register
+(bypass) +60.1, plane setup +54.8, ``addr_in`` +171.8, interpolators
++208.1, ``ce_in`` +230.2 and ``we_in`` +404.7 ps. Repair stops at zero
+slack, so the placed figure mostly shows what global placement left. A
+trial outside the committed flow, with ``repair_timing -setup
+-setup_margin 40`` on the same netlist, reached +40.4 ps with TNS 0 and no
+banned cells; it is not in ``flow/slice/place.tcl`` yet, and its area and
+hold were not recorded. The placed netlist holds 23,498 cells.
 
 .. list-table::
    :header-rows: 1
