@@ -249,6 +249,41 @@ The slot is handed over at the last write response, not at the last
 read-out, because an ``fclk`` reset repeats an interrupted flush from its
 slot, which must still hold the flushed tile.
 
+Tile order and grants
+~~~~~~~~~~~~~~~~~~~~~
+
+The spill protocol model could not be written without the following
+rules, and the RTL follows them.
+
+Granted tiles enter a four-entry queue in the order of their TILE_STARTs.
+A slice's ``tile_done`` always belongs to the oldest tile in the queue that
+the slice has not yet reported, and the oldest tile retires once all eight
+slices have reported it. It is then flushed, or retired without a flush if
+a later tile kept its slot (A, A). A TILE_START that finds the queue full
+waits for its grant, and the distributor holds everything behind it, so
+the queue can never overflow however many TILE_ENDs are outstanding.
+
+Loads are decided and completed one at a time in the order of their
+TILE_STARTs, and flushes start one at a time in the order of their tile
+ends. An ``fclk`` reset therefore repeats at most one flush. A finished
+load, a clear fill, a kept slot or a reused slot waits in one prepared-slot
+register, and a TILE_START is granted with that slot. The grant never looks
+up the tile number, because with A, A, A two prepared slots of one tile can
+exist at once and only the order tells them apart (model case 2).
+
+The tile that a named next tile is compared with for a keep is the tile of
+the TILE_START that named it, even while that TILE_START still waits for
+its grant. A slot can therefore be kept for several tile starts in a row
+(model case 3). When two flushes of one tile are pending or running, only
+the newer one can be reused.
+
+An invalidate walks again every translation that no transfer has used yet.
+A running flush and a load whose reads have been issued count as used, and
+the acknowledge waits for them. After a ``gclk`` reset, an invalidate that
+is still requested is acknowledged only once the crossings have reopened,
+that is, once every AXI response outstanding from before the reset has been
+discarded (model case 1).
+
 Clocks, resets and crossings
 ----------------------------
 

@@ -26,9 +26,10 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 
 # Synthesis leaves weak drivers on long nets of the read-modify-write loop and
-# the interpolators, so setup is repaired once the wires are known
+# the interpolators, so setup is repaired once the wires are known. The 40 ps
+# margin is kept for the kit update, which raises wire capacitance.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -303,19 +303,29 @@ module depth_slice #(
     .flush_data         (flush_data)
   );
 
+  // Flops start at random values in simulation, so the checks wait for the
+  // first reset; synthesis removes this flop with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge gclk) begin
+    if (!gclk_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   // A word read in cycle t is in the compare stage in cycle t+2, and with
   // eight lanes that cycle holds the render port for its write-back.
-  assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+  assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
     !$past(read_valid, 2) ||
     (stage2_valid && stage2_access && !stage2_pass &&
      stage2_slot == $past(read_slot, 2) && stage2_address == $past(read_address, 2) &&
      (PASSES > 1 || write_reserved)));
 
   // Loads and flushes go to slots that are not rendering.
-  assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+  assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
     !(load_valid && rendering && load_slot == render_slot));
-  assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+  assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
     !(flush_valid && rendering && flush_slot == render_slot));
 
 endmodule

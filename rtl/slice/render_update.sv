@@ -195,12 +195,22 @@ module render_update #(
     end
   end
 
+  // Flops start at random values in simulation, so the checks wait for the
+  // first reset; synthesis removes this flop with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge gclk) begin
+    if (!gclk_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   // Every word that changes has its write-back planned, and a planned
   // write-back falls in a cycle that holds the render port.
-  assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+  assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
     !(write_reserved && (|word_changes) && !$past(next_write_valid)));
-  assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+  assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
     !($past(next_write_valid) && !write_reserved));
 
 endmodule

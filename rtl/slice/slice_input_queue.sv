@@ -68,10 +68,20 @@ module slice_input_queue #(
   assign head_valid = count != 3'd0;
   assign head_entry = entries[0];
 
+  // Flops start at random values in simulation, so the checks wait for the
+  // first reset; synthesis removes this flop with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge gclk) begin
+    if (!gclk_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The distributor sends only with a credit, so a full queue takes nothing.
-  assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+  assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
     !(push && count == 3'(DEPTH)));
-  assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+  assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
     !(pop && !head_valid));
 
 endmodule

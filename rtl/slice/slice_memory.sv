@@ -170,27 +170,37 @@ module slice_memory (
     end
   end
 
+  // Flops start at random values in simulation, so the checks wait for the
+  // first reset; synthesis removes this flop with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge gclk) begin
+    if (!gclk_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   // The compare stage writes a planned word in the cycle after its read
   // data was registered, on the pins of that word's own macro.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : write_checks
-    assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+    assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
       !render_write[slot] ||
       (write_reserved && write_slot == 2'(slot) && chip_enable[slot] && write_enable[slot] &&
        address[slot] == write_address && write_data[slot] == write_word));
   end
 
   // The bypass sees every write-back to the word of the pending read.
-  assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+  assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
     !(read_pending && (|render_write) && {write_slot, write_address} == $past({read_slot, read_address})) ||
     bypass);
 
   // Each macro serves one port a cycle, and a load never meets a flush.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : port_checks
-    assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+    assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
       32'(render_access[slot]) + 32'(load_access[slot]) + 32'(flush_access[slot]) <= 1);
   end
-  assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+  assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
     !(read_valid && write_reserved));
 
 endmodule

@@ -325,14 +325,24 @@ module slice_sequencer
     end
   end
 
+  // Flops start at random values in simulation, so the checks wait for the
+  // first reset; synthesis removes this flop with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge gclk) begin
+    if (!gclk_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   // The second pass over a word follows its first in the next cycle, where
   // it finds the first pass's merged samples.
-  assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+  assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
     !(stage2_valid && stage2_access && stage2_pass) ||
     ($past(stage2_valid) && $past(stage2_access) && !$past(stage2_pass) &&
      $past(stage2_address) == stage2_address && $past(stage2_slot) == stage2_slot));
-  assert property (@(posedge gclk) disable iff (!gclk_reset_n)
+  assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
     !(result_credit && result_credits == RESULT_CREDITS));
 
 endmodule
