@@ -11,7 +11,8 @@ include model/model.mk
 -include scripts/checks.mk
 -include scripts/targets.mk
 
-.PHONY: help ci ci-slice-place ci-slice-early ci-slice-floorplan ci-slice-signoff ci-unit-signoff
+.PHONY: help ci ci-slice-place ci-slice-early ci-slice-floorplan ci-slice-signoff ci-unit-signoff \
+	ci-unit-coverage ci-slice-coverage
 
 help:
 	@echo "make ci            continuous-integration checks (the README's test command)"
@@ -35,6 +36,13 @@ ci-slice-signoff:
 
 ci-unit-signoff:
 	signoff run signoff/depth_unit.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/unit_signoff
+
+# Line and branch coverage over every bench run, from RTL freeze on
+ci-unit-coverage:
+	signoff run signoff/depth_unit.toml --only coverage -j 3 --out build/ci/unit_coverage
+
+ci-slice-coverage:
+	signoff run signoff/depth_slice.toml --only coverage -j 3 --out build/ci/slice_coverage
 
 # Layout pictures for the documents, from the placed databases
 .PHONY: doc-images

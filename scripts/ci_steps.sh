@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Continuous-integration steps: each is a make target, run in three parallel lanes.
+# Continuous-integration steps: each is a make target, run in four parallel lanes.
 # Prints one line per step and the closing count; exits non-zero on any failure.
 set -u
 cd "$(dirname "$0")/.."
@@ -34,7 +34,11 @@ unit=$!
 run_lane slice ci-slice-signoff &
 slice=$!
 
-wait "$physical" "$unit" "$slice"
+# Coverage lane: line and branch coverage of the bench at both levels
+run_lane coverage ci-unit-coverage ci-slice-coverage &
+coverage=$!
+
+wait "$physical" "$unit" "$slice" "$coverage"
 
 cat "$log_dir"/lane_*.txt
 if ls "$log_dir"/lane_*.tail >/dev/null 2>&1; then
@@ -43,7 +47,7 @@ fi
 
 passed=$(cat "$log_dir"/lane_*.txt | grep -c '^PASS' || true)
 failed=$(cat "$log_dir"/lane_*.txt | grep -c '^FAIL' || true)
-expected=7
+expected=9
 skipped=$((expected - passed - failed))
 if [ "$skipped" -gt 0 ]; then
   echo "$skipped steps not reached because an earlier step of their lane failed"
