@@ -8,3 +8,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 007,depth_unit,placement,-50.7,-14801.5,23.8,220303,,5793,38422,slice views from its placed database; strip region in place of channel blockages; overflow over the near row: the global router takes M7 away over a block whose abstract obstructs M6
 008,depth_unit,placement,16.3,0.0,23.7,,,,39964,flush select copied and flush word registered below each column; the W crossing read four cycles after flush_valid with one word held in the column registers; no congestion route
 009,depth_slice,placement,0.1,0.0,8.3,,,2560,23498,RTL with the bypass into the read register and the write decided a cycle ahead; 40 ps kit-update margin not reached
+020,depth_slice,placement,40.8,0.0,9.4,0,,2859,23926,setup repair with a 40 ps margin for the kit update; 256 more inverters from ABC on the macro read multiplexer after the slice checks were gated by reset
