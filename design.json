@@ -87,7 +87,8 @@
       "+test=reset_fclk",
       "+test=reset_rclk",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=counterexamples"
     ]
   },
   "spec": "doc/interface.rst",

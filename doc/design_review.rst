@@ -168,8 +168,11 @@ scripts, and the other checks are those of ``signoff`` at each level.
      - Forwarding by address alone carries tile N's write into tile N+1.
      - minor
      - The bypass into the read register matches on slot and word.
-     - ``model/rmw_pipeline.m`` (two-deep forwarding, see S3),
-       ``+test=tiles`` (tile boundary)
+     - ``+test=tiles`` (tile boundary). ``model/rmw_pipeline.m`` models
+       the bypass, but with the slot left out of the match it found no
+       error either, because a tile's first read comes at least three
+       cycles after the last read of the tile before; no check here would
+       fail if the slot were dropped from the match
    * - m13
      - A quad that only reads marks its slice touched.
      - minor
@@ -221,10 +224,9 @@ scripts, and the other checks are those of ``signoff`` at each level.
      - No write-back is held beyond one cycle: the write of the cycle
        after a read is bypassed into the read register, and nothing else
        is forwarded.
-     - ``+test=tiles`` (A, B, A with short tiles), ``+test=random``.
-       ``model/rmw_pipeline.m`` checks the two-deep forwarding with
-       expiry that the plan first had, and found its older entry never
-       valid at 8 lanes; the bypass that replaced it is not modelled
+     - ``+test=tiles`` (A, B, A with short tiles), ``+test=random``,
+       ``model/rmw_pipeline.m`` (the bypass into the read register, with
+       refills and re-rendered slots)
    * - S4
      - The first tile of a pass is loaded from L2 before the previous
        pass's flush of the same tile is written.
@@ -252,20 +254,24 @@ scripts, and the other checks are those of ``signoff`` at each level.
    * - C1
      - The protocol model: an invalidate pending over a ``gclk`` reset is
        taken again and acknowledged while a read of the old page is still
-       outstanding in the fabric.
+       outstanding in the fabric. The RTL did the same in the testbench
+       case.
      - serious
      - The acknowledge waits until every response from before the reset
-       has been discarded (interface, Page table and mapping cache).
-     - ``model/spill_protocol.m``. The testbench case of the models
-       document is not written yet, so the RTL is not shown to follow
-       the rule (open)
+       has been discarded (interface, Page table and mapping cache). The
+       spill engine holds it while its crossings are closed, and they
+       reopen only after the ``fclk`` side has drained.
+     - ``model/spill_protocol.m``, ``+test=counterexamples`` (the load's
+       read data held by the fabric over a four-cycle ``gclk`` reset)
    * - C2
      - The protocol model: a grant that looks up the tile number gives
        the second of A, A, A (the third from the clear value) the cleared
        slot.
      - serious
      - Grants come from a queue of prepared slots in tile-start order.
-     - ``model/spill_protocol.m``. Testbench case not written yet (open)
+     - ``model/spill_protocol.m``, ``+test=counterexamples`` (the second
+       TILE_START waits on a full slice queue while the third tile's clear
+       fill finishes)
    * - C3
      - The protocol model: a keep match made only against the slot in
        RENDER misses a TILE_START that still waits for its grant, and
@@ -273,7 +279,9 @@ scripts, and the other checks are those of ``signoff`` at each level.
      - serious
      - The load is compared with the tile of the TILE_START that named
        it, granted or not.
-     - ``model/spill_protocol.m``. Testbench case not written yet (open)
+     - ``model/spill_protocol.m``, ``+test=counterexamples`` (the first
+       tile of a pass, and A, A, A, each waiting on a full slice queue,
+       with no AXI read of the kept tile)
    * - C4
      - The protocol model: ``tile_done`` raised when TILE_END leaves the
        sequencer lets a flush read a word before its last write-back.
@@ -281,5 +289,5 @@ scripts, and the other checks are those of ``signoff`` at each level.
      - ``tile_done`` follows the tile's last write-back, as the
        partition ports specify.
      - ``model/rmw_pipeline.m``, ``+test=tiles`` (a tile ending with
-       quads queued in one slice). The case with a lone partial quad is
-       not written yet (open)
+       quads queued in one slice), ``+test=counterexamples`` (a lone
+       one-row quad with TILE_END right behind it, in each slice)

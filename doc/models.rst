@@ -6,10 +6,11 @@ easiest to get wrong. ``model/spill_protocol.m`` holds the messages of the
 spill protocol: slot roles, tile starts and ends, flushes, loads,
 translations, the invalidate, the AXI channels and the reset of each clock
 domain. ``model/rmw_pipeline.m`` follows one slice's read-modify-write
-pipeline cycle by cycle, with its slot table and forwarding register. Both
-are kept at the smallest size at which requests collide. What they found
-and what had to be decided to write them is listed below, and each
-counterexample has a testbench case.
+pipeline cycle by cycle, with its slot table, the bypass into the read
+register and the ``touched_valid`` and ``tile_done`` pulses. Both are kept
+at the smallest size at which requests collide. What they found and what
+had to be decided to write them is listed below, and each counterexample
+has a testbench case.
 
 Running the models
 ------------------
@@ -42,13 +43,16 @@ answers" is checked. Idle fields are undefined in both models.
      - 163 s
      - No error found
    * - ``rmw_pipeline``
-     - 2,385,513
-     - 8,039,620
-     - 7 s
+     - 8,462,911
+     - 20,495,850
+     - 43 s
      - No error found
 
 Generating and compiling both verifiers takes about another 30 s, and the
-whole target took 3 min 21 s.
+whole target took 3 min 21 s with the pipeline model's earlier form. The
+pipeline model as it stands was measured on its own with two threads
+(``make model MODEL_NAMES=rmw_pipeline MODEL_THREADS=2``), which took 48 s
+including its generation and compilation.
 
 Spill protocol model
 --------------------
@@ -212,29 +216,36 @@ Read-modify-write pipeline model
 
 The model follows one slice at eight lanes, one rule firing per
 ``gclk`` cycle, with the input queue, the port sequencer, the two read
-stages, the compare stage, the forwarding register, the render slot and
-the spill engine's view of each slot (loaded, rendering, ended, done,
-flushed). The distributor and the spill engine act between cycles: commands
-enter the queue at any time, and the engine flushes a slot as soon as
-``tile_done`` allows it and refills it at once, which is the fastest they
-can be.
+stages, the compare stage, the bypass into the read register, the
+``touched_valid`` and ``tile_done`` registers, the render slot, and the
+spill engine's view of each slot (loaded, rendering, ended, done, flushed)
+with its touched bit. The distributor and the spill engine act between
+cycles: commands enter the queue at any time, and the engine flushes a
+slot as soon as ``tile_done`` allows it and refills it at once, which is
+the fastest they can be.
 
-The port timing is as follows. A read issued in cycle t sees every write
-up to cycle t-1 and reaches the compare stage in cycle t+2. The compare
-picks the newer matching forwarding entry, then the older one, then the
-read data. A changed word is written in the same cycle and pushed into the
-forwarding register, which shifts every cycle. The port reads in every
-cycle that is not the write cycle of the read two cycles earlier, and that
-cycle is kept for the write even when the word does not change. A full
-quad therefore reads in t and t+1 and writes in t+2 and t+3. A partial
-quad reads in t and writes in t+2, and the next quad's read goes into
-t+1. TILE_START and TILE_END take no cycle of the sequencer, so the first
-read of a tile can follow the last read of the previous tile directly.
+The port timing is that of the RTL. A read issued in cycle t sees every
+write up to cycle t-1, is registered in t+1 and reaches the compare stage
+in t+2. When the compare stage writes the word of that read in t+1, the
+write word is taken into the read register instead of the macro's data,
+and nothing is held past t+1. The port reads in every cycle that is not
+the compare cycle of a read two cycles earlier. A full quad therefore
+reads in t and t+1 and writes in t+2 and t+3, and a partial quad reads in
+t and writes in t+2, with the next quad's read in t+1.
+
+The write of a word is decided a cycle ahead from the state alone: every
+word of a quad whose state lets a sample change (``write_possible``) is
+written back in its compare cycle, changed or not, and the words of other
+quads are not written. Only a word that changes sends ``touched_valid``,
+two cycles after its write-back. TILE_END goes down the two stages as a
+marker in its own issue cycle, without a read, and ``tile_done`` follows
+it by the same two cycles. TILE_START takes no cycle in the model.
 
 Word values are abstracted to counters. Every write of a changed word and
-every refill takes a new value, so a stale value never equals the latest.
-A reference keeps the latest value of each word of each slot, and a
-refill count per slot.
+every refill takes a new value, so a stale value never equals the latest,
+and a word written unchanged keeps its value. A reference keeps the latest
+value of each word of each slot, and each slot keeps the values of its
+last refill.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -242,13 +253,17 @@ refill count per slot.
    * - Property
      - Checked as
    * - Every compare sees the latest write
-     - the forwarded or read value equals the reference's latest value of
+     - the read or bypassed value equals the reference's latest value of
        the word in its slot
-   * - No stale entry after a refill
-     - a matching entry was written since the slot's last refill
    * - No write after ``tile_done``
-     - every write-back goes to a slot whose tile has not reported
-       ``tile_done`` (or whose slot is kept)
+     - every write-back, changed or not, goes to a slot whose tile has not
+       reported ``tile_done`` (or whose slot is kept)
+   * - ``touched_valid`` before ``tile_done``
+     - no ``touched_valid`` names a slot whose tile has reported
+       ``tile_done``
+   * - An untouched slot is unchanged
+     - a slot flushed without its touched bit holds exactly the words of
+       its last refill, so skipping its write-back loses nothing
    * - No flush or refill under a read
      - no read of the slot is in the pipeline when it is flushed or
        refilled
@@ -271,7 +286,8 @@ refill count per slot.
      - 3, each in a loaded slot or keeping the previous one (A, A)
      - unbounded
    * - Quads per tile
-     - 0 to 2, each full, upper row only or lower row only
+     - 0 to 2, each full, upper row only or lower row only, with or
+       without ``write_possible``
      - any
    * - Input queue
      - 4 commands
@@ -282,40 +298,60 @@ What it leaves out
 
 The model leaves out four lanes, at which a word's compare takes two
 cycles. It also leaves out the interpolation, the tests and the merge (a
-compare only decides whether its word changes), STATE, the result path,
-and the cycle-level timing of the load and flush ports, which move a whole
-slot between two cycles.
+compare only decides whether its word changes), the result path and its
+credits, and the cycle-level timing of the load and flush ports, which
+move a whole slot between two cycles. STATE is folded into each quad as
+its ``write_possible`` flag, so the state may change between any two
+quads. The slice spends a cycle on TILE_START and on STATE, and holds STATE
+behind an operation in the first stage, which only removes cases. The
+spill engine's own latency from ``tile_done`` to the first flush read is
+left out, so the model flushes earlier than the unit can.
 
 Decisions
 ~~~~~~~~~
 
-1. ``tile_done`` is pulsed once the tile's last write-back cycle has
-   passed, that is, when no read of the tile remains in the two read
-   stages. A ``touched_valid`` pulse goes with each write, so it always
-   comes before the tile's ``tile_done`` (case 4 below).
-2. The sequencer may pass TILE_START and TILE_END without spending a
-   cycle. The model covers that, and an RTL that spends cycles on them
-   only removes cases.
-3. Forwarding must match on slot and word. Without the slot, a tile start
-   into another slot takes the previous tile's write (seeded run
-   ``address_only``). Clearing the register at TILE_START is no
-   substitute, because the write that must not be forwarded happens after
-   the TILE_START has passed.
-4. At eight lanes the older forwarding entry is never valid in a compare
-   cycle: a read in cycle t means no write in t, and the compare in t+2
-   sees the writes of t+1 and t. A run with the older entry ignored, and a
-   run that asserts it is never valid when a compare happens, both found
-   no error over the full state space. The second stage of the register
-   is therefore needed only if four lanes are built, and could be left out
-   of the read-modify-write loop at eight lanes.
+1. ``tile_done`` follows the TILE_END marker out of the compare stage by
+   the two register stages that ``touched_valid`` takes after its
+   write-back, so it comes after every write-back and every touched pulse
+   of its tile (case 4 below). One stage less still works, because the
+   spill engine then takes ``tile_done`` and the last ``touched_valid`` at
+   the same edge (seeded run ``short_done``). Raised while the marker is in
+   the compare stage (``compare_done``), it lets a flush skip a slice whose
+   last change has not been reported yet.
+2. A word written unchanged must not mark its slot touched, and need not:
+   it writes the value that the slot already holds.
+3. The bypass matches on slot and word. Because TILE_END takes an issue
+   cycle, the first read of a tile comes at least three cycles after the
+   last read of the tile before and finds that tile's last write in the
+   macro, so a match on the word alone also found no error (seeded run
+   ``word_only``). The slot is kept in the match, which costs two bits of
+   the compare, because a sequencer that let a read follow TILE_END
+   directly would need it.
+4. An earlier form of this model, with the plan's two-deep forwarding
+   register, found its older entry never valid in a compare cycle at eight
+   lanes, because a read in cycle t means no write in t. That is why the
+   RTL has only the one-cycle bypass.
 
 Counterexamples and testbench cases
 -----------------------------------
 
 The model runs found the following counterexamples. Each is fixed in the
-models as stated above, and each is a testbench case. Tile numbers are
-examples, with tile 4 on a present page whose entry is not in the cache
-at the start.
+models as stated above, and each is a case of the testbench run
+``+test=counterexamples``, which checks the expected outcome against the
+reference model (results, L2 image, write bursts and loads) and with
+explicit checks of its own. Tile numbers are examples, with tile 4 on a
+present page whose entry is not in the cache at the start.
+
+In the unit a TILE_START is granted as soon as it reaches the
+distributor's head and its tile is prepared, before it has a credit from
+every slice, and the next tile's load or clear fill starts with that
+grant. The run therefore holds back the TILE_START's issue to the slices
+rather than its grant: it holds ``result_ready`` low until slice 5 has
+taken five quads (its four collector entries and the result register),
+queues three more behind them and a TILE_END, so that the slice's queue is
+full and the TILE_START behind waits for its credit for 800 cycles. The
+run checks that no command after the one behind that TILE_START is taken
+meanwhile.
 
 1. Invalidate across a ``gclk`` reset. TILE_START(4 from memory, no next).
    The page walk for page 1 returns the entry as present, the load's first
@@ -330,7 +366,16 @@ at the start.
    has discarded it, and no AXI access to the old page follows the
    acknowledge. The model found this with the walk's data returning
    between the rewrite and the invalidate's arrival in ``gclk``, which
-   leads to the same state.
+   leads to the same state. In the run the fabric holds every read burst
+   of the load (six outstanding), the invalidate must not be acknowledged
+   in the 20 ``rclk`` cycles before the reset nor in the 60 after it, and
+   once the data is released the acknowledge must find no read burst left
+   in the fabric and no read beat after it. Tile 4 then starts again from
+   memory and must get the clear value of the reset configuration with no
+   AXI access to the old page. The RTL failed this case. It acknowledged
+   less than 60 ns after the reset had ended, with all six bursts held,
+   so the spill engine now counts closed crossings as a translation in
+   use.
 2. Grant by tile number. TILE_START(4 from the clear value, next 4 from
    memory), quads in every slice that write depth, TILE_END. The load of
    the second 4 keeps the slot. TILE_START(4 from memory, next 4 from the
@@ -339,7 +384,12 @@ at the start.
    another slot. Expected: the second 4's quads see the first 4's depth
    (its grant takes the kept slot), and the third 4 starts from the clear
    value. A grant that looks up tile 4 can give the second 4 the cleared
-   slot.
+   slot. In the run the second 4 repeats the first 4's quads with EQUAL and
+   depth writes off, so every covered sample must pass, the third 4's
+   quads must pass EQUAL against ``CLEAR_DEPTH``, and tile 4 must not be
+   read from L2. In a trial on a copy of the RTL whose distributor took
+   the slot at the TILE_START's issue instead of at its grant, the case
+   failed.
 3. Keep before grant. TILE_START(4 from the clear value, next 4 from
    memory) as the first tile of a pass, with its grant held back as in
    case 2 until the clear fill has finished and the next 4's translation
@@ -348,7 +398,11 @@ at the start.
    without an AXI read. Comparing only with the slot in RENDER misses the
    match, because the first 4's slot is still READY, and reads the old
    image from L2. The same happens for the third 4 of A, A, A when it is
-   decided while the second 4 waits for its grant.
+   decided while the second 4 waits for its grant. The run does both forms
+   on tile 9, the first tile of a pass whose only earlier tile stalls
+   slice 5, then A, A, A with the second 9 waiting. The second and third 9
+   repeat every earlier quad with EQUAL, so every covered sample must pass,
+   and tile 9 must not be read from L2.
 4. ``tile_done`` before the last write-back. In one slice, TILE_START, one
    quad covering only the lower row of its position with a depth that
    passes, and TILE_END directly behind it, with no quads in the other
@@ -357,14 +411,25 @@ at the start.
    when TILE_END leaves its sequencer does so one cycle after the quad's
    read and one cycle before its write, and the flush can read the old
    word (the model flushed right after ``tile_done``). At slice level,
-   ``tile_done`` must never precede a write-back of its tile.
+   ``tile_done`` must never precede a write-back of its tile. The run
+   renders a chain of eight tiles, each named by the one before, with one
+   quad in slice k of tile k, alternately on the lower and the upper row,
+   and TILE_END right behind it. Each flushed word must carry the quad's
+   interpolated depth. In the unit the spill engine takes several cycles
+   from ``tile_done`` to its first flush read, so a slice that raised
+   ``tile_done`` when TILE_END left its sequencer would not let the flush
+   read the old word. Its flush would be skipped as untouched instead,
+   because its ``touched_valid`` comes later, and in a trial on a copy of
+   the RTL with that fault the case failed that way.
 
 Seeded faults
 -------------
 
 Each run below checked a copy of a model with one fault put in by hand,
 to see that the model catches it. The committed models hold none of these
-edits, since rumur has no preprocessor switch to keep them behind.
+edits, since rumur has no preprocessor switch to keep them behind. The
+pipeline model's runs used two threads, and the number of states explored
+before an error varies from run to run with them.
 
 .. list-table:: Spill protocol model
    :header-rows: 1
@@ -444,39 +509,29 @@ edits, since rumur has no preprocessor switch to keep them behind.
      - Edit
      - Reported
      - Sequence found
-   * - ``no_forward``
-     - no forwarding
-     - ``compare misses the latest write to its word`` (577 states)
-     - two upper-row quads at one position in a row; the second read is
-       in the free cycle and misses the first write
-   * - ``address_only``
-     - entries match on word alone
-     - ``compare misses the latest write to its word`` (6,159 states)
-     - a tile in slot 1 ending with an upper-row quad, then a tile in slot
-       0 with a full quad at the same position; its first read follows the
-       upper-row read by one cycle and takes slot 1's write
-   * - ``tile_match``
-     - entries match only within the tile that wrote them
-     - ``compare misses the latest write to its word`` (3,072 states)
-     - a lower-row quad, TILE_END with the slot kept, and a lower-row quad
-       of the same tile again (A, A); the new tile's read needs the old
-       tile's write
-   * - ``no_expire``
-     - the register shifts only on a write, so entries do not expire (the
-       clock then stops once the pipeline is empty)
-     - ``stale entry used after a refill`` (14,839 states)
-     - writes in slot 0, TILE_END, flush and refill of the slot, and a new
-       tile in it with a full quad at the same position; the last write
-       before the refill is still in the register
+   * - ``no_bypass``
+     - no bypass into the read register
+     - ``compare misses the latest write to its word`` (760 states)
+     - two lower-row quads at one position in a row; the second read
+       follows the first by one cycle and misses its write
+   * - ``word_only``
+     - the bypass matches on the word alone
+     - No error found (8,462,911 states)
+     - see decision 3 of the pipeline model
    * - ``naive_done``
      - ``tile_done`` when TILE_END leaves the sequencer
-     - ``flush of a slot with a read in flight`` (92 states)
+     - ``flush of a slot with a read in flight`` (923 states)
      - case 4 above
-   * - ``no_older``
-     - older entry ignored
-     - No error found (2,385,513 states)
-     - see decision 4 of the pipeline model
-   * - ``older_never``
-     - assertion that the older entry is never valid in a compare cycle
-     - No error found (2,385,513 states)
-     - see decision 4 of the pipeline model
+   * - ``short_done``
+     - ``tile_done`` one register stage after the marker's compare
+     - No error found (9,161,129 states)
+     - see decision 1 of the pipeline model
+   * - ``compare_done``
+     - ``tile_done`` when the marker is in the compare stage
+     - ``untouched slot holds a changed word`` (14,598 states)
+     - a lone upper-row quad that changes its word, then TILE_END; the
+       slot is flushed before its ``touched_valid`` arrives
+   * - ``no_touched``
+     - no ``touched_valid``
+     - ``untouched slot holds a changed word`` (59,731 states)
+     - any tile with a changed word

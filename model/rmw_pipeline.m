@@ -6,49 +6,41 @@ const
   TILE_LIMIT : 3;
   QUAD_LIMIT : 2;
   QUEUE_DEPTH : 4;
-  END_DEPTH : TILE_LIMIT;
   VALUE_LIMIT : 24;
 
 type
   SlotIndex : 0..SLOT_COUNT - 1;
   Word : 0..WORD_COUNT - 1;
   Value : 0..VALUE_LIMIT;
-  TileNumber : 1..TILE_LIMIT;
-  Generation : 0..TILE_LIMIT;
 
   Command : enum { TILE_START, QUAD, TILE_END };
   QuadKind : enum { FULL_QUAD, UPPER_ROW, LOWER_ROW };
   SlotState : enum { LOADED, RENDER, ENDED, DONE, FLUSHED };
 
-  -- tile is the stream's tile number, carried for the tile_done drain
+  -- writes is the write_possible of the state in force for a quad; keep
+  -- means that the next tile start names the same tile (A, A)
   Message : record
     command : Command;
     slot : SlotIndex;
     kind : QuadKind;
-    tile : TileNumber;
+    writes : boolean;
     keep : boolean;
   end;
 
-  Read : record
+  -- a word's read, or the TILE_END marker that carries no read
+  Operation : record
     valid : boolean;
+    marker : boolean;
     slot : SlotIndex;
     word : Word;
     data : Value;
-    tile : TileNumber;
+    writes : boolean;
+    keep : boolean;
   end;
 
-  -- generation is the slot's refill count at the write, for checking only
-  Entry : record
+  Pulse : record
     valid : boolean;
     slot : SlotIndex;
-    word : Word;
-    data : Value;
-    generation : Generation;
-  end;
-
-  PendingEnd : record
-    slot : SlotIndex;
-    tile : TileNumber;
     keep : boolean;
   end;
 
@@ -64,28 +56,30 @@ var
   queue : array [0..QUEUE_DEPTH - 1] of Message;
   count : 0..QUEUE_DEPTH;
   render_slot : SlotIndex;
-  render_tile : TileNumber;
   quad_active : boolean;
   quad_kind : QuadKind;
+  quad_writes : boolean;
   next_word : Word;
-  ends : array [0..END_DEPTH - 1] of PendingEnd;
-  end_count : 0..END_DEPTH;
 
-  -- pipeline: near was issued last cycle, far two cycles ago and compares now
-  near : Read;
-  far : Read;
+  -- near was issued last cycle and its read is registered now, far was
+  -- issued two cycles ago and is in the compare stage
+  near : Operation;
+  far : Operation;
 
-  -- forwarding: write-backs of the last cycle and of the one before
-  newer : Entry;
-  older : Entry;
+  -- touched_valid and tile_done, two register stages after the compare
+  touched_first : Pulse;
+  touched_second : Pulse;
+  done_first : Pulse;
+  done_second : Pulse;
 
   -- render macros and the spill engine's view of them
   macro : array [SlotIndex] of array [Word] of Value;
   slot_state : array [SlotIndex] of SlotState;
+  touched : array [SlotIndex] of boolean;
+  loaded : array [SlotIndex] of array [Word] of Value;
 
   -- reference
   latest : array [SlotIndex] of array [Word] of Value;
-  generation : array [SlotIndex] of Generation;
   next_value : Value;
 
 function fresh () : Value;
@@ -102,7 +96,6 @@ end;
 procedure push (command : Command);
 begin
   queue[count].command := command;
-  queue[count].tile := started;
   count := count + 1;
 end;
 
@@ -115,20 +108,26 @@ begin
   count := count - 1;
 end;
 
-function in_flight (tile : TileNumber) : boolean;
+function word_operation (operation : Operation) : boolean;
 begin
-  return (near.valid & near.tile = tile) | (far.valid & far.tile = tile);
+  return operation.valid & !operation.marker;
 end;
 
 function slot_in_flight (s : SlotIndex) : boolean;
 begin
-  return (near.valid & near.slot = s) | (far.valid & far.slot = s);
+  return (word_operation(near) & near.slot = s) | (word_operation(far) & far.slot = s);
 end;
 
 function busy () : boolean;
 begin
   return count > 0 | quad_active | near.valid | far.valid
-       | newer.valid | older.valid | end_count > 0;
+       | touched_first.valid | touched_second.valid | done_first.valid | done_second.valid;
+end;
+
+procedure clear_pulse (var pulse : Pulse);
+begin
+  undefine pulse;
+  pulse.valid := false;
 end;
 
 -- Distributor
@@ -151,19 +150,21 @@ ruleset s : SlotIndex do
   end;
 end;
 
-ruleset kind : QuadKind do
+-- A STATE command is folded into the quads: each quad carries the
+-- write_possible of its state. The slice spends a cycle on STATE, which only
+-- removes cases.
+ruleset kind : QuadKind; writes : boolean do
   rule "quad"
     in_tile & quads < QUAD_LIMIT & room()
   ==>
   begin
     push(QUAD);
     queue[count - 1].kind := kind;
+    queue[count - 1].writes := writes;
     quads := quads + 1;
   end;
 end;
 
--- keep means that the next tile start names the same tile, which keeps the
--- slot (A, A), so this tile is not flushed.
 ruleset keep : boolean do
   rule "tile end"
     in_tile & room() & (keep -> started < TILE_LIMIT)
@@ -177,7 +178,8 @@ ruleset keep : boolean do
   end;
 end;
 
--- Spill engine, flushing and refilling as early as tile_done allows
+-- Spill engine, flushing and refilling as early as tile_done allows. A slot
+-- that is not touched is not written back, so it must still hold its load.
 
 ruleset s : SlotIndex do
   rule "flush"
@@ -185,6 +187,9 @@ ruleset s : SlotIndex do
   ==>
   begin
     assert !slot_in_flight(s) "flush of a slot with a read in flight";
+    for w : Word do
+      assert touched[s] | macro[s][w] = loaded[s][w] "untouched slot holds a changed word";
+    end;
     slot_state[s] := FLUSHED;
   end;
 
@@ -195,102 +200,121 @@ ruleset s : SlotIndex do
     assert !slot_in_flight(s) "refill of a slot with a read in flight";
     for w : Word do
       macro[s][w] := fresh();
-      latest[s][w] := fresh();
+      loaded[s][w] := macro[s][w];
+      latest[s][w] := macro[s][w];
       next_value := next_value + 1;
     end;
-    generation[s] := generation[s] + 1;
+    touched[s] := false;
     slot_state[s] := LOADED;
   end;
 end;
 
 -- Clock
 
--- change is whether the word compared in this cycle changes, and only then
--- is it written back.
+-- change is whether the word compared in this cycle changes. A quad whose
+-- state lets a word change writes the word back whether it changes or not,
+-- and only a change sends touched_valid.
 ruleset change : boolean do
   rule "cycle"
-    busy()
+    busy() & (change -> (word_operation(far) & far.writes))
   ==>
   var value : Value;
-  var write : Entry;
-  var read : Read;
-  var done : boolean;
+  var written : boolean;
+  var write_data : Value;
+  var touched_now : Pulse;
+  var done_now : Pulse;
+  var issued : Operation;
   begin
-    write.valid := false;
-    read.valid := false;
+    written := false;
+    clear_pulse(touched_now);
+    clear_pulse(done_now);
+    undefine issued;
+    issued.valid := false;
 
-    -- compare stage, newer entry first
-    if far.valid then
+    -- compare stage
+    if word_operation(far) then
       value := far.data;
-      if newer.valid & newer.slot = far.slot & newer.word = far.word then
-        assert newer.generation = generation[far.slot] "stale entry used after a refill";
-        value := newer.data;
-      elsif older.valid & older.slot = far.slot & older.word = far.word then
-        assert older.generation = generation[far.slot] "stale entry used after a refill";
-        value := older.data;
-      end;
       assert value = latest[far.slot][far.word] "compare misses the latest write to its word";
-
-      -- write-back only on change
-      if change then
+      if far.writes then
         assert slot_state[far.slot] = RENDER | slot_state[far.slot] = ENDED
           "write to a slot after its tile_done";
-        write.valid := true;
-        write.slot := far.slot;
-        write.word := far.word;
-        write.data := fresh();
-        write.generation := generation[far.slot];
-        next_value := next_value + 1;
-        macro[far.slot][far.word] := write.data;
-        latest[far.slot][far.word] := write.data;
+        written := true;
+        write_data := value;
+        if change then
+          write_data := fresh();
+          next_value := next_value + 1;
+          touched_now.valid := true;
+          touched_now.slot := far.slot;
+        end;
+        macro[far.slot][far.word] := write_data;
+        latest[far.slot][far.word] := write_data;
       end;
+    elsif far.valid then
+      done_now.valid := true;
+      done_now.slot := far.slot;
+      done_now.keep := far.keep;
     end;
 
-    -- sequencer: tile commands take no cycle, so the first read of a tile can
-    -- follow the last read of the previous one directly
-    while count > 0 & !quad_active & queue[0].command != QUAD do
-      if queue[0].command = TILE_START then
-        render_slot := queue[0].slot;
-        render_tile := queue[0].tile;
-      else
-        assert end_count < END_DEPTH "tile end overflow";
-        ends[end_count].slot := render_slot;
-        ends[end_count].tile := queue[0].tile;
-        ends[end_count].keep := queue[0].keep;
-        end_count := end_count + 1;
-      end;
+    -- bypass: the read registered in this cycle takes this cycle's write to
+    -- its word instead of the macro's data
+    if written & word_operation(near) & near.slot = far.slot & near.word = far.word then
+      near.data := write_data;
+    end;
+
+    -- sequencer: TILE_START takes no cycle, TILE_END goes down the pipeline
+    -- as a marker in its own issue cycle, and a quad reads its words in the
+    -- cycles that the compare stage leaves to the port
+    while count > 0 & !quad_active & queue[0].command = TILE_START do
+      render_slot := queue[0].slot;
       pop();
     end;
-    if count > 0 & !quad_active then
-      if queue[0].command = QUAD then
-        quad_active := true;
-        quad_kind := queue[0].kind;
-        next_word := (queue[0].kind = LOWER_ROW) ? 1 : 0;
-        pop();
-      end;
+    if count > 0 & !quad_active & queue[0].command = TILE_END then
+      issued.valid := true;
+      issued.marker := true;
+      issued.slot := render_slot;
+      issued.keep := queue[0].keep;
+      pop();
+    elsif count > 0 & !quad_active & queue[0].command = QUAD then
+      quad_active := true;
+      quad_kind := queue[0].kind;
+      quad_writes := queue[0].writes;
+      next_word := (queue[0].kind = LOWER_ROW) ? 1 : 0;
+      pop();
     end;
-
-    -- the port writes in the cycle of the far read's compare, else reads
-    if !far.valid & quad_active then
-      read.valid := true;
-      read.slot := render_slot;
-      read.word := next_word;
-      read.data := macro[render_slot][next_word];
-      read.tile := render_tile;
+    if !issued.valid & quad_active & !word_operation(far) then
+      issued.valid := true;
+      issued.marker := false;
+      issued.slot := render_slot;
+      issued.word := next_word;
+      issued.data := macro[render_slot][next_word];
+      issued.writes := quad_writes;
       if quad_kind = FULL_QUAD & next_word = 0 then
         next_word := 1;
       else
         quad_active := false;
         undefine quad_kind;
+        undefine quad_writes;
         undefine next_word;
       end;
     end;
 
+    -- the spill engine takes the pulses of the compare two cycles ago
+    if touched_second.valid then
+      assert slot_state[touched_second.slot] = RENDER | slot_state[touched_second.slot] = ENDED
+        "touched_valid after its tile_done";
+      touched[touched_second.slot] := true;
+    end;
+    if done_second.valid & !done_second.keep then
+      slot_state[done_second.slot] := DONE;
+    end;
+
     -- shift
     far := near;
-    near := read;
-    older := newer;
-    newer := write;
+    near := issued;
+    touched_second := touched_first;
+    touched_first := touched_now;
+    done_second := done_first;
+    done_first := done_now;
     if !far.valid then
       undefine far;
       far.valid := false;
@@ -299,30 +323,11 @@ ruleset change : boolean do
       undefine near;
       near.valid := false;
     end;
-    if !newer.valid then
-      undefine newer;
-      newer.valid := false;
+    if !touched_second.valid then
+      clear_pulse(touched_second);
     end;
-    if !older.valid then
-      undefine older;
-      older.valid := false;
-    end;
-
-    -- tile_done once the tile's last write-back cycle has passed
-    done := true;
-    while done & end_count > 0 do
-      if in_flight(ends[0].tile) then
-        done := false;
-      else
-        if !ends[0].keep then
-          slot_state[ends[0].slot] := DONE;
-        end;
-        for i := 0 to END_DEPTH - 2 do
-          ends[i] := ends[i + 1];
-        end;
-        undefine ends[END_DEPTH - 1];
-        end_count := end_count - 1;
-      end;
+    if !done_second.valid then
+      clear_pulse(done_second);
     end;
   end;
 end;
@@ -337,14 +342,11 @@ end;
 startstate
 begin
   undefine queue;
-  undefine ends;
   undefine near;
   undefine far;
-  undefine newer;
-  undefine older;
   undefine render_slot;
-  undefine render_tile;
   undefine quad_kind;
+  undefine quad_writes;
   undefine next_word;
   undefine stream_slot;
 
@@ -354,20 +356,22 @@ begin
   keep_next := false;
   count := 0;
   quad_active := false;
-  end_count := 0;
   near.valid := false;
   far.valid := false;
-  newer.valid := false;
-  older.valid := false;
+  clear_pulse(touched_first);
+  clear_pulse(touched_second);
+  clear_pulse(done_first);
+  clear_pulse(done_second);
 
   next_value := 0;
   for s : SlotIndex do
     for w : Word do
       macro[s][w] := next_value;
+      loaded[s][w] := next_value;
       latest[s][w] := next_value;
       next_value := next_value + 1;
     end;
     slot_state[s] := LOADED;
-    generation[s] := 0;
+    touched[s] := false;
   end;
 end;

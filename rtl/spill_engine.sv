@@ -528,8 +528,11 @@ module spill_engine (
   );
 
   // The invalidate is answered once no walk, load or flush that was
-  // translated before it is still in flight.
-  assign translations_in_use = stale_pending || load_old || flush_old || slots_old;
+  // translated before it is still in flight, and only while the crossings
+  // are open. After a gclk reset they reopen once the fclk side has
+  // discarded every response from before the reset, which the engine itself
+  // no longer tracks.
+  assign translations_in_use = stale_pending || load_old || flush_old || slots_old || !link_up;
 
   always_ff @(posedge gclk) begin
     if (gclk_reset) begin

@@ -84,6 +84,7 @@ module depth_fabric (
     burst.due = cycle + LATENCY;
     burst.table_walk = (axi_arlen == 8'd0);
     fabric.ar_handshakes++;
+    fabric.last_access_time[address >> 16] = $realtime;
     if (axi_araddr[4:0] != 5'd0) mismatch($sformatf("AXI read address %010h is not 32-byte aligned", axi_araddr));
     if (axi_arlen == 8'd15) begin
       longint unsigned region;
@@ -152,6 +153,7 @@ module depth_fabric (
     int offset;
     address = longint'(axi_awaddr);
     fabric.aw_handshakes++;
+    fabric.last_access_time[address >> 16] = $realtime;
     if (axi_awaddr[4:0] != 5'd0) mismatch($sformatf("AXI write address %010h is not 32-byte aligned", axi_awaddr));
     if ((address & 2047) + 512 > 2048) mismatch($sformatf("AXI write burst at %010h crosses 2 KiB", axi_awaddr));
     region = address >> 11;
@@ -243,6 +245,7 @@ module depth_fabric (
       if (axi_rvalid && axi_rready && reads.size() > 0) begin
         read_burst head;
         head = reads[0];
+        fabric.last_read_beat_time = $realtime;
         if (head.error[head.served]) begin
           if (head.table_walk) begin
             model.status_table_error = 1;
@@ -312,6 +315,7 @@ module depth_fabric (
           read_burst head;
           head = reads[0];
           send = (cycle + 1 >= head.due) && !(head.table_walk && fabric.hold_table_reads)
+                 && !(!head.table_walk && fabric.hold_load_reads)
                  && fabric_random.chance(fabric.rvalid_percent);
           if (send) begin
             axi_rdata <= head.data[head.served];
@@ -338,6 +342,8 @@ module depth_fabric (
     fabric.write_queue = writes.size() + responses.size() + early_data.size();
     fabric.table_read_held = 0;
     foreach (reads[i]) if (reads[i].table_walk && fabric.hold_table_reads) fabric.table_read_held++;
+    fabric.load_read_held = 0;
+    foreach (reads[i]) if (!reads[i].table_walk && fabric.hold_load_reads) fabric.load_read_held++;
 
     checked = 1;
     previous_unit_in_reset = unit_in_reset;

@@ -309,6 +309,7 @@ package depth_tb_pkg;
     int bvalid_percent = 100;
     int bvalid_extra = 0;
     bit hold_table_reads = 0;
+    bit hold_load_reads = 0;
     bit zero_strobe_allowed = 0;
     bit read_error[longint unsigned];
     bit write_error[longint unsigned];
@@ -328,6 +329,9 @@ package depth_tb_pkg;
     int write_bursts_since_reset = 0;
     int load_bursts_since_reset = 0;
     int table_read_held = 0;
+    int load_read_held = 0;
+    real last_read_beat_time = 0.0;
+    real last_access_time[longint unsigned];
     int read_queue = 0;
     int write_queue = 0;
     int write_beats[longint unsigned];
@@ -454,6 +458,7 @@ package depth_tb_pkg;
     longint invalidate_issue_cycle = -1;
     int lone_tag = -1;
     longint lone_latency = -1;
+    logic [15:0] returned_masks[int];
 
     // mapping cache as specified: 64 entries, index page[5:0], tag page[8:6]
     bit cache_valid[64];
@@ -920,6 +925,7 @@ package depth_tb_pkg;
         end
       end
       if (mask !== e.mask) mismatch(describe(e, mask));
+      returned_masks[key] = mask;
       if (e.offer_cycle >= 0 && e.offer_cycle - e.accept_cycle > latency_maximum)
         latency_maximum = e.offer_cycle - e.accept_cycle;
       if (key == lone_tag) lone_latency = e.offer_cycle - e.accept_cycle;

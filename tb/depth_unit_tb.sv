@@ -931,6 +931,7 @@ module depth_unit_tb;
       "reset_fclk": test_reset_fclk();
       "reset_rclk": test_reset_rclk();
       "random": test_random();
+      "counterexamples": test_counterexamples();
       default: mismatch($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -1104,3 +1104,274 @@
     result_stall_until = 0;
     final_checks(0, 1'b1, 1'b1);
   endtask
+
+  // Cases that the protocol models found
+  function automatic void position_quads(int slice, int first, int count, longint depth, ref int tags[$]);
+    int n;
+    n = 0;
+    for (int a = first; a < 256 && n < count; a++) begin
+      if (slice_of(a % 16, a / 16) != slice) continue;
+      tags.push_back(quad(a % 16, a / 16, 16'hFFFF, flat(depth) - 16 * n, 5, -3));
+      n++;
+    end
+    if (n < count) mismatch($sformatf("bench: only %0d of %0d positions of slice %0d from %0d", n, count, slice, first));
+  endfunction
+
+  function automatic void every_slice_quads(int count, longint depth, ref int tags[$]);
+    for (int k = 0; k < 8; k++) position_quads(k, 0, count, depth - 64 * k, tags);
+  endfunction
+
+  function automatic void clear_quads(logic [23:0] clear_depth, ref int tags[$]);
+    for (int k = 0; k < 8; k++)
+      for (int a = 64; a < 256; a += 37) tags.push_back(quad(a % 16, (a / 16 + k) % 16, 16'hFFFF, flat(clear_depth)));
+  endfunction
+
+  task automatic expect_full_masks(ref int tags[$], input string what);
+    int bad;
+    bad = 0;
+    if (tags.size() == 0) mismatch($sformatf("bench: %s has no quads", what));
+    foreach (tags[i]) begin
+      if (!model.returned_masks.exists(tags[i])) begin
+        mismatch($sformatf("%s: no result for tag %0d", what, tags[i]));
+        bad++;
+      end else if (model.returned_masks[tags[i]] !== 16'hFFFF) begin
+        mismatch($sformatf("%s: tag %0d returned mask %04h, every sample should pass", what, tags[i],
+                           model.returned_masks[tags[i]]));
+        bad++;
+      end
+      if (bad >= 4) break;
+    end
+  endtask
+
+  function automatic int tile_loads(longint unsigned address);
+    return fabric.load_bursts.exists(address >> 14) ? fabric.load_bursts[address >> 14] : 0;
+  endfunction
+
+  // Holds results so that slice 5 takes five quads (four collector entries
+  // and the result register), keeps three more in its queue and fills it
+  // with the TILE_END pushed behind them. The TILE_START after that then
+  // waits for a credit from slice 5 while the spill engine grants it and
+  // prepares the next tile.
+  function automatic void stall_slice_five(int first, longint depth, ref int tags[$]);
+    result_stall_until = core_cycle + 1000000;
+    position_quads(5, first, 8, depth, tags);
+  endfunction
+
+  // The TILE_START pushed as command start_index must still wait, with at
+  // most the command behind it taken into the unit.
+  task automatic release_results(int cycles, int start_index);
+    wait_gclk(cycles);
+    if (taken_cycles.size() <= start_index || taken_cycles.size() > start_index + 2)
+      mismatch($sformatf("bench: %0d commands taken while the TILE_START at command %0d should wait on slice 5",
+                         taken_cycles.size(), start_index));
+    result_stall_until = 0;
+  endtask
+
+  task automatic test_counterexamples();
+    int four;
+    int nine;
+    int last;
+    int chain[9];
+    int lone_x[8] = '{4, 11, 5, 10, 2, 13, 3, 12};
+    int lone_y[8] = '{1, 4, 7, 10, 13, 0, 3, 6};
+    logic [23:0] four_ppn;
+    logic [23:0] nine_ppn;
+    int first_tags[$];
+    int replay_tags[$];
+    int clear_tags[$];
+    int loads_before;
+    longint unsigned old_place;
+    bit acknowledged;
+    real acknowledge_time;
+    real release_time;
+    int held_at_acknowledge;
+    int start_index;
+    int n;
+    four = 12'h004;
+    nine = 12'h009;
+    last = 12'h0F0;
+    four_ppn = 24'h61_0001;
+    nine_ppn = 24'h61_0002;
+    foreach (chain[i]) chain[i] = 12'h100 + 5 * i;
+    clear_table(40'h0);
+    set_entry(40'h0, four >> 2, four_ppn, 1'b1);
+    set_entry(40'h0, nine >> 2, nine_ppn, 1'b1);
+    set_entry(40'h0, last >> 2, 24'h61_003C, 1'b1);
+    foreach (chain[i]) set_entry(40'h0, chain[i] >> 2, 24'h62_0000 + 24'(chain[i] >> 2), 1'b1);
+    power_up();
+    configure(24'hC0_FFEE, 8'h5A, 40'h0);
+
+    // C4: a lone quad on one row of slice i in tile i, with TILE_END right
+    // behind it, so that every tile_done comes at once and the flush starts
+    // at once
+    set_state(ALWAYS, 1'b1);
+    for (int i = 0; i < 8; i++) begin
+      tile_start(chain[i], 1'b1, chain[i + 1], 1'b1);
+      void'(quad(lone_x[i], lone_y[i], i % 2 ? 16'h00FF : 16'hFF00, flat(24'h12_3400 + 24'(i * 16'h0101)), 7, -5));
+      tile_end();
+    end
+    tile_start(chain[8], 1'b1);
+    void'(quad(0, 0, 16'hFFFF, flat(24'h00_0100)));
+    tile_end();
+    wait_quiet();
+    for (int i = 0; i < 8; i++) begin
+      int x;
+      int y;
+      int py;
+      longint unsigned address;
+      logic [255:0] beat;
+      x = lone_x[i];
+      y = lone_y[i];
+      py = i % 2 ? 0 : 1;
+      if (slice_of(x, y) != i) mismatch($sformatf("bench: the lone quad of tile %0d lies in slice %0d", i, slice_of(x, y)));
+      address = tile_address(24'h62_0000 + 24'(chain[i] >> 2), chain[i]) + 2048 * slice_of(x, y) + 32 * word_of(x, y, py);
+      beat = fabric_memory.read(address >> 5);
+      for (int px = 0; px < 2; px++)
+        for (int s = 0; s < 4; s++) begin
+          logic [23:0] expected;
+          expected = sample_depth(flat(24'h12_3400 + 24'(i * 16'h0101)), 32'sd7, -32'sd5, px, py, s);
+          if (beat[32 * (4 * px + s) +: 24] !== expected)
+            mismatch($sformatf("C4: tile %03h flushed depth %06h for pixel (%0d,%0d) sample %0d of its lone quad, expected %06h",
+                               chain[i], beat[32 * (4 * px + s) +: 24], px, py, s, expected));
+        end
+    end
+
+    // C2: 4 from the clear value naming 4 from memory (kept), then 4 from
+    // memory naming 4 from the clear value, whose TILE_START waits on slice 5
+    // while the third 4's clear fill runs
+    loads_before = tile_loads(tile_address(four_ppn, four));
+    set_state(ALWAYS, 1'b1);
+    tile_start(four, 1'b0, four, 1'b1);
+    every_slice_quads(6, 24'h40_0000, first_tags);
+    wait_results();
+    stall_slice_five(128, 24'h30_0000, first_tags);
+    tile_end();
+    start_index = commands_pushed;
+    tile_start(four, 1'b1, four, 1'b0);
+    set_state(EQUAL, 1'b0);
+    every_slice_quads(6, 24'h40_0000, replay_tags);
+    position_quads(5, 128, 8, 24'h30_0000, replay_tags);
+    release_results(800, start_index);
+    tile_end();
+    tile_start(four, 1'b0);
+    clear_quads(24'hC0_FFEE, clear_tags);
+    tile_end();
+    wait_quiet();
+    expect_full_masks(replay_tags, "C2: the second 4 against the first 4's depth");
+    expect_full_masks(clear_tags, "C2: the third 4 against the clear depth");
+    if (tile_loads(tile_address(four_ppn, four)) != loads_before)
+      mismatch("C2: tile 4 was read from L2, though it was kept and then started from the clear value");
+    first_tags.delete();
+    replay_tags.delete();
+
+    // C3: a pass of one tile ends with slice 5 stalled, and the next pass
+    // starts with 9 from the clear value naming 9 from memory
+    tile_start(last, 1'b1);
+    set_state(ALWAYS, 1'b1);
+    every_slice_quads(2, 24'h20_0000, first_tags);
+    wait_results();
+    stall_slice_five(128, 24'h1F_0000, first_tags);
+    tile_end();
+    first_tags.delete();
+    loads_before = tile_loads(tile_address(nine_ppn, nine));
+    start_index = commands_pushed;
+    tile_start(nine, 1'b0, nine, 1'b1);
+    release_results(800, start_index);
+    every_slice_quads(6, 24'h50_0000, first_tags);
+    wait_results();
+    stall_slice_five(128, 24'h4F_0000, first_tags);
+    tile_end();
+
+    // the second 9 waits on slice 5 while the third is compared with it
+    start_index = commands_pushed;
+    tile_start(nine, 1'b1, nine, 1'b1);
+    set_state(EQUAL, 1'b0);
+    every_slice_quads(6, 24'h50_0000, replay_tags);
+    position_quads(5, 128, 8, 24'h4F_0000, replay_tags);
+    release_results(800, start_index);
+    set_state(ALWAYS, 1'b1);
+    position_quads(2, 160, 4, 24'h48_0000, first_tags);
+    wait_results();
+    stall_slice_five(192, 24'h47_0000, first_tags);
+    tile_end();
+    start_index = commands_pushed;
+    tile_start(nine, 1'b1);
+    set_state(EQUAL, 1'b0);
+    every_slice_quads(6, 24'h50_0000, replay_tags);
+    position_quads(5, 128, 8, 24'h4F_0000, replay_tags);
+    position_quads(2, 160, 4, 24'h48_0000, replay_tags);
+    position_quads(5, 192, 8, 24'h47_0000, replay_tags);
+    release_results(800, start_index);
+    tile_end();
+    wait_quiet();
+    expect_full_masks(replay_tags, "C3: the second and third 9 against the writes of the earlier 9s");
+    if (tile_loads(tile_address(nine_ppn, nine)) != loads_before)
+      mismatch("C3: tile 9 was read from L2, though every 9 after the first keeps its slot");
+    final_checks(0, 1'b1, 1'b1);
+    replay_tags.delete();
+    clear_tags.delete();
+
+    // C1: an invalidate waits for a load whose read data the fabric holds,
+    // and a gclk reset comes meanwhile. The invalidate, taken again after the
+    // reset, may be acknowledged only once the held data has been returned and
+    // discarded, and no AXI access to the old page may follow the acknowledge.
+    register_write(ADDRESS_CONTROL, 32'h1);
+    old_place = tile_address(four_ppn, four);
+    loads_before = tile_loads(old_place);
+    fabric.hold_load_reads = 1;
+    tile_start(four, 1'b1);
+    n = 0;
+    while (tile_loads(old_place) == loads_before) begin
+      @(posedge gclk);
+      n++;
+      if (n > 5000) fatal("C1: tile 4's load issued no read burst");
+    end
+    wait_gclk(20);
+    set_entry(40'h0, four >> 2, four_ppn, 1'b0);
+    acknowledged = 0;
+    held_at_acknowledge = -1;
+    fork
+      begin
+        register_write(ADDRESS_CONTROL, 32'h1);
+        acknowledged = 1;
+        acknowledge_time = $realtime;
+        held_at_acknowledge = fabric.read_queue;
+      end
+    join_none
+    repeat (20) @(posedge rclk);
+    if (acknowledged) mismatch("C1: invalidate acknowledged while the load that it waits for is held");
+    gclk_reset_pulse(4);
+    while (gclk_window.active) @(posedge gclk);
+    repeat (60) @(posedge rclk);
+    if (acknowledged)
+      mismatch($sformatf("C1: invalidate acknowledged after the gclk reset while the fabric still held %0d read bursts of the old page",
+                         held_at_acknowledge));
+    release_time = $realtime;
+    fabric.hold_load_reads = 0;
+    n = 0;
+    while (!acknowledged) begin
+      @(posedge rclk);
+      n++;
+      if (n > 2000) fatal("C1: invalidate not acknowledged after the held reads were returned");
+    end
+    if (held_at_acknowledge != 0 || fabric.last_read_beat_time > acknowledge_time)
+      mismatch($sformatf("C1: invalidate acknowledged at %0.3f ns with %0d read bursts still in the fabric, last read beat at %0.3f ns",
+                         acknowledge_time, held_at_acknowledge, fabric.last_read_beat_time));
+    note($sformatf("C1: held reads released at %0.3f ns, last read beat at %0.3f ns, invalidate acknowledged at %0.3f ns",
+                   release_time, fabric.last_read_beat_time, acknowledge_time));
+
+    // 4 again, now on a page that is not present: the clear value of the
+    // reset configuration and no AXI access to the old page
+    set_state(EQUAL, 1'b0);
+    tile_start(four, 1'b1);
+    clear_quads(RESET_CLEAR_DEPTH, clear_tags);
+    tile_end();
+    wait_quiet();
+    expect_full_masks(clear_tags, "C1: 4 after the invalidate against the clear depth");
+    if (fabric.last_access_time.exists(old_place >> 16) && fabric.last_access_time[old_place >> 16] > acknowledge_time)
+      mismatch($sformatf("C1: AXI access to the old page %06h at %0.3f ns, after the invalidate's acknowledge",
+                         old_place >> 16, fabric.last_access_time[old_place >> 16]));
+    final_checks(0, 1'b0, 1'b0);
+    register_expect(ADDRESS_QUAD_COUNT, model.quad_count, '1, "QUAD_COUNT since the reset");
+    register_expect(ADDRESS_TILE_COUNT, model.tile_count, '1, "TILE_COUNT since the reset");
+  endtask
