@@ -8,8 +8,8 @@ SIGNOFF_CORES ?= 4
 include flow/slice/slice.mk
 include flow/unit/unit.mk
 include model/model.mk
--include scripts/checks.mk
--include scripts/targets.mk
+include scripts/checks.mk
+include scripts/targets.mk
 
 .PHONY: help ci ci-slice-place ci-slice-early ci-slice-floorplan ci-slice-signoff ci-unit-signoff \
 	ci-unit-coverage ci-slice-coverage
