@@ -162,7 +162,19 @@ The render macro's ``ce_in`` and ``we_in`` for a write cycle come from
 flip-flops, decided a cycle ahead from the reserved write cycle and from
 whether the word can change at all (the quad covers samples in it and the
 state lets a covered sample change). The word is then written even when
-the compare leaves it unchanged. The plan first wrote a word only when its
+the compare leaves it unchanged.
+
+Whether the state lets a sample change is decided from the last STATE
+command alone, and the stencil read mask and reference are not looked at.
+Depth can change when depth writes are on, the depth function is neither
+NEVER nor EQUAL, and the stencil function is not NEVER (or stencil is
+off). The stencil can change when stencil is on, its write mask is not
+zero, and some operation that can be reached is not KEEP: the stencil-fail
+operation unless the stencil function is ALWAYS, the depth-fail operation
+unless the depth function is ALWAYS, the pass operation unless either
+function is NEVER. A quad whose row covers no sample, or that comes while
+neither can change, costs one read and no write. The testbench counts the
+macros' reads and writes on this rule. The plan first wrote a word only when its
 content changed, which put the compare of all eight lanes and the OR of
 their change bits in front of the macros' control pins (117 ps short at
 placement, run 003). Each lane's change flags are registered with the

@@ -1,4 +1,21 @@
 // Simulation model of the fakeram7_64x256 macro, with the pins of its LEF
+
+// Accesses of every instance, read by the testbench to check the port schedule.
+// The package lives here because the design and scan checks compile this model
+// without the testbench.
+package fakeram7_64x256_accesses;
+  longint unsigned reads = 0;
+  longint unsigned writes = 0;
+
+  function automatic void count(bit write);
+    if (write) begin
+      writes++;
+    end else begin
+      reads++;
+    end
+  endfunction
+endpackage
+
 module fakeram7_64x256 (
   input  logic         clk,
   input  logic         ce_in,
@@ -20,5 +37,17 @@ module fakeram7_64x256 (
       end
     end
   end
+
+  // Access count, for simulation only: Yosys reads this model in the
+  // four-state check and has no place for package variables.
+`ifndef SYNTHESIS
+  import fakeram7_64x256_accesses::*;
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      count(we_in === 1'b1);
+    end
+  end
+`endif
 
 endmodule

@@ -460,6 +460,13 @@ package depth_tb_pkg;
     longint lone_latency = -1;
     logic [15:0] returned_masks[int];
 
+    // macro accesses that the traffic implies, since the last gclk reset
+    bit write_possible;
+    longint render_reads;
+    longint render_writes;
+    longint flush_reads;
+    longint fill_writes;
+
     // mapping cache as specified: 64 entries, index page[5:0], tag page[8:6]
     bit cache_valid[64];
     logic [2:0] cache_tag[64];
@@ -501,6 +508,11 @@ package depth_tb_pkg;
       status_sequence_error = 0;
       quad_count = 0;
       tile_count = 0;
+      write_possible = state_can_change();
+      render_reads = 0;
+      render_writes = 0;
+      flush_reads = 0;
+      fill_writes = 0;
       invalidate_cache();
       walks_expected = 0;
       pending.delete();
@@ -673,6 +685,29 @@ package depth_tb_pkg;
       pass_operation = c.depth_dx[16:14];
       read_mask = c.depth_dy[7:0];
       write_mask = c.depth_dy[15:8];
+      write_possible = state_can_change();
+    endfunction
+
+    // Whether the state lets a covered sample change at all, judged from the
+    // functions and operations and not from the masks' values. The slice
+    // writes back every covered word under such a state and no word otherwise.
+    function bit state_can_change();
+      bit stencil_passes;
+      bit stencil_fails;
+      bit depth_passes;
+      bit depth_fails;
+      bit depth_changes;
+      bit stencil_changes;
+      stencil_passes = !stencil_enable || stencil_function != NEVER;
+      stencil_fails = stencil_enable && stencil_function != ALWAYS;
+      depth_passes = depth_function != NEVER;
+      depth_fails = depth_function != ALWAYS;
+      depth_changes = depth_write && stencil_passes && depth_passes && depth_function != EQUAL;
+      stencil_changes = stencil_enable && write_mask != 8'd0
+                        && ((stencil_fails && stencil_fail_operation != KEEP)
+                            || (stencil_passes && depth_fails && depth_fail_operation != KEEP)
+                            || (stencil_passes && depth_passes && pass_operation != KEEP));
+      return depth_changes || stencil_changes;
     endfunction
 
     function string state_text();
@@ -713,6 +748,7 @@ package depth_tb_pkg;
         load_translation = translate(t);
         if (from_memory) lookup(t);
         reads = 0;
+        if (!(from_memory && load_translation.present)) fill_writes += 512;
         if (from_memory && load_translation.present) begin
           reads = load_reads(t, load_translation);
           if (load_gate_valid) begin
@@ -761,6 +797,8 @@ package depth_tb_pkg;
           next_gate_event = load_gate_event;
         end else if (next_from_memory && next_translation.present) begin
           load_requests[tile_base(next_translation.ppn, next_tile) >> 14].push_back(core_cycle * 4 + 3);
+        end else begin
+          fill_writes += 512;
         end
       end
     endfunction
@@ -815,6 +853,7 @@ package depth_tb_pkg;
           end
         end
         tile_flushed_slices.push_back(touched);
+        flush_reads += 64 * $countones(touched);
         events.push_back(e);
       end
     endfunction
@@ -883,6 +922,12 @@ package depth_tb_pkg;
           e.stored_after[i] = image[index];
         end
         if (changed != 0) touched[e.slice] = 1'b1;
+        for (int py = 0; py < 2; py++) begin
+          if (c.coverage[8*py +: 8] == 8'h00) continue;
+          render_reads++;
+          if (write_possible) render_writes++;
+          else if (changed[py]) mismatch($sformatf("bench: tag %0d changed a word under a state that cannot change one", e.tag));
+        end
         order[e.slice].push_back(e.tag);
       end
       pending[e.tag] = e;

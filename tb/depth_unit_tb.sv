@@ -211,6 +211,13 @@ module depth_unit_tb;
   logic [15:0] previous_result_mask = '0;
   bit previous_gclk_active = 1;
 
+  // Macro access counts at the end of the last gclk reset, and the fclk resets since
+  longint unsigned macro_reads_base = 0;
+  longint unsigned macro_writes_base = 0;
+  longint macro_base_cycle = 0;
+  bit macro_base_taken = 0;
+  int fclk_resets_since_base = 0;
+
   function automatic quad_command_t pins();
     quad_command_t c;
     c.command = quad_command;
@@ -254,6 +261,16 @@ module depth_unit_tb;
     if (gclk_window.started_now) begin
       model.gclk_reset();
       l2_fabric.forget_order();
+    end
+
+    // The slices are held in reset on this edge, so no access of theirs
+    // falls between the model's reset and this count.
+    if (gclk_window.last_edge) begin
+      macro_reads_base = fakeram7_64x256_accesses::reads;
+      macro_writes_base = fakeram7_64x256_accesses::writes;
+      macro_base_cycle = core_cycle;
+      macro_base_taken = 1;
+      fclk_resets_since_base = 0;
     end
 
     // command taken
@@ -318,6 +335,7 @@ module depth_unit_tb;
     fclk_window.clock_edge($realtime);
     if (fclk_window.active) fclk_started = 1;
     fclk_unit_in_reset = fclk_window.active || !fclk_started;
+    if (fclk_window.started_now && macro_base_taken) fclk_resets_since_base++;
     if (fclk_window.active) begin
       if (axi_arvalid) mismatch($sformatf("axi_arvalid high while the fclk domain is in reset%s", axi_arready ? " (handshake)" : ""));
       if (axi_awvalid) mismatch($sformatf("axi_awvalid high while the fclk domain is in reset%s", axi_awready ? " (handshake)" : ""));
@@ -889,8 +907,46 @@ module depth_unit_tb;
     register_expect(ADDRESS_LOAD_COUNT, fabric.load_bursts_since_reset / 32, '1, "LOAD_COUNT");
   endtask
 
+  // Macro accesses since the last gclk reset against the traffic: one read
+  // per covered row of a quad in a tile, and one write back under a state that
+  // can change a sample; 64 reads per slice flushed; 512 writes per tile
+  // filled with the clear value or loaded over AXI. An fclk reset repeats the
+  // flush and the load that it interrupts, which can add up to 512 accesses
+  // each, and a load repeated after its last beat counts twice over AXI.
+  function automatic void check_macro_accesses();
+    longint reads;
+    longint writes;
+    longint loads;
+    longint expected_reads;
+    longint expected_writes;
+    longint slack;
+    if (!macro_base_taken) begin
+      mismatch("macro accesses: no count taken at the end of a gclk reset");
+      return;
+    end
+    reads = longint'(fakeram7_64x256_accesses::reads - macro_reads_base);
+    writes = longint'(fakeram7_64x256_accesses::writes - macro_writes_base);
+    loads = 0;
+    foreach (fabric.load_start_cycles[region])
+      foreach (fabric.load_start_cycles[region][i])
+        if (fabric.load_start_cycles[region][i] > macro_base_cycle) loads++;
+    expected_reads = model.render_reads + model.flush_reads;
+    expected_writes = model.render_writes + model.fill_writes + 512 * loads;
+    slack = 512 * longint'(fclk_resets_since_base);
+    note($sformatf("macro accesses since the gclk reset: %0d reads, expected %0d (render %0d, flush %0d); %0d writes, expected %0d (render %0d, clear fill %0d, %0d loads); slack %0d",
+                   reads, expected_reads, model.render_reads, model.flush_reads, writes, expected_writes,
+                   model.render_writes, model.fill_writes, loads, slack));
+    if (reads < expected_reads || reads > expected_reads + slack)
+      mismatch($sformatf("macro reads: %0d since the gclk reset, expected %0d%s", reads, expected_reads,
+                         slack > 0 ? $sformatf(" to %0d", expected_reads + slack) : ""));
+    if (writes < expected_writes - slack || writes > expected_writes + slack)
+      mismatch($sformatf("macro writes: %0d since the gclk reset, expected %0d%s", writes, expected_writes,
+                         slack > 0 ? $sformatf(" within %0d", slack) : ""));
+  endfunction
+
   task automatic final_checks(int write_mode, bit loads, bit counters);
     wait_quiet();
+    check_macro_accesses();
     if (model.pending.size() > 0) mismatch($sformatf("%0d quads without a result", model.pending.size()));
     check_memory();
     check_writes(write_mode);
