@@ -171,7 +171,8 @@ NEVER nor EQUAL, and the stencil function is not NEVER (or stencil is
 off). The stencil can change when stencil is on, its write mask is not
 zero, and some operation that can be reached is not KEEP: the stencil-fail
 operation unless the stencil function is ALWAYS, the depth-fail operation
-unless the depth function is ALWAYS, the pass operation unless either
+unless the depth function is ALWAYS or the stencil function NEVER, the
+pass operation unless either
 function is NEVER. A quad whose row covers no sample, or that comes while
 neither can change, costs one read and no write. The testbench counts the
 macros' reads and writes on this rule. The plan first wrote a word only when its
