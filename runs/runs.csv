@@ -9,3 +9,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 008,depth_unit,placement,16.3,0.0,23.7,,,,39964,flush select copied and flush word registered below each column; the W crossing read four cycles after flush_valid with one word held in the column registers; no congestion route
 009,depth_slice,placement,0.1,0.0,8.3,,,2560,23498,RTL with the bypass into the read register and the write decided a cycle ahead; 40 ps kit-update margin not reached
 020,depth_slice,placement,40.8,0.0,9.4,0,,2859,23926,setup repair with a 40 ps margin for the kit update; 256 more inverters from ABC on the macro read multiplexer after the slice checks were gated by reset
+015,depth_unit,global route,,,,2,,,,the global router blocks the layer above a BLOCK master's top obstruction (all of M7 over the slices); slices marked CORE while it runs; run 008's placed top: overflow 220303 to 2 and wire length 1747238 to 1296027 um
+016,depth_unit,clock tree,0.5,0.0,9.7,,,7029,50375,spill-engine fix placed at WNS 37.9 ps (40001 cells); gclk spine and slice branch by hand with the strip balanced to the slices' registers; 8360 hold buffers; strip registers 565.7 to 643.4 ps against the slices' 593.1 to 595.5 ps at SS
+017,depth_unit,global route,-319.7,-33929.4,-171.0,0,,7029,50375,route stage on run 016's tree with the views of a placed slice: no overflow; leaf buffers into the view's 176.9 fF clock pin put the slices at 679 to 792 ps; GRT-0228 in incremental repair with the master back to BLOCK; repair_design with CORE stopped unfinished after 15 min

@@ -1,4 +1,4 @@
-# depth_unit from synthesis to placement, the slice's views for it, and its checks.
+# depth_unit from synthesis to GDS, the slice's views for it, and its checks.
 # Each stage restarts from the database of the stage before and runs again only
 # when the content of its inputs or its command changes (flow/common/stage.sh).
 
@@ -10,16 +10,22 @@ UNIT_COMMON := flow/common/platform.tcl flow/unit/settings.tcl flow/unit/views.t
 	flow/unit/depth_unit.sdc flow/unit/depth_unit_scan.sdc
 
 # The slice enters as a hardened block, by the abstract and timing views written
-# from its placed database. UNIT_SLICE_VIEW=outline gives the planned outline
-# instead, a LEF with no timing, which serves only to work on the scripts before
-# the slice's database exists.
+# from its placed database. UNIT_SLICE_VIEW=final takes the views that the
+# slice's own flow writes from its final database instead, and
+# UNIT_SLICE_VIEW=outline the planned outline, a LEF with no timing, which
+# serves only to work on the scripts before the slice's database exists.
 SLICE_PLACED ?= build/slice/3_3_place.odb
+SLICE_FINAL_VIEWS ?= build/slice/views
 UNIT_SLICE_VIEW ?= placed
 UNIT_SLICE_CORNERS := SS TT FF
 ifeq ($(UNIT_SLICE_VIEW),outline)
 UNIT_SLICE_LEF := $(UNIT_BUILD)/depth_slice_outline.lef
 UNIT_SLICE_TARGET := unit-outline
 UNIT_SLICE_FILES := $(UNIT_SLICE_LEF)
+else ifeq ($(UNIT_SLICE_VIEW),final)
+UNIT_SLICE_LEF := $(SLICE_FINAL_VIEWS)/depth_slice.lef
+UNIT_SLICE_TARGET :=
+UNIT_SLICE_FILES := $(UNIT_SLICE_LEF) $(foreach corner,$(UNIT_SLICE_CORNERS),$(SLICE_FINAL_VIEWS)/depth_slice_$(corner).lib)
 else
 UNIT_SLICE_LEF := $(UNIT_BUILD)/slice/depth_slice.lef
 UNIT_SLICE_TARGET := unit-slice-views
@@ -113,8 +119,38 @@ unit-check-negative: unit-place
 	  echo "unit-check-negative: the check passed a 14 um channel"; exit 1; \
 	else echo "unit-check-negative: the check failed as it must"; fi
 
-# Global route of the placed top, for its congestion
+# Global route of the placed top, for its congestion, and maps of the nets
+# that it puts on M5 and M7
 unit-congestion: unit-place
 	$(UNIT_STAGE) unit-congestion $(UNIT_BUILD) $(UNIT_BUILD)/3_4_route.guide \
-	  $(UNIT_BUILD)/3_3_place.odb flow/unit/congestion.tcl $(UNIT_COMMON) \
+	  $(UNIT_BUILD)/3_3_place.odb flow/unit/congestion.tcl $(UNIT_COMMON) flow/unit/backend_settings.tcl \
 	  -- $(UNIT_OPENROAD) flow/unit/congestion.tcl
+	for layer in M5 M7; do \
+	  $(PYTHON_EXE) flow/unit/guide_map.py --guide $(UNIT_BUILD)/3_4_route.guide --def $(UNIT_BUILD)/3_3_place.def \
+	    --slice-lef $(UNIT_SLICE_LEF) --layer $$layer --bin 1 --output $(UNIT_BUILD)/reports/3_4_guides_$$layer.png || exit 1; \
+	done
+
+# Clock trees, routing and GDS. The slice's GDS comes from its own flow.
+UNIT_SLICE_GDS ?= build/slice/6_final.gds
+UNIT_BACKEND := $(UNIT_COMMON) flow/unit/backend_settings.tcl
+UNIT_CORNER_VIEWS := $(UNIT_SLICE_LEF) $(foreach corner,SS FF,$(dir $(UNIT_SLICE_LEF))depth_slice_$(corner).lib)
+
+.PHONY: unit-cts unit-route unit-final
+
+unit-cts: unit-place
+	$(UNIT_STAGE) unit-cts $(UNIT_BUILD) $(UNIT_BUILD)/4_cts.odb \
+	  $(UNIT_BUILD)/3_3_place.odb $(UNIT_CORNER_VIEWS) flow/unit/cts.tcl $(UNIT_BACKEND) \
+	  -- $(UNIT_OPENROAD) flow/unit/cts.tcl
+
+unit-route: unit-cts
+	$(UNIT_STAGE) unit-route $(UNIT_BUILD) $(UNIT_BUILD)/5_2_route.odb \
+	  $(UNIT_BUILD)/4_cts.odb $(UNIT_CORNER_VIEWS) flow/unit/route.tcl $(UNIT_BACKEND) \
+	  -- $(UNIT_OPENROAD) flow/unit/route.tcl
+
+unit-final: unit-route
+	$(UNIT_STAGE) unit-fill $(UNIT_BUILD) $(UNIT_BUILD)/6_final.odb \
+	  $(UNIT_BUILD)/5_2_route.odb $(UNIT_SLICE_LEF) flow/unit/final.tcl $(UNIT_BACKEND) \
+	  -- $(UNIT_OPENROAD) flow/unit/final.tcl
+	$(UNIT_STAGE) unit-gds $(UNIT_BUILD) $(UNIT_BUILD)/6_final.gds \
+	  $(UNIT_BUILD)/6_final.def $(UNIT_SLICE_GDS) $(UNIT_SLICE_LEF) flow/unit/gds.sh \
+	  -- flow/unit/gds.sh $(UNIT_SLICE_GDS)

@@ -1,0 +1,370 @@
+# depth_unit clock trees, then setup and hold repair on the propagated clocks
+
+source flow/unit/settings.tcl
+source flow/unit/views.tcl
+source flow/unit/backend_settings.tcl
+read_unit_lefs
+read_unit_corners {SS FF}
+read_db $build/3_3_place.odb
+read_unit_sdc
+set_platform_rc $min_routing_layer $max_routing_layer
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+file mkdir $reports
+
+proc report_slack {stage} {
+  puts "$stage: worst slack [format %.1f [sta::worst_slack -max]] ps,\
+    total negative slack [format %.1f [sta::total_negative_slack -max]] ps,\
+    worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+}
+
+proc instances_of {master_name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc pin_on {inst direction} {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[[$pin getMTerm] getIoType] eq $direction} {
+      return $pin
+    }
+  }
+  error "[$inst getName] has no $direction pin"
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc centre {box} {
+  global dbu
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc add_buffer {name master_name input_net output_net x y} {
+  global block dbu
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  [pin_on $buffer INPUT] connect $input_net
+  [pin_on $buffer OUTPUT] connect $output_net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Late rising clock arrival at SS, in ps
+proc clock_arrival {name} {
+  sta::worst_slack -max
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  return [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
+}
+
+proc mean_arrival {names} {
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [clock_arrival $name]}]
+  }
+  return [expr {$sum / [llength $names]}]
+}
+
+set slices [instances_of depth_slice]
+set cache [lindex [instances_of fakeram7_64x28] 0]
+set gclk_net [$block findNet gclk]
+
+# Slices and mapping cache off gclk
+# The tree builder would put the slices and the cache on a macro tree of
+# their own. The slices get the hand-built branch below, and the cache joins
+# the register tree once it is built.
+foreach slice $slices {
+  [$slice findITerm $slice_clock_pin] disconnect
+}
+set cache_pin [$cache findITerm $cache_clock_pin]
+if {[$cache_pin getNet] ne $gclk_net} {
+  error "[$cache getName]/$cache_clock_pin is not on gclk"
+}
+$cache_pin disconnect
+
+# Strip trees of gclk, fclk and rclk
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mapping cache on the nearest leaf of the gclk register tree
+lassign [centre [$cache_pin getBBox]] pin_x pin_y
+set nearest ""
+set nearest_distance 1e9
+foreach inst [$block getInsts] {
+  if {![string match clkbuf*_gclk* [$inst getName]]} continue
+  set output [[pin_on $inst OUTPUT] getNet]
+  set drives_register 0
+  foreach load [input_loads $output] {
+    if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+      set drives_register 1
+      break
+    }
+  }
+  if {!$drives_register} continue
+  lassign [centre [$inst getBBox]] x y
+  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  if {$distance < $nearest_distance} {
+    set nearest $output
+    set nearest_distance $distance
+  }
+}
+if {$nearest eq ""} {
+  error "no leaf of the gclk tree for the mapping cache"
+}
+$cache_pin connect $nearest
+puts [format "Mapping cache clock on %s, %.1f um away" [$nearest getName] $nearest_distance]
+estimate_parasitics -placement
+
+# Repeaters that the tree builder put on the wire from the north pin to the
+# strip's roots give way to the spine
+proc remove_buffer {inst} {
+  global block
+  set input [[pin_on $inst INPUT] getNet]
+  set output [[pin_on $inst OUTPUT] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] eq $inst} continue
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set repeaters 0
+while 1 {
+  set loads [input_loads $gclk_net]
+  if {[llength $loads] != 1} break
+  set inst [[lindex $loads 0] getInst]
+  if {![string match wire* [$inst getName]]} break
+  remove_buffer $inst
+  incr repeaters
+}
+puts "Clock tree: $repeaters repeaters removed between gclk and the strip's roots"
+estimate_parasitics -placement
+
+# Spine
+# Buffers from the tap up: the tap at the top of the strip, one where the
+# spine crosses the row channel, one beside the north pin. Each takes over the
+# loads of the net above it.
+set slice_boxes [lmap slice $slices {$slice getBBox}]
+set near_top 0
+set far_bottom 1e12
+set west_of_centre 0
+set east_of_centre 1e12
+set die [$block getDieArea]
+set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach box $slice_boxes {
+  if {[$box yMin] < [$die yMax] / 2} {
+    set near_top [expr {max($near_top, [$box yMax])}]
+  } else {
+    set far_bottom [expr {min($far_bottom, [$box yMin])}]
+  }
+  if {[$box xMax] <= $die_centre} {
+    set west_of_centre [expr {max($west_of_centre, [$box xMax])}]
+  } elseif {[$box xMin] >= $die_centre} {
+    set east_of_centre [expr {min($east_of_centre, [$box xMin])}]
+  }
+}
+set spine_x [expr {($west_of_centre + $east_of_centre) / 2.0 / $dbu}]
+set row_channel_y [expr {($near_top + $far_bottom) / 2.0 / $dbu}]
+lassign [centre [[$block findBTerm gclk] getBBox]] port_x port_y
+
+set stages [list \
+  gclk_tap [list $spine_x $spine_tap_y] \
+  gclk_spine_channel [list $spine_x $row_channel_y] \
+  gclk_spine_north [list $spine_x [expr {$port_y - 4.0}]]]
+# insert_buffer appends a number to the names it is given
+proc inserted {instance} {
+  global block
+  return [$block findInst [get_full_name $instance]]
+}
+set spine {}
+foreach {name location} $stages {
+  set loads [lmap iterm [input_loads $gclk_net] {sta_pin $iterm}]
+  lappend spine [inserted [insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location $location \
+    -buffer_name $name -net_name $name]]
+}
+set tap [lindex $spine 0]
+set tap_net [[pin_on $tap OUTPUT] getNet]
+set strip_roots [input_loads $tap_net]
+
+# Slice branch
+# From a root beside the tap to a west and an east branch buffer, each in the
+# column channel between its two columns and half-way between the rows, with
+# a repeater half-way along each side's trunk. Each branch drives a leaf
+# buffer just below each of its four slices' clock pins, so that every slice
+# pin sits at the same wire length from the tap and only a leaf sees the
+# pin's load.
+set slice_pins {}
+foreach slice $slices {
+  lassign [centre [[$slice findITerm $slice_clock_pin] getBBox]] x y
+  lappend slice_pins [list $slice $x $y]
+}
+set leaf_drop 3.0
+set pin_rows [lsort -real -unique [lmap entry $slice_pins {lindex $entry 2}]]
+set branch_y [expr {([lindex $pin_rows 0] + [lindex $pin_rows end]) / 2.0 - $leaf_drop}]
+set root_y [expr {$spine_tap_y - 2.0}]
+set trunk_net [clock_net gclk_slice_trunk]
+add_buffer gclk_slice_root $clock_buffer $tap_net $trunk_net $spine_x $root_y
+foreach side {west east} {
+  set group [lmap entry $slice_pins {
+    expr {(([lindex $entry 1] < $spine_x) == ($side eq "west")) ? $entry : [continue]}
+  }]
+  set xs [lsort -real -unique [lmap entry $group {lindex $entry 1}]]
+  set branch_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+
+  # Repeater half-way along the trunk, which runs along the top of the strip
+  # and then up the column channel
+  set across [expr {abs($branch_x - $spine_x)}]
+  set half [expr {($across + abs($branch_y - $root_y)) / 2.0}]
+  set direction [expr {$branch_x < $spine_x ? -1 : 1}]
+  if {$half <= $across} {
+    set middle [list [expr {$spine_x + $direction * $half}] $root_y]
+  } else {
+    set middle [list $branch_x [expr {$root_y + $half - $across}]]
+  }
+  set side_net [clock_net gclk_slices_${side}_trunk]
+  add_buffer gclk_slice_${side}_middle $clock_buffer $trunk_net $side_net {*}$middle
+  set branch_net [clock_net gclk_slices_$side]
+  add_buffer gclk_slice_$side $clock_buffer $side_net $branch_net $branch_x $branch_y
+
+  foreach entry $group {
+    lassign $entry slice x y
+    set leaf_net [clock_net [$slice getName]_gclk]
+    add_buffer [$slice getName]_clock_leaf $clock_buffer $branch_net $leaf_net $x [expr {$y - $leaf_drop}]
+    [$slice findITerm $slice_clock_pin] connect $leaf_net
+  }
+  puts [format "Slice branch %s: repeater at (%.1f, %.1f), branch at (%.1f, %.1f), %d slices" \
+    $side {*}$middle $branch_x $branch_y [llength $group]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Balance
+# A slice's registers see its pin's arrival plus the insertion delay of its
+# timing view. Delay buffers between the tap and the later side's root bring
+# the strip's registers and the slices' registers to the same mean arrival.
+set insertion [slice_insertion SS]
+set slice_clock_names [lmap entry $slice_pins {
+  get_full_name [sta_pin [[lindex $entry 0] findITerm $slice_clock_pin]]
+}]
+set strip_registers {}
+foreach pin [all_registers -clock_pins -clock gclk] {
+  if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend strip_registers [get_full_name $pin]
+  }
+}
+proc balance_gap {} {
+  global slice_clock_names strip_registers insertion
+  return [expr {[mean_arrival $slice_clock_names] + $insertion - [mean_arrival $strip_registers]}]
+}
+
+proc delay_root_pins {gap} {
+  global strip_roots block
+  if {$gap > 0} {
+    set roots $strip_roots
+  } else {
+    set roots [list [[$block findInst gclk_slice_root] findITerm A]]
+  }
+  return $roots
+}
+
+set gap [balance_gap]
+puts [format "Clock balance: slice insertion %.1f ps, slice registers %.1f ps after the strip's" $insertion $gap]
+set delays 0
+set step 0.0
+while {abs($gap) > $balance_tolerance && $delays < 200} {
+  set roots [delay_root_pins $gap]
+  set count 1
+  if {$step > 0} {
+    set count [expr {max(1, int(abs($gap) / $step))}]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set load_pins [lmap iterm $roots {sta_pin $iterm}]
+    set delay [inserted [insert_buffer -buffer_cell $delay_buffer -load_pins $load_pins \
+      -location [list [expr {$spine_x + 3.0}] [expr {$spine_tap_y - 4.0}]] \
+      -buffer_name gclk_balance -net_name gclk_balance]]
+    set roots [list [pin_on $delay INPUT]]
+    incr delays
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set before $gap
+  set gap [balance_gap]
+  set step [expr {abs($before - $gap) / $count}]
+  puts [format "Clock balance: %d delay buffers, slice registers %.1f ps after the strip's" $delays $gap]
+  if {$step < 1.0 || (($before > 0) != ($gap > 0))} {
+    break
+  }
+}
+
+# Port budgets move to the mean register arrival once the tree is built
+set ::clock_tree_built 1
+read_unit_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_slack "Clock tree"
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Arrivals at SS, which the flat sign-off of both levels must see balanced
+set strip_arrivals [lsort -real [lmap name $strip_registers {clock_arrival $name}]]
+puts [format "Clock arrival at SS, late: strip registers %.1f to %.1f ps, mean %.1f ps" \
+  [lindex $strip_arrivals 0] [lindex $strip_arrivals end] [mean_arrival $strip_registers]]
+foreach name $slice_clock_names {
+  set arrival [clock_arrival $name]
+  puts [format "Clock arrival at SS, late: %s %.1f ps, its registers %.1f ps" $name $arrival [expr {$arrival + $insertion}]]
+}
+puts [format "Clock arrival at SS, late: mapping cache %.1f ps" [clock_arrival [get_full_name [sta_pin $cache_pin]]]]
+foreach clock {fclk rclk} {
+  set names {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    lappend names [get_full_name $pin]
+  }
+  set arrivals [lsort -real [lmap name $names {clock_arrival $name}]]
+  puts [format "Clock arrival at SS, late: %s registers %.1f to %.1f ps" $clock [lindex $arrivals 0] [lindex $arrivals end]]
+}
+report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
+report_clock_latency -digits 1 > $reports/4_cts_latency.rpt
+
+report_design_area
+report_slack "Clock tree repaired"
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
+write_db $build/4_cts.odb
