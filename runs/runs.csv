@@ -8,7 +8,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 007,depth_unit,placement,-50.7,-14801.5,23.8,220303,,5793,38422,slice views from its placed database; strip region in place of channel blockages; overflow over the near row: the global router takes M7 away over a block whose abstract obstructs M6
 008,depth_unit,placement,16.3,0.0,23.7,,,,39964,flush select copied and flush word registered below each column; the W crossing read four cycles after flush_valid with one word held in the column registers; no congestion route
 009,depth_slice,placement,0.1,0.0,8.3,,,2560,23498,RTL with the bypass into the read register and the write decided a cycle ahead; 40 ps kit-update margin not reached
-020,depth_slice,placement,40.8,0.0,9.4,0,,2859,23926,setup repair with a 40 ps margin for the kit update; 256 more inverters from ABC on the macro read multiplexer after the slice checks were gated by reset
+010,depth_slice,clock tree,5.2,0.0,-53.7,,,,24330,macros hung on the ungated tree after it was built: macros 316 to 349 ps and ungated registers 300 to 316 ps against 247 to 270 ps at SS; 2389 hold endpoints; stage stopped at its own report line
+011,depth_slice,clock tree,36.6,0.0,9.9,,,,26210,macro clock pins behind own buffers before the tree and one delay buffer off the ungated branch; insertion 277.2 ps SS and 154.5 ps FF; 1864 hold buffers; quad_valid to the queue's clock gate 3.4 ps short of the 40 ps margin
+012,depth_slice,global route,35.6,0.0,10.0,0,58,,26292,figures at global route after repair; detailed route stopped in its ninth iteration at 58 markers; all markers in one 15 x 10 um window under the quad pins holding 378 hold buffers at 90% cell density
 015,depth_unit,global route,,,,2,,,,the global router blocks the layer above a BLOCK master's top obstruction (all of M7 over the slices); slices marked CORE while it runs; run 008's placed top: overflow 220303 to 2 and wire length 1747238 to 1296027 um
 016,depth_unit,clock tree,0.5,0.0,9.7,,,7029,50375,spill-engine fix placed at WNS 37.9 ps (40001 cells); gclk spine and slice branch by hand with the strip balanced to the slices' registers; 8360 hold buffers; strip registers 565.7 to 643.4 ps against the slices' 593.1 to 595.5 ps at SS
 017,depth_unit,global route,-319.7,-33929.4,-171.0,0,,7029,50375,route stage on run 016's tree with the views of a placed slice: no overflow; leaf buffers into the view's 176.9 fF clock pin put the slices at 679 to 792 ps; GRT-0228 in incremental repair with the master back to BLOCK; repair_design with CORE stopped unfinished after 15 min
+020,depth_slice,placement,40.8,0.0,9.4,0,,2859,23926,setup repair with a 40 ps margin for the kit update; 256 more inverters from ABC on the macro read multiplexer after the slice checks were gated by reset

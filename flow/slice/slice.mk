@@ -1,4 +1,4 @@
-# depth_slice from synthesis to placement, and its checks.
+# depth_slice from synthesis to GDS and hand-off views, and its checks.
 # Each stage restarts from the database of the stage before and runs again only
 # when the content of its inputs or its command changes (flow/common/stage.sh).
 
@@ -9,6 +9,7 @@ SLICE_STAGE := flow/common/stage.sh
 SLICE_COMMON := flow/common/platform.tcl flow/slice/settings.tcl flow/slice/depth_slice.sdc
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-global slice-stitch slice-place \
+	slice-cts slice-route slice-final slice-views \
 	slice-check slice-check-negative slice-count-negative slice-early slice-image
 
 slice-synth:
@@ -42,6 +43,42 @@ slice-place: slice-stitch
 	$(SLICE_STAGE) slice-place $(SLICE_BUILD) $(SLICE_BUILD)/3_3_place.odb \
 	  $(SLICE_BUILD)/3_2_stitch.odb flow/slice/place.tcl flow/common/cell_count.tcl $(SLICE_COMMON) \
 	  -- $(SLICE_OPENROAD) flow/slice/place.tcl
+
+SLICE_BACKEND := $(SLICE_COMMON) flow/slice/backend_settings.tcl
+
+slice-cts: slice-place
+	$(SLICE_STAGE) slice-cts $(SLICE_BUILD) $(SLICE_BUILD)/4_cts.odb \
+	  $(SLICE_BUILD)/3_3_place.odb flow/slice/cts.tcl $(SLICE_BACKEND) \
+	  -- $(SLICE_OPENROAD) flow/slice/cts.tcl
+
+slice-route: slice-cts
+	$(SLICE_STAGE) slice-route $(SLICE_BUILD) $(SLICE_BUILD)/5_2_route.odb \
+	  $(SLICE_BUILD)/4_cts.odb flow/slice/route.tcl $(SLICE_BACKEND) \
+	  -- $(SLICE_OPENROAD) flow/slice/route.tcl
+
+slice-final: slice-route
+	$(SLICE_STAGE) slice-fill $(SLICE_BUILD) $(SLICE_BUILD)/6_final.odb \
+	  $(SLICE_BUILD)/5_2_route.odb flow/slice/final.tcl $(SLICE_BACKEND) \
+	  -- $(SLICE_OPENROAD) flow/slice/final.tcl
+	$(SLICE_STAGE) slice-gds $(SLICE_BUILD) $(SLICE_BUILD)/6_final.gds \
+	  $(SLICE_BUILD)/6_final.def flow/slice/gds.sh \
+	  -- flow/slice/gds.sh
+
+# Hand-off views: abstract, netlist, SDC and GDS, then Liberty and SPEF with one
+# corner a session
+SLICE_VIEWS := $(SLICE_BUILD)/views
+SLICE_VIEW_CORNERS := SS TT FF
+slice-views: slice-final
+	$(SLICE_STAGE) slice-views $(SLICE_BUILD) $(SLICE_VIEWS)/depth_slice.lef \
+	  $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds flow/slice/views.tcl \
+	  flow/slice/depth_slice_shift.sdc $(SLICE_BACKEND) \
+	  -- $(SLICE_OPENROAD) flow/slice/views.tcl
+	for corner in $(SLICE_VIEW_CORNERS); do \
+	  SLICE_CORNER=$$corner $(SLICE_STAGE) slice-views-$$corner $(SLICE_BUILD) \
+	    $(SLICE_VIEWS)/depth_slice_$$corner.lib \
+	    $(SLICE_BUILD)/6_final.odb flow/slice/timing_views.tcl $(SLICE_BACKEND) \
+	    -- $(SLICE_OPENROAD) flow/slice/timing_views.tcl || exit 1; \
+	done
 
 # Floorplan and scan targets of the placed slice
 slice-check: slice-place

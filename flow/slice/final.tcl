@@ -1,0 +1,16 @@
+# depth_slice fill and final database
+
+source flow/common/platform.tcl
+source flow/slice/settings.tcl
+source flow/slice/backend_settings.tcl
+
+read_db $build/5_2_route.odb
+
+# Every free site gets a filler, so that each row's wells and implants run on
+filler_placement $fill_masters
+check_placement
+global_connect
+
+report_design_area
+write_db $build/6_final.odb
+write_def $build/6_final.def
