@@ -19,6 +19,8 @@ help:
 	@echo "make slice-place   depth_slice from synthesis to global placement"
 	@echo "make unit-place    depth_unit from synthesis to global placement"
 	@echo "make model         Murphi models of the spill protocol and the read-modify-write pipeline"
+	@echo "make signoff       both levels from a clean checkout to GDS, sign-off and the own checks"
+	@echo "make handoff       GDS, abstracts, timing models, netlists, SPEF and SDC of both levels"
 
 # Continuous integration
 ci:
@@ -50,3 +52,32 @@ doc-images: slice-image unit-image
 	mkdir -p doc/images
 	convert build/slice/reports/3_3_place.png -filter point -resize 800x -colors 32 PNG8:doc/images/depth_slice_placed.png
 	convert build/unit/reports/3_3_place.png -filter point -resize 800x -colors 32 PNG8:doc/images/depth_unit_placed.png
+
+# Hand-off views of the top: abstract, netlist, SDC and GDS, then Liberty and
+# SPEF with one corner a session
+UNIT_VIEWS := $(UNIT_BUILD)/views
+UNIT_VIEW_CORNERS := SS TT FF
+.PHONY: unit-views handoff signoff
+unit-views: unit-final
+	$(UNIT_STAGE) unit-views $(UNIT_BUILD) $(UNIT_VIEWS)/depth_unit.lef \
+	  $(UNIT_BUILD)/6_final.odb $(UNIT_BUILD)/6_final.gds flow/handoff/unit_views.tcl $(UNIT_COMMON) \
+	  -- $(UNIT_OPENROAD) flow/handoff/unit_views.tcl
+	for corner in $(UNIT_VIEW_CORNERS); do \
+	  UNIT_CORNER=$$corner $(UNIT_STAGE) unit-views-$$corner $(UNIT_BUILD) $(UNIT_VIEWS)/depth_unit_$$corner.lib \
+	    $(UNIT_BUILD)/6_final.odb flow/handoff/unit_timing.tcl $(UNIT_COMMON) \
+	    -- $(UNIT_OPENROAD) flow/handoff/unit_timing.tcl || exit 1; \
+	done
+
+# Both levels' views in one folder each, for shader-core integration
+handoff: slice-views unit-views
+	rm -rf build/handoff
+	mkdir -p build/handoff
+	cp -r $(SLICE_VIEWS) build/handoff/depth_slice
+	cp -r $(UNIT_VIEWS) build/handoff/depth_unit
+	ls -l build/handoff/depth_slice build/handoff/depth_unit
+
+# Both levels from a clean checkout to GDS, the whole sign-off of each, and
+# the project's own checks on the final views. It runs every step even when
+# one fails, and fails at the end if any did (scripts/signoff_steps.sh).
+signoff:
+	scripts/signoff_steps.sh

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Whole build and sign-off of both levels, then the own checks on the final
+# views. Every step runs; the summary lists each, and any failure fails the run.
+set -u
+cd "$(dirname "$0")/.."
+log_dir=build/signoff_steps
+mkdir -p "$log_dir"
+rm -f "$log_dir"/summary.txt
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    echo "PASS $name $((SECONDS - start)) s" | tee -a "$log_dir/summary.txt"
+  else
+    echo "FAIL $name $((SECONDS - start)) s (see $log_dir/$name.log)" | tee -a "$log_dir/summary.txt"
+  fi
+}
+
+# A sign-off run counts as passed here when its verdict is PASS or OPEN, that
+# is, when everything that failed stands in signoff/pending
+signoff_level() {
+  local config=$1
+  local out=$2
+  signoff run "$config" --out "$out" -j "${SIGNOFF_CORES:-6}" | tee "$log_dir/$(basename "$config" .toml).verdict"
+  grep -qE '^SIGNOFF (PASS|OPEN)' "$log_dir/$(basename "$config" .toml).verdict"
+}
+
+step slice-views make --no-print-directory slice-views
+step slice-signoff signoff_level signoff/depth_slice.toml build/slice/signoff_full
+step unit-views make --no-print-directory UNIT_SLICE_VIEW=final unit-views
+step unit-signoff signoff_level signoff/depth_unit.toml build/unit/signoff_full
+step handoff make --no-print-directory UNIT_SLICE_VIEW=final handoff
+
+step scan-shift-slice make --no-print-directory scan-shift-slice SCAN_SLICE_NETLIST=build/slice/views/depth_slice.v
+step scan-shift-unit make --no-print-directory scan-shift-unit SCAN_SLICE_NETLIST=build/slice/views/depth_slice.v \
+  SCAN_UNIT_DATABASE=build/unit/6_final.odb
+step four-state make --no-print-directory four-state
+step targets make --no-print-directory targets
+
+passed=$(grep -c '^PASS' "$log_dir/summary.txt" || true)
+failed=$(grep -c '^FAIL' "$log_dir/summary.txt" || true)
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -17,47 +17,78 @@ edge.*
 
 ## Status
 
-Both levels are synthesized at full size and placed on designed floorplans.
-Nothing is routed yet, so nothing is signed off: `signoff` has passed only its
-lock, design, bench, coverage and mutant checks, and its early checks of the
-constraints. The figures below come from the commit that carries this README
-and the runs named.
+Both levels are synthesized at full size, placed on designed floorplans and
+given clock trees, and both global-route without overflow. Neither is
+routed in detail yet, so nothing is signed off: `signoff` has passed only
+its lock, design, bench, coverage and mutant checks and its early checks of
+the constraints. The slice's first detailed route stalled at 58 markers in
+one window under the quad pins (runs/012). The top was routed only on the
+views of a placed slice, which missed setup by 320 ps (runs/017).
+
+The RTL is frozen at commit 7982a9a. Later RTL changes need a reason from a
+report, a review or a failing test. At the frozen commit:
+
+| Level | Synthesized cells | Standard-cell area |
+|---|---|---|
+| `depth_slice` | 23,345 (flops 1,925, clock gates 22) | 2,571.1 um2, core 158.976 x 115.290 um at 47.99% |
+| `depth_unit`, own logic | 35,286 (flops 9,057, clock gates 90) | 4,864.6 um2 |
+
+The figures below come from commit 5f29b8c (CI dry run in a clean clone,
+9 passed, 0 failed, 16 minutes) and the runs named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload` |
 | Flush and next load after a tile's last quad | at most 800 cycles | 752 | bench `+test=workload` |
 | Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload` |
-| `gclk` setup at SS, slice, placed, ideal clock | 0 ps (about 40 ps kit-update margin planned) | +0.1 ps | runs/009 |
-| `gclk` setup at SS, top, placed, ideal clock | 0 ps | +16.3 ps | runs/008 |
-| Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,498 placed | runs/009 |
-| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 39,964 placed, of which 7,381 buffers | runs/008 |
-| SLVT share | at most 35% per level | slice 0%, top 15.0% | runs/009, runs/008 |
-| FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.48% | runs/009, runs/008 |
-| Slice starting utilization | 48% | 47.96% | runs/009, `make slice-check` |
-| Bench coverage, lines and branches | 90% | passed at both levels | `signoff run --only coverage`, before the last bench additions |
-| Mutants caught | 26 of 30, and 14 of 20 in control | passed at both levels: no survivor at the top, two at the slice | `make ci` on commit e81270e |
+| `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | placed +40.8 ps; after the tree +36.6 ps; at global route +35.6 ps (estimated wires) | runs/020, 011, 012 |
+| `gclk` hold at FF, slice | 0 ps | +10.0 ps at global route | runs/012 |
+| `gclk` setup at SS, top | 0 ps | placed +37.9 ps; after the tree +0.5 ps; at global route -319.7 ps on a placed slice's views | runs/016, 017 |
+| Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,345 synthesized, 26,292 after the tree and repair | runs/020, 012 |
+| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized, 50,375 after the tree (8,360 hold buffers) | runs/016 |
+| SLVT share | at most 35% per level | slice 0.1%, top 20.7% synthesized | runs/020, 016 |
+| FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.53% | runs/020, 016 |
+| Slice starting utilization | 48% | 47.99% | `make target-utilization` |
+| Channels between slices | at most 12 um | 9.72 um between columns, 11.88 um between rows | `make target-channels` |
+| Registered read data to macro write pins | one cycle | every one of the 1,024 write-data pins, one cycle, +42.6 ps (placed) | `make target-read-modify-write` |
+| Skew between top and slice registers | at most 30 ps at SS | up to 49 ps after the tree (strip 565.7 to 643.4 ps, slices 593.1 to 595.5 ps) | runs/016 |
+| Bench coverage, lines and branches | 90% | top 98.5% and 97.7%, slice 99.2% and 97.7% | CI, `signoff run --only coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 | CI |
+| Scan shift through every chain | every bit | slice 2 chains and top 24 chains, no bit wrong (placed netlists) | `make scan-shift-slice`, `make scan-shift-unit` |
+| No unknown control output after reset (Icarus, four-state) | none | none in 52,482 samples | `make four-state` |
+| Flat timing across both levels | 0 ps | functional setup at SS -51.1 ps (the `gclk` reset into slice 7), hold at FF +4.1 ps, on placed netlists with estimated wires | `make flat-timing TARGETS_VIEWS=placed` |
 
-Open: clock trees, routing, GDS and every check that needs them (timing with
-parasitics, power, IR drop, DRC, LVS, equivalence, crossings on the final
-netlist, gate-level simulation), the hand-off views, and the kit-update ECO.
-Each stands in `signoff/pending` with its reason. Also open:
+Open, each standing in `signoff/pending` with its reason: detailed routing,
+GDS and every check that needs them (timing with parasitics, power, IR
+drop, DRC, LVS, equivalence, crossings on the final netlist, gate-level
+simulation), the whole sign-off runs, the hand-off views and the kit-update
+ECO. Also open:
 
-- The placed slice has 0.1 ps of setup slack, not the 40 ps that the plan
-  keeps for the kit update (runs/009).
-- A global route of the placed top overflows (220,303 in runs/007), because
-  the router gives the far row's buses no M7 capacity over the near row's
-  abstract. The strip height and channels are not judged until that is
-  solved.
-- The top's own logic is about twice the plan's estimate of 16,000 cells
-  (32,578 logic cells synthesized), because its two 256-bit clock-crossing
-  FIFOs are flip-flops.
-- The protocol models found four cases (review table, C1 to C4) whose
-  testbench cases are not written yet.
-- Two slice mutants survive (a read issued while the input queue is
-  empty, and a queue entry's shift enable) with no test that catches them
-  yet. The earlier survivors, three at the top and one in the slice, were
-  answered by better tests.
+- The slice's detailed route is being repeated with the kit's HB delay
+  cells for hold repair and at most 20 iterations. The window under the
+  quad pins still holds 946 cells in 150 um2, so markers may remain there.
+- `make signoff`, `make handoff` and the top's view scripts
+  (`flow/handoff/`) have not run yet, since neither level has a routed
+  database.
+- The top's strip registers spread over 78 ps, so a collector register can
+  sit 49 ps after the slices' registers, where the clock plan allows 30.
+- Hold repair at the top inserted 8,360 buffers for 9,057 flip-flops.
+- The testbench fails with random initial flip-flop values for some seeds
+  (`+verilator+rand+reset+2`): the reset synchronizer can give the slices a
+  one-cycle reset ahead of the real one, and the slice's checks, armed by
+  the first reset cycle, then read `$past` values from before it. The
+  checks must wait for three cycles of reset. This is a change to the slice
+  RTL after the freeze (reason: this failing run), to be made with the next
+  rebuild of the slice. Sign-off's gate-level simulation of the top, which
+  starts from random values with the slices as RTL, is expected to fail on
+  it until then.
+- One slice mutant survives: an input-queue entry that shifts while it is
+  invalid (`slice_input_queue.sv:58`). It changes no output, since the next
+  push overwrites the entry, and sign-off's proof gave up at its limit.
+- The top's own logic is about twice the plan's estimate of 16,000 cells,
+  because its two 256-bit clock-crossing FIFOs are flip-flops.
+- `fakeram7_64x256` and `fakeram7_64x28` ship no GDS, so their cells stay
+  empty in the layouts.
 
 `LANES` is 8, as planned.
 
@@ -67,14 +98,18 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs, at both levels, `signoff run --only lock,design,bench,mutants`, the
-slice's flow through global placement, the
-early constraint checks on the placed slice and the synthesized top, and the
+It runs, at both levels, `signoff run --only lock,design,bench,mutants` and
+`--only coverage`, the slice's flow through global placement, the early
+constraint checks on the placed slice and the synthesized top, and the
 floorplan check with its negative test. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make slice-place`, `make unit-place` | each level from synthesis to global placement, each stage saving a database under `build/` |
+| `make slice-views`, `make unit-views` | each level on to its clock tree, routing, fill, GDS and hand-off views |
+| `make handoff` | GDS, abstract, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final views |
+| `make scan-shift-slice`, `make scan-shift-unit`, `make four-state`, `make targets` | the project's own checks, each with a `-negative` target that must see it fail |
 | `make slice-check` | holds the placed slice to its floorplan and scan targets |
 | `make model` | the Murphi models of the spill protocol and of the read-modify-write pipeline (outside CI) |
 
