@@ -52,9 +52,12 @@ slice-cts: slice-place
 	  -- $(SLICE_OPENROAD) flow/slice/cts.tcl
 
 slice-route: slice-cts
-	$(SLICE_STAGE) slice-route $(SLICE_BUILD) $(SLICE_BUILD)/5_2_route.odb \
+	$(SLICE_STAGE) slice-route $(SLICE_BUILD) $(SLICE_BUILD)/5_1_grt.odb \
 	  $(SLICE_BUILD)/4_cts.odb flow/slice/route.tcl $(SLICE_BACKEND) \
 	  -- $(SLICE_OPENROAD) flow/slice/route.tcl
+	$(SLICE_STAGE) slice-detail $(SLICE_BUILD) $(SLICE_BUILD)/5_2_route.odb \
+	  $(SLICE_BUILD)/5_1_grt.odb flow/slice/detail_route.tcl $(SLICE_BACKEND) \
+	  -- $(SLICE_OPENROAD) flow/slice/detail_route.tcl
 
 slice-final: slice-route
 	$(SLICE_STAGE) slice-fill $(SLICE_BUILD) $(SLICE_BUILD)/6_final.odb \
