@@ -46,12 +46,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# Hardened slice, from the views that flow/unit/unit.mk writes from its database
+# Hardened slice, from the views that its own flow writes from its final database
 [[macro]]
 name = "depth_slice"
-lef = "build/unit/slice/depth_slice.lef"
-gds = "build/slice/6_final.gds"
-lib = { slow = "build/unit/slice/depth_slice_SS.lib", typical = "build/unit/slice/depth_slice_TT.lib", fast = "build/unit/slice/depth_slice_FF.lib" }
+lef = "build/slice/views/depth_slice.lef"
+gds = "build/slice/views/depth_slice.gds"
+lib = { slow = "build/slice/views/depth_slice_SS.lib", typical = "build/slice/views/depth_slice_TT.lib", fast = "build/slice/views/depth_slice_FF.lib" }
+report = "build/slice/signoff_full/report.json"
 
 # Memories: the slice's, and the mapping cache of the spill engine
 [[macro]]

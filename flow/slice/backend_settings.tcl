@@ -27,6 +27,7 @@ set route_slack_floor -10
 # window is reported rather than iterated for hours
 set route_end_iteration 20
 
-# Fill after routing: fillers only, since the decaps' M1 can meet the router's
-# M1 patches
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill after routing: fillers of every threshold flavour, since the placer
+# fills each implant with its own. No decaps, whose M1 can meet the router's
+# M1 patches.
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

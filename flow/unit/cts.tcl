@@ -221,10 +221,11 @@ set strip_roots [input_loads $tap_net]
 # Slice branch
 # From a root beside the tap to a west and an east branch buffer, each in the
 # column channel between its two columns and half-way between the rows, with
-# a repeater half-way along each side's trunk. Each branch drives a leaf
-# buffer just below each of its four slices' clock pins, so that every slice
-# pin sits at the same wire length from the tap and only a leaf sees the
-# pin's load.
+# a repeater half-way along each side's trunk. At each branch, a driver for
+# each of its four slices runs one wire to a leaf buffer just below that
+# slice's clock pin, so that every slice pin sits at the same wire length
+# from the tap and only a leaf sees the pin's load. One buffer for all four
+# wires saw 350 to 690 ps of slew at the leaves once routed.
 set slice_pins {}
 foreach slice $slices {
   lassign [centre [[$slice findITerm $slice_clock_pin] getBBox]] x y
@@ -260,8 +261,10 @@ foreach side {west east} {
 
   foreach entry $group {
     lassign $entry slice x y
+    set wire_net [clock_net [$slice getName]_gclk_wire]
+    add_buffer [$slice getName]_clock_driver $clock_buffer $branch_net $wire_net $branch_x $branch_y
     set leaf_net [clock_net [$slice getName]_gclk]
-    add_buffer [$slice getName]_clock_leaf $clock_buffer $branch_net $leaf_net $x [expr {$y - $leaf_drop}]
+    add_buffer [$slice getName]_clock_leaf $clock_buffer $wire_net $leaf_net $x [expr {$y - $leaf_drop}]
     [$slice findITerm $slice_clock_pin] connect $leaf_net
   }
   puts [format "Slice branch %s: repeater at (%.1f, %.1f), branch at (%.1f, %.1f), %d slices" \
@@ -337,7 +340,14 @@ estimate_parasitics -placement
 report_slack "Clock tree"
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# The resizer prunes its buffer list at its first repair, which drops the
+# delay cells even once they are allowed. Pruning stays on for setup repair,
+# which crashed without it.
+unset_dont_use $hold_cells
+set_opt_config -disable_buffer_pruning true
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use $dont_use
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

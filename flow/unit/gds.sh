@@ -18,11 +18,20 @@ slice_gds=$1
     "$platform/lef/fakeram7_64x28.lef" "$UNIT_SLICE_LEF"
 
 # The kit ships no layout for fakeram7_64x28, and the slice's own fakeram7_64x256
-# cells are empty, so those stay black boxes for sign-off
-GDS_ALLOW_EMPTY='fakeram7_64x(28|256)' klayout -zz \
+# cells are empty, so those stay black boxes for sign-off. With "none" for the
+# slice's GDS the slices are left empty too, which serves only to see the top's
+# own layout before the slice is routed.
+allow_empty='fakeram7_64x(28|256)'
+in_files="$(echo "$platform"/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds)"
+if [[ $slice_gds == none ]]; then
+  allow_empty='fakeram7_64x(28|256)|depth_slice'
+else
+  in_files="$in_files $slice_gds"
+fi
+GDS_ALLOW_EMPTY=$allow_empty klayout -zz \
   -rd design_name=depth_unit \
   -rd in_def="$build/6_final.def" \
-  -rd in_files="$(echo "$platform"/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds) $slice_gds" \
+  -rd in_files="$in_files" \
   -rd seal_file= \
   -rd out_file="$build/6_final.gds" \
   -rd tech_file="$build/klayout.lyt" \

@@ -4,19 +4,33 @@
 
 source flow/common/platform.tcl
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-set_thread_count 4
+set_thread_count 6
 set corner $::env(SLICE_CORNER)
-set views build/unit/slice
+set views $::env(SLICE_VIEW_DIR)
+set clocks $::env(SLICE_VIEW_CLOCKS)
 
 read_platform_libs $corner {fakeram7_64x256}
-read_db $::env(SLICE_PLACED)
+read_db $::env(SLICE_VIEW_SOURCE)
 
 # The slice's functional constraints without the driving cell, which
 # write_timing_model would count into every arc
 set ::timing_views 1
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc flow/slice/depth_slice.sdc
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+} elseif {$clocks ne "ideal"} {
+  error "SLICE_VIEW_CLOCKS is $clocks, not ideal or propagated"
+}
 set_platform_rc M2 M6
+if {$clocks eq "propagated"} {
+  set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
+puts [format "Slice view at %s: worst slack %.1f ps, worst hold slack %.1f ps" \
+  $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # The model holds the slice's own insertion delay, not the top's source latency
 set_clock_latency -source 0 [all_clocks]

@@ -4,17 +4,19 @@
 
 UNIT_BUILD := build/unit
 UNIT_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-UNIT_OPENROAD := openroad -threads 4 -no_init -exit
+UNIT_OPENROAD := openroad -threads 6 -no_init -exit
 UNIT_STAGE := flow/common/stage.sh
 UNIT_COMMON := flow/common/platform.tcl flow/unit/settings.tcl flow/unit/views.tcl \
 	flow/unit/depth_unit.sdc flow/unit/depth_unit_scan.sdc
 
 # The slice enters as a hardened block, by the abstract and timing views written
-# from its placed database. UNIT_SLICE_VIEW=final takes the views that the
-# slice's own flow writes from its final database instead, and
+# from its placed database. UNIT_SLICE_VIEW=cts takes views written from its
+# clock-tree database with propagated clocks, UNIT_SLICE_VIEW=final the views
+# that the slice's own flow writes from its final database, and
 # UNIT_SLICE_VIEW=outline the planned outline, a LEF with no timing, which
 # serves only to work on the scripts before the slice's database exists.
 SLICE_PLACED ?= build/slice/3_3_place.odb
+SLICE_CTS ?= build/slice/4_cts.odb
 SLICE_FINAL_VIEWS ?= build/slice/views
 UNIT_SLICE_VIEW ?= placed
 UNIT_SLICE_CORNERS := SS TT FF
@@ -22,6 +24,10 @@ ifeq ($(UNIT_SLICE_VIEW),outline)
 UNIT_SLICE_LEF := $(UNIT_BUILD)/depth_slice_outline.lef
 UNIT_SLICE_TARGET := unit-outline
 UNIT_SLICE_FILES := $(UNIT_SLICE_LEF)
+else ifeq ($(UNIT_SLICE_VIEW),cts)
+UNIT_SLICE_LEF := $(UNIT_BUILD)/slice_cts/depth_slice.lef
+UNIT_SLICE_TARGET := unit-slice-cts-views
+UNIT_SLICE_FILES := $(UNIT_SLICE_LEF) $(foreach corner,$(UNIT_SLICE_CORNERS),$(UNIT_BUILD)/slice_cts/depth_slice_$(corner).lib)
 else ifeq ($(UNIT_SLICE_VIEW),final)
 UNIT_SLICE_LEF := $(SLICE_FINAL_VIEWS)/depth_slice.lef
 UNIT_SLICE_TARGET :=
@@ -33,7 +39,7 @@ UNIT_SLICE_FILES := $(UNIT_SLICE_LEF) $(foreach corner,$(UNIT_SLICE_CORNERS),$(U
 endif
 export UNIT_SLICE_LEF
 
-.PHONY: unit-outline unit-slice-views unit-synth unit-floorplan unit-global unit-stitch \
+.PHONY: unit-outline unit-slice-views unit-slice-cts-views unit-synth unit-floorplan unit-global unit-stitch \
 	unit-place unit-image unit-design unit-early-synth unit-early unit-check unit-check-negative unit-congestion \
 	ci-unit-synth ci-unit-early ci-unit-function
 
@@ -45,12 +51,23 @@ unit-outline:
 UNIT_SLICE_PREREQUISITE ?= slice-place
 unit-slice-views: $(UNIT_SLICE_PREREQUISITE)
 	for corner in $(UNIT_SLICE_CORNERS); do \
-	  SLICE_CORNER=$$corner SLICE_PLACED=$(SLICE_PLACED) \
+	  SLICE_CORNER=$$corner SLICE_VIEW_SOURCE=$(SLICE_PLACED) SLICE_VIEW_DIR=$(UNIT_BUILD)/slice SLICE_VIEW_CLOCKS=ideal \
 	  $(UNIT_STAGE) unit-slice-view-$$corner $(UNIT_BUILD) $(UNIT_BUILD)/slice/depth_slice_$$corner.lib \
 	    $(SLICE_PLACED) flow/unit/slice_views.tcl flow/slice/depth_slice.sdc flow/common/platform.tcl \
 	    -- $(UNIT_OPENROAD) flow/unit/slice_views.tcl || exit 1; \
 	done
 	test -f $(UNIT_BUILD)/slice/depth_slice.lef
+
+# The same from the slice's clock-tree database, with propagated clocks
+UNIT_SLICE_CTS_PREREQUISITE ?= slice-cts
+unit-slice-cts-views: $(UNIT_SLICE_CTS_PREREQUISITE)
+	for corner in $(UNIT_SLICE_CORNERS); do \
+	  SLICE_CORNER=$$corner SLICE_VIEW_SOURCE=$(SLICE_CTS) SLICE_VIEW_DIR=$(UNIT_BUILD)/slice_cts SLICE_VIEW_CLOCKS=propagated \
+	  $(UNIT_STAGE) unit-slice-cts-view-$$corner $(UNIT_BUILD) $(UNIT_BUILD)/slice_cts/depth_slice_$$corner.lib \
+	    $(SLICE_CTS) flow/unit/slice_views.tcl flow/slice/depth_slice.sdc flow/common/platform.tcl \
+	    -- $(UNIT_OPENROAD) flow/unit/slice_views.tcl || exit 1; \
+	done
+	test -f $(UNIT_BUILD)/slice_cts/depth_slice.lef
 
 unit-synth:
 	$(UNIT_STAGE) unit-synth $(UNIT_BUILD) $(UNIT_BUILD)/1_synth.v \
@@ -130,7 +147,8 @@ unit-congestion: unit-place
 	    --slice-lef $(UNIT_SLICE_LEF) --layer $$layer --bin 1 --output $(UNIT_BUILD)/reports/3_4_guides_$$layer.png || exit 1; \
 	done
 
-# Clock trees, routing and GDS. The slice's GDS comes from its own flow.
+# Clock trees, routing and GDS. The slice's GDS comes from its own flow;
+# UNIT_SLICE_GDS=none streams the top with empty slices.
 UNIT_SLICE_GDS ?= build/slice/6_final.gds
 UNIT_BACKEND := $(UNIT_COMMON) flow/unit/backend_settings.tcl
 UNIT_CORNER_VIEWS := $(UNIT_SLICE_LEF) $(foreach corner,SS FF,$(dir $(UNIT_SLICE_LEF))depth_slice_$(corner).lib)
@@ -152,5 +170,5 @@ unit-final: unit-route
 	  $(UNIT_BUILD)/5_2_route.odb $(UNIT_SLICE_LEF) flow/unit/final.tcl $(UNIT_BACKEND) \
 	  -- $(UNIT_OPENROAD) flow/unit/final.tcl
 	$(UNIT_STAGE) unit-gds $(UNIT_BUILD) $(UNIT_BUILD)/6_final.gds \
-	  $(UNIT_BUILD)/6_final.def $(UNIT_SLICE_GDS) $(UNIT_SLICE_LEF) flow/unit/gds.sh \
+	  $(UNIT_BUILD)/6_final.def $(filter-out none,$(UNIT_SLICE_GDS)) $(UNIT_SLICE_LEF) flow/unit/gds.sh \
 	  -- flow/unit/gds.sh $(UNIT_SLICE_GDS)

@@ -2,7 +2,7 @@
 
 source flow/common/platform.tcl
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-set_thread_count 4
+set_thread_count 6
 
 # The slice's abstract and timing views come from unit.mk: from the slice's
 # placed database once it exists, before that only the planned outline
