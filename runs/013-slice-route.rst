@@ -43,8 +43,10 @@ rules::
 
     Views at SS: worst slack 9.1 ps, worst hold slack 18.2 ps, clock insertion 223.0 ps
     Views at TT: worst slack 181.1 ps, worst hold slack 9.1 ps, clock insertion 165.6 ps
+    Views at FF: worst slack 232.0 ps, worst hold slack 4.3 ps, clock insertion 133.2 ps
 
-So the routed slice meets setup at SS with 9.1 ps, far below the 38.7 ps
+So the routed slice meets setup at SS with 9.1 ps and hold at FF with
+4.3 ps, far below the 38.7 ps
 that the global route's estimate gave and the 40 ps margin that the plan
 keeps for the kit update. These figures are the flow's own, with one
 corner loaded; sign-off's timing of the routed slice was started but had
@@ -72,6 +74,6 @@ not ended when this record was written. The routed wire is 268,930 um with
    * - detailed-route markers at the end
      - 58 (stopped in iteration 8)
      - 0 (iteration 7)
-   * - worst setup slack at SS, routed and extracted, ps
+   * - worst setup slack at SS and hold slack at FF, routed and extracted, ps
      - none
-     - 9.1
+     - 9.1 and 4.3

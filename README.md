@@ -18,12 +18,14 @@ edge.*
 ## Status
 
 Both levels are synthesized at full size, placed on designed floorplans and
-given clock trees, and both global-route without overflow. Neither is
-routed in detail yet, so nothing is signed off: `signoff` has passed only
-its lock, design, bench, coverage and mutant checks and its early checks of
-the constraints. The slice's first detailed route stalled at 58 markers in
-one window under the quad pins (runs/012). The top was routed only on the
-views of a placed slice, which missed setup by 320 ps (runs/017).
+given clock trees, and both global-route without overflow. The slice is
+routed with no DRC marker and has its GDS and hand-off views (runs/013).
+The top is not routed yet: its global route on the views of the slice's
+clock-tree database missed setup by 347 ps, mostly on the clock branch to
+the slices, and its detailed route was lost unfinished (runs/019). Nothing
+is signed off: no whole `signoff run` has been made at either level, and
+`signoff` has passed only its lock, design, bench, coverage and mutant
+checks and its early checks of the constraints.
 
 The RTL is frozen at commit 7982a9a. Later RTL changes need a reason from a
 report, a review or a failing test. At the frozen commit:
@@ -33,25 +35,26 @@ report, a review or a failing test. At the frozen commit:
 | `depth_slice` | 23,345 (flops 1,925, clock gates 22) | 2,571.1 um2, core 158.976 x 115.290 um at 47.99% |
 | `depth_unit`, own logic | 35,286 (flops 9,057, clock gates 90) | 4,864.6 um2 |
 
-The figures below come from commit 5f29b8c (CI dry run in a clean clone,
-9 passed, 0 failed, 16 minutes) and the runs named.
+The figures below come from the runs named and from commit 5f29b8c (CI
+dry run in a clean clone, 9 passed, 0 failed, 16 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload` |
 | Flush and next load after a tile's last quad | at most 800 cycles | 752 | bench `+test=workload` |
 | Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload` |
-| `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | placed +40.8 ps; after the tree +36.6 ps; at global route +35.6 ps (estimated wires) | runs/020, 011, 012 |
-| `gclk` hold at FF, slice | 0 ps | +10.0 ps at global route | runs/012 |
-| `gclk` setup at SS, top | 0 ps | placed +37.9 ps; after the tree +0.5 ps; at global route -319.7 ps on a placed slice's views | runs/016, 017 |
+| `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | placed +40.8 ps; at global route +38.7 ps; routed +9.1 ps (the flow's extraction, not sign-off's) | runs/020, 013 |
+| `gclk` hold, slice | 0 ps at FF | +9.6 ps at global route; routed +4.3 ps (the flow's extraction) | runs/013 |
+| Slice detailed route | no DRC marker | 0 markers after 7 iterations | runs/013 |
+| `gclk` setup at SS, top | 0 ps | placed +37.9 ps; after the tree +2.3 ps; at global route -346.9 ps (-238.3 ps with a driver for each slice-branch wire, tried at global route only) | runs/016, 018, 019 |
 | Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,345 synthesized, 26,292 after the tree and repair | runs/020, 012 |
-| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized, 50,375 after the tree (8,360 hold buffers) | runs/016 |
+| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized, 50,479 after the tree (8,127 hold buffers) | runs/016, 018 |
 | SLVT share | at most 35% per level | slice 0.1%, top 20.7% synthesized | runs/020, 016 |
 | FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.53% | runs/020, 016 |
 | Slice starting utilization | 48% | 47.99% | `make target-utilization` |
 | Channels between slices | at most 12 um | 9.72 um between columns, 11.88 um between rows | `make target-channels` |
 | Registered read data to macro write pins | one cycle | every one of the 1,024 write-data pins, one cycle, +42.6 ps (placed) | `make target-read-modify-write` |
-| Skew between top and slice registers | at most 30 ps at SS | up to 49 ps after the tree (strip 565.7 to 643.4 ps, slices 593.1 to 595.5 ps) | runs/016 |
+| Skew between top and slice registers | at most 30 ps at SS | up to 42 ps after the tree (strip 692.6 to 771.1 ps, slices' registers 732.7 to 734.8 ps) | runs/018 |
 | Bench coverage, lines and branches | 90% | top 98.5% and 97.7%, slice 99.2% and 97.7% | CI, `signoff run --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 | CI |
 | Scan shift through every chain | every bit | slice 2 chains and top 24 chains, no bit wrong (placed netlists) | `make scan-shift-slice`, `make scan-shift-unit` |
@@ -64,15 +67,21 @@ drop, DRC, LVS, equivalence, crossings on the final netlist, gate-level
 simulation), the whole sign-off runs, the hand-off views and the kit-update
 ECO. Also open:
 
-- The slice's detailed route is being repeated with the kit's HB delay
-  cells for hold repair and at most 20 iterations. The window under the
-  quad pins still holds 946 cells in 150 um2, so markers may remain there.
+- The routed slice has 9.1 ps of setup slack at SS in the flow's own
+  extraction, against the 38.7 ps that the global route estimated and the
+  40 ps that the plan keeps for the kit update. Sign-off's timing of the
+  routed slice has not run to its end yet.
+- The top's clock branch to the slices: the leaf wires, about 630 um each
+  from one driver per side, reached the slices' clock pins 548.6 to 779.3 ps
+  after the root at global route (runs/019). A driver for each wire is in
+  the tree stage now but has not been routed.
 - `make signoff`, `make handoff` and the top's view scripts
-  (`flow/handoff/`) have not run yet, since neither level has a routed
+  (`flow/handoff/`) have not run yet, since the top has no routed
   database.
-- The top's strip registers spread over 78 ps, so a collector register can
-  sit 49 ps after the slices' registers, where the clock plan allows 30.
-- Hold repair at the top inserted 8,360 buffers for 9,057 flip-flops.
+- The top's strip registers spread over 78 ps, so a strip register can
+  sit 42 ps from the slices' registers, where the clock plan allows 30.
+- Hold repair at the top inserted 8,127 buffers for 9,057 flip-flops; most
+  endpoints missed only the 10 ps margin, and 5,847 were scan inputs.
 - The testbench fails with random initial flip-flop values for some seeds
   (`+verilator+rand+reset+2`): the reset synchronizer can give the slices a
   one-cycle reset ahead of the real one, and the slice's checks, armed by
