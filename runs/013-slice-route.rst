@@ -45,12 +45,24 @@ rules::
     Views at TT: worst slack 181.1 ps, worst hold slack 9.1 ps, clock insertion 165.6 ps
     Views at FF: worst slack 232.0 ps, worst hold slack 4.3 ps, clock insertion 133.2 ps
 
-So the routed slice meets setup at SS with 9.1 ps and hold at FF with
-4.3 ps, far below the 38.7 ps
+In the flow's own extraction, one corner a session, the routed slice meets
+setup at SS with 9.1 ps and hold at FF with 4.3 ps, far below the 38.7 ps
 that the global route's estimate gave and the 40 ps margin that the plan
-keeps for the kit update. These figures are the flow's own, with one
-corner loaded; sign-off's timing of the routed slice was started but had
-not ended when this record was written. The routed wire is 268,930 um with
+keeps for the kit update.
+
+Sign-off's timing groups were then run on the routed slice (``signoff run
+signoff/depth_slice.toml --only timing``), with its own extraction at each
+corner in both modes. Slack, clocks, corners, parasitics, constraints and
+exceptions passed, and electrical failed on slew::
+
+    figures: period_ns=0.943 setup_slack_ns=0.009077 hold_slack_ns=0.005982 timed_endpoints=10448 exceptions=2 excepted_endpoints=0
+    fail slew/func/SS: 100 pins over; worst memory/_13891_/A 0.3516 ns (at most 0.32)
+    fail slew/func/FF: 67 pins over; worst memory/_11009_/A 0.3599 ns (at most 0.32)
+
+The flow repairs slew only before routing, so these need an ECO on the
+routed database or repair at global route with more margin.
+
+The routed wire is 268,930 um with
 300,132 vias.
 
 .. list-table::

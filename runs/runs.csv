@@ -11,7 +11,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 010,depth_slice,clock tree,5.2,0.0,-53.7,,,,24330,macros hung on the ungated tree after it was built: macros 316 to 349 ps and ungated registers 300 to 316 ps against 247 to 270 ps at SS; 2389 hold endpoints; stage stopped at its own report line
 011,depth_slice,clock tree,36.6,0.0,9.9,,,,26210,macro clock pins behind own buffers before the tree and one delay buffer off the ungated branch; insertion 277.2 ps SS and 154.5 ps FF; 1864 hold buffers; quad_valid to the queue's clock gate 3.4 ps short of the 40 ps margin
 012,depth_slice,global route,35.6,0.0,10.0,0,58,,26292,figures at global route after repair; detailed route stopped in its ninth iteration at 58 markers; all markers in one 15 x 10 um window under the quad pins holding 378 hold buffers at 90% cell density
-013,depth_slice,detailed route,9.1,,4.3,0,0,,,routed with 0 markers after 7 iterations; hold repair with HB delay cells (1103 hold buffers after the tree against 1864); setup at SS and hold at FF from the view sessions with the flow's extraction; 38.7 ps setup at global route
+013,depth_slice,detailed route,9.1,,6.0,0,0,,,routed with 0 markers after 7 iterations; hold repair with HB delay cells (1103 hold buffers after the tree against 1864); sign-off timing (--only timing): setup 9.1 ps, hold 6.0 ps, 100 pins over the slew limit at SS; 38.7 ps setup at global route
 015,depth_unit,global route,,,,2,,,,the global router blocks the layer above a BLOCK master's top obstruction (all of M7 over the slices); slices marked CORE while it runs; run 008's placed top: overflow 220303 to 2 and wire length 1747238 to 1296027 um
 016,depth_unit,clock tree,0.5,0.0,9.7,,,7029,50375,spill-engine fix placed at WNS 37.9 ps (40001 cells); gclk spine and slice branch by hand with the strip balanced to the slices' registers; 8360 hold buffers; strip registers 565.7 to 643.4 ps against the slices' 593.1 to 595.5 ps at SS
 017,depth_unit,global route,-319.7,-33929.4,-171.0,0,,7029,50375,route stage on run 016's tree with the views of a placed slice: no overflow; leaf buffers into the view's 176.9 fF clock pin put the slices at 679 to 792 ps; GRT-0228 in incremental repair with the master back to BLOCK; repair_design with CORE stopped unfinished after 15 min

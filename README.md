@@ -23,9 +23,10 @@ routed with no DRC marker and has its GDS and hand-off views (runs/013).
 The top is not routed yet: its global route on the views of the slice's
 clock-tree database missed setup by 347 ps, mostly on the clock branch to
 the slices, and its detailed route was lost unfinished (runs/019). Nothing
-is signed off: no whole `signoff run` has been made at either level, and
-`signoff` has passed only its lock, design, bench, coverage and mutant
-checks and its early checks of the constraints.
+is signed off: no whole `signoff run` has been made at either level.
+`signoff` has passed its lock, design, bench, coverage and mutant checks,
+its early checks of the constraints, and on the routed slice every timing
+check but slew.
 
 The RTL is frozen at commit 7982a9a. Later RTL changes need a reason from a
 report, a review or a failing test. At the frozen commit:
@@ -43,8 +44,9 @@ dry run in a clean clone, 9 passed, 0 failed, 16 minutes).
 | Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload` |
 | Flush and next load after a tile's last quad | at most 800 cycles | 752 | bench `+test=workload` |
 | Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload` |
-| `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | placed +40.8 ps; at global route +38.7 ps; routed +9.1 ps (the flow's extraction, not sign-off's) | runs/020, 013 |
-| `gclk` hold, slice | 0 ps at FF | +9.6 ps at global route; routed +4.3 ps (the flow's extraction) | runs/013 |
+| `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | placed +40.8 ps; at global route +38.7 ps; routed +9.1 ps | runs/020, 013 (`signoff run --only timing`) |
+| `gclk` hold, slice | 0 ps at FF | +9.6 ps at global route; routed +6.0 ps | runs/013 (`signoff run --only timing`) |
+| Slew, capacitance, fanout, slice | within the limits | slew over 0.32 ns on 100 pins at SS (worst 0.352 ns) | runs/013 (`signoff run --only timing`) |
 | Slice detailed route | no DRC marker | 0 markers after 7 iterations | runs/013 |
 | `gclk` setup at SS, top | 0 ps | placed +37.9 ps; after the tree +2.3 ps; at global route -346.9 ps (-238.3 ps with a driver for each slice-branch wire, tried at global route only) | runs/016, 018, 019 |
 | Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,345 synthesized, 26,292 after the tree and repair | runs/020, 012 |
@@ -67,10 +69,11 @@ drop, DRC, LVS, equivalence, crossings on the final netlist, gate-level
 simulation), the whole sign-off runs, the hand-off views and the kit-update
 ECO. Also open:
 
-- The routed slice has 9.1 ps of setup slack at SS in the flow's own
-  extraction, against the 38.7 ps that the global route estimated and the
-  40 ps that the plan keeps for the kit update. Sign-off's timing of the
-  routed slice has not run to its end yet.
+- The routed slice has 9.1 ps of setup slack at SS in sign-off's timing,
+  against the 38.7 ps that the global route estimated and the 40 ps that
+  the plan keeps for the kit update, and 100 pins over the slew limit.
+  Sign-off's other groups (layout, decks, logic, gate-level simulation,
+  power) have not run on it yet.
 - The top's clock branch to the slices: the leaf wires, about 630 um each
   from one driver per side, reached the slices' clock pins 548.6 to 779.3 ps
   after the root at global route (runs/019). A driver for each wire is in
