@@ -75,7 +75,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 5,
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -63,10 +63,11 @@
       "+test=reset_fclk",
       "+test=reset_rclk",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=counterexamples"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 5
+    "seconds": 6
   },
   "spec": "doc/plan.rst",
   "model": null,

@@ -16,7 +16,7 @@ proc microns {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# Outline from the synthesized area
+# Outline fixed at the RTL freeze; the synthesized area must still fit it
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -37,12 +37,14 @@ if {[llength $macros] != 4} {
 
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
+lassign $utilization_bounds utilization_low utilization_high
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+  error [format "the synthesized slice fills %.2f%% of the fixed core, outside %.0f%% to %.0f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $utilization_low}] [expr {100.0 * $utilization_high}]]
+}
 
 set macro_master_object [[lindex $macros 0] getMaster]
 set macro_width [microns [$macro_master_object getWidth]]

@@ -21,7 +21,7 @@ puts "Global placement: worst slack [format %.1f [sta::worst_slack -max]] ps,\
 # it is freed for repair_design to build its tree.
 buffer_ports
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 

@@ -4,10 +4,14 @@ set design depth_slice
 set build build/slice
 set macro_master fakeram7_64x256
 
-# Outline: cells and macros fill 48% of the core. Core height over width is
-# that of the top's slice slot (about 160 x 116 um).
-set utilization 0.48
-set aspect_ratio 0.725
+# Outline: fixed at the RTL freeze (commit 7982a9a), where the synthesized
+# cells (2,571.1 um2) and the four macros filled 48% of this core, with the
+# height over width of the top's slice slot. The floorplan stops when the
+# synthesized netlist fills less or more of it than the bounds below, so a
+# later change that moves the slice's size is seen before the top is placed.
+set core_width 158.976
+set core_height 115.290
+set utilization_bounds {0.46 0.50}
 set core_margin 1.08
 
 # Macros: two high at each side edge against the north edge, pin edges facing
@@ -41,3 +45,9 @@ set place_density 0.65
 # and the cells that the kit update bans (FA, HA, SLVT XOR and XNOR), which
 # Vt swaps in setup repair would otherwise bring in
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1_* XOR*_ASAP7_75t_SL XNOR*_ASAP7_75t_SL}
+
+# Electrical repair keeps slew and load this many percent under the limits:
+# without it, buffer trees of 100 and more loads built on estimated wires came
+# out at 0.35 ns on the extracted layout, over the 0.32 ns limit
+set repair_slew_margin 25
+set repair_cap_margin 20

@@ -68,15 +68,20 @@ module slice_input_queue #(
   assign head_valid = count != 3'd0;
   assign head_entry = entries[0];
 
-  // Flops start at random values in simulation, so the checks wait for the
-  // first reset; synthesis removes this flop with the checks.
-  logic checks_armed = 1'b0;
+  // Flops start at random values in simulation, so the checks wait for three
+  // cycles of reset: the top's reset synchronizer can give a one-cycle reset
+  // ahead of the real one, and $past would then reach before the reset.
+  // Synthesis removes these flops with the checks.
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed;
 
   always_ff @(posedge gclk) begin
-    if (!gclk_reset_n) begin
-      checks_armed <= 1'b1;
+    if (!gclk_reset_n && reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
     end
   end
+
+  assign checks_armed = reset_cycles == 2'd3;
 
   // The distributor sends only with a credit, so a full queue takes nothing.
   assert property (@(posedge gclk) disable iff (!gclk_reset_n || !checks_armed)
