@@ -59,8 +59,9 @@ bit 0 in the west to its top bit in the east.
    * - north
      - register port (``reg_*``), ``gclk`` at the middle of the edge, then
        ``fclk``, ``rclk``, ``gclk_reset_n``, ``fclk_reset_n``,
-       ``rclk_reset_n``, ``scan_enable``, ``scan_mode``, ``scan_in``,
-       ``scan_out``
+       ``rclk_reset_n``, ``scan_enable``, ``scan_mode``, ``scan_in[23:16]``,
+       ``scan_out[23:16]``. The scan pins of slice k (``scan_in[2k+1:2k]``,
+       ``scan_out[2k+1:2k]``) stand apart, above that slice's middle.
 
 The south groups are in the tile router's order. The exact pin offsets are
 in the LEF.

@@ -458,8 +458,13 @@ pins are on M5. The counts come from the top's port list.
 
 The south edge has 841 pins, which span 81 um at a two-track pitch. Quad
 and result sit west of centre, and the AXI buses east of it. The north
-edge has 139, with ``gclk`` at the middle of the edge. The full order is
-given in the integration notes (Pins).
+edge has 139, with ``gclk`` at the middle of the edge. Each slice's four
+scan pins (its two chains in and out) stand above the slice's own scan
+pins, so that the chains cross the slices straight on M7. Placed at the
+middle of the edge, slice 7's scan output needed 525 ps of wire and
+buffers after the slice's own 508 ps, where the functional-mode budget
+left 450 ps for them. The full order is given in the integration notes
+(Pins).
 
 Power
 ~~~~~

@@ -18,9 +18,13 @@ set delay_buffer BUFx4_ASAP7_75t_L
 # Strip registers are balanced to the slice registers within this many ps
 set balance_tolerance 10.0
 
-# Repair margins in ps
+# Repair margins in ps. The SDC already holds 8 ps of hold uncertainty and
+# the 5% early derate; a 10 ps hold margin on top of them took 6,431 hold
+# buffers for 9,057 flip-flops after the tree (run 018), most of them on scan
+# inputs that missed only the margin. 5 ps stays for the flat timing of both
+# levels, where paths across a slice's edge read a few ps from its view.
 set setup_margin 0
-set hold_margin 10
+set hold_margin 5
 
 # Hold repair may use the kit's delay cells, which the platform's *xp* bar
 # keeps from every other repair. After the tree they took 6,431 cells where
@@ -33,9 +37,10 @@ set routing_adjustment 0.25
 # Detailed route ends after this many iterations, converged or not
 set route_end_iteration 30
 
-# Fill after routing: fillers only, since the decaps' M1 can meet the router's
-# M1 patches
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill after routing: fillers of every threshold flavour, since the placer
+# fills each implant with its own, and no decaps, whose M1 can meet the
+# router's M1 patches
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Setup at SS and hold at FF in one session, with the slice's view of each
 proc read_unit_corners {corners} {

@@ -26,6 +26,11 @@ proc microns {value} {
   return [expr {double($value) / $dbu}]
 }
 
+proc dbu_of {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
 proc is_tap {master} {
   return [expr {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}}]
 }
@@ -129,6 +134,7 @@ set groups {quad {^quad_} result {^result_} axi_read {^axi_(ar|r)} axi_write {^a
 set spans {}
 set misplaced {}
 set positions {}
+set edge_pins {south {} north {}}
 foreach term [$block getBTerms] {
   set name [$term getName]
   set net [$term getNet]
@@ -149,6 +155,7 @@ foreach term [$block getBTerms] {
       set group $candidate
     }
   }
+  dict lappend edge_pins [expr {[$box yMin] == [$die yMin] ? "south" : "north"}] [list $x $name]
   if {$group ne ""} {
     if {[$box yMin] != [$die yMin]} {
       lappend misplaced "$name not on the south edge"
@@ -164,6 +171,18 @@ foreach term [$block getBTerms] {
     set gclk_x $x
   }
 }
+set crowded {}
+foreach edge {south north} {
+  set xs [lsort -real [lmap entry [dict get $edge_pins $edge] {lindex $entry 0}]]
+  for {set index 1} {$index < [llength $xs]} {incr index} {
+    if {[lindex $xs $index] - [lindex $xs [expr {$index - 1}]] < [dbu_of $pin_pitch]} {
+      lappend crowded "$edge [format %.3f [microns [lindex $xs $index]]]"
+    }
+  }
+}
+verdict pins_apart [expr {![llength $crowded]}] \
+  [expr {[llength $crowded] ? "closer than $pin_pitch um: [lrange $crowded 0 4]" : "every pin at least $pin_pitch um from the next"}]
+
 verdict pin_edges [expr {![llength $misplaced]}] \
   [expr {[llength $misplaced] ? [lrange $misplaced 0 4] : "south buses on the south edge, the rest on the north edge, all on $pin_layer"}]
 
@@ -186,14 +205,36 @@ verdict pin_order [expr {$order_ok && $south_west < $middle && $previous_east > 
   [format "quad, result, AXI read, AXI write from west to east, %.1f to %.1f um around the middle %.1f um" \
     [microns $south_west] [microns $previous_east] [microns $middle]]
 
+# South buses bit-ascending. The north edge has no order but for the slices'
+# scan pins, which stand above their own slice: the RTL gives slice k the
+# chains 2k and 2k + 1.
 set disordered {}
+set south_buses 0
 dict for {bus bits} $positions {
+  if {![regexp {^(quad_|result_|axi_)} $bus]} continue
+  incr south_buses
   if {[lsort -integer -index 0 $bits] ne [lsort -real -index 1 $bits]} {
     lappend disordered $bus
   }
 }
-verdict bus_order [expr {![llength $disordered]}] \
-  [expr {[llength $disordered] ? "not bit-ascending: $disordered" : "[dict size $positions] buses bit-ascending from west to east"}]
+verdict bus_order [expr {![llength $disordered] && $south_buses > 0}] \
+  [expr {[llength $disordered] ? "not bit-ascending: $disordered" : "$south_buses south buses bit-ascending from west to east"}]
+
+set astray {}
+set scan_pins 0
+foreach bus {scan_in scan_out} {
+  foreach entry [dict get $positions $bus] {
+    lassign $entry bit x
+    if {$bit >= 2 * [llength $slices]} continue
+    incr scan_pins
+    set box [[$block findInst slice_[expr {$bit / 2}]] getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      lappend astray "$bus\[$bit\]"
+    }
+  }
+}
+verdict slice_scan_pins [expr {![llength $astray] && $scan_pins == 4 * [llength $slices]}] \
+  [expr {[llength $astray] ? "not above their slice: [lrange $astray 0 4]" : "$scan_pins slice scan pins above their own slice"}]
 
 set west_column [lindex [dict get $columns [lindex $lefts 1]] 0]
 set east_column [lindex [dict get $columns [lindex $lefts 2]] 0]

@@ -149,7 +149,34 @@ foreach group $south_groups {
 }
 set south_east [expr {$x - $pin_group_gap}]
 
+# The scan pins of each column's two slices go straight above the slices'
+# own scan pins, so that the chains cross the slices on M7 rather than run
+# to the middle of the edge. From the middle, slice 7's scan output took
+# 525 ps of wire and buffers after its 508 ps from the slice's clock pin.
+set column_scan {}
+foreach slice $slices {
+  foreach iterm [$slice getITerms] {
+    if {![string match scan_in* [[$iterm getMTerm] getName]] &&
+        ![string match scan_out* [[$iterm getMTerm] getName]]} continue
+    set bterms [[$iterm getNet] getBTerms]
+    if {[llength $bterms] != 1} {
+      error "[$slice getName]/[[$iterm getMTerm] getName] does not reach one port"
+    }
+    dict lappend column_scan [lindex [$slice getLocation] 0] \
+      [list [[lindex $bterms 0] getName] [expr {double([[$iterm getBBox] xMin]) / $dbu}]]
+  }
+}
+set slice_scan_names {}
+dict for {column entries} $column_scan {
+  set names [lsort -dictionary [lmap entry $entries {lindex $entry 0}]]
+  set middle [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+  set x [expr {[snap [expr {$middle - ([llength $names] - 1) * $pin_pitch / 2}] 0.048] + $track_origin}]
+  place_row $names $x [expr {$die_height - 0.12}]
+  lappend slice_scan_names {*}$names
+}
+
 set north_names [concat {*}[lmap port $north_order {port_bits $port}]]
+set north_names [lmap name $north_names {expr {$name in $slice_scan_names ? [continue] : $name}}]
 set gclk_index [lsearch $north_names gclk]
 set x [expr {[snap [expr {$centre - $gclk_index * $pin_pitch}] 0.048] + $track_origin}]
 place_row $north_names $x [expr {$die_height - 0.12}]

@@ -1,4 +1,5 @@
-# depth_unit global route, its timing, antennas and detailed route
+# depth_unit global route, repair on its parasitics, a second global route
+# and antennas
 
 source flow/unit/settings.tcl
 source flow/unit/views.tcl
@@ -19,6 +20,34 @@ proc report_slack {stage} {
     total negative slack [format %.1f [sta::total_negative_slack -max]] ps,\
     worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 }
+
+# Repair ahead of the global route. Incremental global routing, which repair
+# would use to reroute only the nets that it changes after a route, stopped
+# with GRT-0229 (an edge usage of 65535 in the strip) with the slices marked
+# CORE (run 019), and repair_timing on a route's parasitics, with the nets
+# that repair_design had changed left unrouted, crashed in its move sequence
+# (signal 11). So repair runs before routing, on placement estimates made with
+# the resistance and capacitance of M2, the worst of the routing layers, which
+# a first route showed that the strip's long nets take (up to 476 ps of slew
+# there on the placement's buffers, run 019). The route is judged after.
+set_wire_rc -signal -layer M2
+estimate_parasitics -placement
+report_slack "Estimates on M2"
+repair_design -slew_margin 10
+# The resizer's threshold-voltage swap crashes on the top (signal 11 in
+# VTSwapSpeedMove::isSwappable, and before that in setupMoveSequence with or
+# without cloning and pin swaps), so swaps and the size-down, clone and split
+# moves are left out.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer" \
+  -skip_vt_swap -skip_crit_vt_swap
+unset_dont_use $hold_cells
+set_opt_config -disable_buffer_pruning true
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use $dont_use
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_slack "Repaired on estimates on M2"
 
 # Global route, with the slices taken as plain obstructions (slices_as_core
 # in backend_settings.tcl). It stops on overflow.
@@ -53,11 +82,7 @@ set arrivals [lsort -real $arrivals]
 puts [format "Global route clock: strip registers %.1f to %.1f ps, mean %.1f ps" \
   [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $reports/5_1_setup_clock.rpt
-
-# No repair at global route yet. In the incremental reroute of repair_timing
-# the global router stopped with GRT-0229 (an edge usage of 65535 in the
-# strip at about (503, 51) um), so this pass goes to detailed routing with the
-# clock tree's repair only, and its misses are read there.
+report_design_area
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_1_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/5_1_hold.rpt
 
@@ -69,30 +94,4 @@ if {[check_antennas]} {
 }
 write_guides $build/5_1_route.guide
 write_db $build/5_1_grt.odb
-
-# Detailed route
-detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
-  -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
-set markers 0
-if {[file exists $reports/5_2_route_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type} [read [open $reports/5_2_route_drc.rpt]]]
-}
-puts "Detailed route: $markers DRC markers"
-check_antennas -report_file $reports/5_2_antennas.rpt
-report_design_area
-write_db $build/5_2_route.odb
-if {![design_is_routed]} {
-  puts "Detailed route: the top has unrouted nets"
-}
-
-# Extracted timing, one SPEF read into each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_2_route.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/5_2_route.spef
-}
-report_slack "Detailed route"
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_2_setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/5_2_hold.rpt
 

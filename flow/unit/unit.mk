@@ -5,6 +5,8 @@
 UNIT_BUILD := build/unit
 UNIT_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 UNIT_OPENROAD := openroad -threads 6 -no_init -exit
+# Detailed routing, the longest stage, takes eight threads
+UNIT_DETAIL_OPENROAD := openroad -threads 8 -no_init -exit
 UNIT_STAGE := flow/common/stage.sh
 UNIT_COMMON := flow/common/platform.tcl flow/unit/settings.tcl flow/unit/views.tcl \
 	flow/unit/depth_unit.sdc flow/unit/depth_unit_scan.sdc
@@ -83,7 +85,7 @@ unit-floorplan: unit-synth $(UNIT_SLICE_TARGET)
 
 unit-global: unit-floorplan
 	$(UNIT_STAGE) unit-global $(UNIT_BUILD) $(UNIT_BUILD)/3_1_global.odb \
-	  $(UNIT_BUILD)/2_floorplan.odb flow/unit/global.tcl $(UNIT_COMMON) \
+	  $(UNIT_BUILD)/2_floorplan.odb $(UNIT_SLICE_FILES) flow/unit/global.tcl $(UNIT_COMMON) \
 	  -- $(UNIT_OPENROAD) flow/unit/global.tcl
 
 unit-stitch: unit-global
@@ -93,7 +95,7 @@ unit-stitch: unit-global
 
 unit-place: unit-stitch
 	$(UNIT_STAGE) unit-place $(UNIT_BUILD) $(UNIT_BUILD)/3_3_place.odb \
-	  $(UNIT_BUILD)/3_2_stitch.odb flow/unit/place.tcl $(UNIT_COMMON) \
+	  $(UNIT_BUILD)/3_2_stitch.odb $(UNIT_SLICE_FILES) flow/unit/place.tcl $(UNIT_COMMON) \
 	  -- $(UNIT_OPENROAD) flow/unit/place.tcl
 
 # Placement picture of the top: slices, mapping cache, logic, buffers and taps
@@ -127,13 +129,19 @@ unit-check: unit-place
 	PLACED_DB=$(UNIT_BUILD)/3_3_place.odb $(UNIT_OPENROAD) flow/unit/check_floorplan.tcl
 
 # The check must fail on a placed top whose far row is lifted by 2 um, which
-# widens the channel between the rows past 12 um
+# widens the channel between the rows past 12 um, and on one whose slice scan
+# pin stands away from its slice
 unit-check-negative: unit-place
 	mkdir -p $(UNIT_BUILD)/negative
 	SOURCE_DB=$(UNIT_BUILD)/3_3_place.odb BAD_DB=$(UNIT_BUILD)/negative/lifted_row.odb \
 	  $(UNIT_OPENROAD) flow/unit/lift_far_row.tcl
 	if PLACED_DB=$(UNIT_BUILD)/negative/lifted_row.odb $(UNIT_OPENROAD) flow/unit/check_floorplan.tcl; then \
 	  echo "unit-check-negative: the check passed a 14 um channel"; exit 1; \
+	else echo "unit-check-negative: the check failed as it must"; fi
+	SOURCE_DB=$(UNIT_BUILD)/3_3_place.odb BAD_DB=$(UNIT_BUILD)/negative/moved_scan_pin.odb \
+	  $(UNIT_OPENROAD) flow/unit/move_scan_pin.tcl
+	if PLACED_DB=$(UNIT_BUILD)/negative/moved_scan_pin.odb $(UNIT_OPENROAD) flow/unit/check_floorplan.tcl; then \
+	  echo "unit-check-negative: the check passed a scan pin away from its slice"; exit 1; \
 	else echo "unit-check-negative: the check failed as it must"; fi
 
 # Global route of the placed top, for its congestion, and maps of the nets
@@ -160,10 +168,15 @@ unit-cts: unit-place
 	  $(UNIT_BUILD)/3_3_place.odb $(UNIT_CORNER_VIEWS) flow/unit/cts.tcl $(UNIT_BACKEND) \
 	  -- $(UNIT_OPENROAD) flow/unit/cts.tcl
 
+# Global route (with repair) and detailed route are stages of their own, so
+# that a detailed route restarts from the saved global route
 unit-route: unit-cts
-	$(UNIT_STAGE) unit-route $(UNIT_BUILD) $(UNIT_BUILD)/5_2_route.odb \
+	$(UNIT_STAGE) unit-route $(UNIT_BUILD) $(UNIT_BUILD)/5_1_grt.odb \
 	  $(UNIT_BUILD)/4_cts.odb $(UNIT_CORNER_VIEWS) flow/unit/route.tcl $(UNIT_BACKEND) \
 	  -- $(UNIT_OPENROAD) flow/unit/route.tcl
+	$(UNIT_STAGE) unit-detail $(UNIT_BUILD) $(UNIT_BUILD)/5_2_route.odb \
+	  $(UNIT_BUILD)/5_1_grt.odb $(UNIT_CORNER_VIEWS) flow/unit/detail_route.tcl $(UNIT_BACKEND) \
+	  -- $(UNIT_DETAIL_OPENROAD) flow/unit/detail_route.tcl
 
 unit-final: unit-route
 	$(UNIT_STAGE) unit-fill $(UNIT_BUILD) $(UNIT_BUILD)/6_final.odb \
