@@ -9,7 +9,7 @@ SLICE_STAGE := flow/common/stage.sh
 SLICE_COMMON := flow/common/platform.tcl flow/slice/settings.tcl flow/slice/depth_slice.sdc
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-global slice-stitch slice-place \
-	slice-cts slice-route slice-final slice-views \
+	slice-cts slice-route slice-eco slice-final slice-views \
 	slice-check slice-check-negative slice-count-negative slice-early slice-image
 
 slice-synth:
@@ -59,9 +59,16 @@ slice-route: slice-cts
 	  $(SLICE_BUILD)/5_1_grt.odb flow/slice/detail_route.tcl $(SLICE_BACKEND) \
 	  -- $(SLICE_OPENROAD) flow/slice/detail_route.tcl
 
-slice-final: slice-route
+# Setup repair on the routed slice by threshold-voltage swaps, which leave
+# the wiring as it is
+slice-eco: slice-route
+	$(SLICE_STAGE) slice-eco $(SLICE_BUILD) $(SLICE_BUILD)/5_3_eco.odb \
+	  $(SLICE_BUILD)/5_2_route.odb flow/slice/eco.tcl $(SLICE_BACKEND) \
+	  -- $(SLICE_OPENROAD) flow/slice/eco.tcl
+
+slice-final: slice-eco
 	$(SLICE_STAGE) slice-fill $(SLICE_BUILD) $(SLICE_BUILD)/6_final.odb \
-	  $(SLICE_BUILD)/5_2_route.odb flow/slice/final.tcl $(SLICE_BACKEND) \
+	  $(SLICE_BUILD)/5_3_eco.odb flow/slice/final.tcl $(SLICE_BACKEND) \
 	  -- $(SLICE_OPENROAD) flow/slice/final.tcl
 	$(SLICE_STAGE) slice-gds $(SLICE_BUILD) $(SLICE_BUILD)/6_final.gds \
 	  $(SLICE_BUILD)/6_final.def flow/slice/gds.sh \
