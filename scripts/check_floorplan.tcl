@@ -25,9 +25,11 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# Starting utilization: synthesized cells and macros over the core, before scan
+# Starting utilization: synthesized cells and macros over the core, before
+# scan. The core is the one fixed at the RTL freeze, where they filled 48%.
 proc check_utilization {block} {
-  global utilization
+  global core_width core_height
+  set utilization 0.48
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -37,6 +39,8 @@ proc check_utilization {block} {
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set ratio [expr {$area / $core_area}]
+  verdict core [expr {abs([microns [$core dx]] - $core_width) < 0.001 && abs([microns [$core dy]] - $core_height) < 0.001}] \
+    [format "%.3f x %.3f um (fixed at %.3f x %.3f um)" [microns [$core dx]] [microns [$core dy]] $core_width $core_height]
   verdict utilization [expr {abs($ratio - $utilization) <= 0.01}] \
     [format "%.2f%% of %.1f um2 (planned %.0f%%)" [expr {100 * $ratio}] $core_area [expr {100 * $utilization}]]
 }
