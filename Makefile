@@ -53,6 +53,14 @@ doc-images: slice-image unit-image
 	convert build/slice/reports/3_3_place.png -filter point -resize 800x -colors 32 PNG8:doc/images/depth_slice_placed.png
 	convert build/unit/reports/3_3_place.png -filter point -resize 800x -colors 32 PNG8:doc/images/depth_unit_placed.png
 
+# Picture of the routed slice, from its final database
+.PHONY: doc-image-slice-routed
+doc-image-slice-routed: slice-final
+	mkdir -p doc/images $(SLICE_BUILD)/reports
+	$(PYTHON_EXE) flow/common/routed_image.py $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/reports/6_final.png M6 \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+	convert $(SLICE_BUILD)/reports/6_final.png -resize 800x -colors 64 PNG8:doc/images/depth_slice_routed.png
+
 # Hand-off views of the top: abstract, netlist, SDC and GDS, then Liberty and
 # SPEF with one corner a session
 UNIT_VIEWS := $(UNIT_BUILD)/views

@@ -18,3 +18,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 018,depth_unit,clock tree,2.3,0.0,9.7,,,7446,50479,slice views from the slice's clock-tree database (gclk 10.5 fF and insertion 205.6 to 250.0 ps at SS); placed at WNS -17.1 ps (40286 cells); 8127 BUFx2 hold buffers for 8308 failing endpoints since the resizer's pruned buffer list kept the HB cells out (6431 HB4xp67 with pruning off); strip registers 692.6 to 771.1 ps against the slices' registers at 732.7 to 734.8 ps
 019,depth_unit,global route,-346.9,-80592.8,-163.7,0,,7446,50479,no overflow; slices' gclk pins at 548.6 to 779.3 ps on the routed slice branch (leaf buffer input slew up to 688.5 ps); a driver for each slice-branch wire (global route only) gives 538.4 to 601.8 ps and WNS -238.3 / TNS -39087.2 / hold -39.8 ps; repair at global route stopped with GRT-0229 and is left out; detailed route lost in its first iteration when its session closed
 020,depth_slice,placement,40.8,0.0,9.4,0,,2859,23926,setup repair with a 40 ps margin for the kit update; 256 more inverters from ABC on the macro read multiplexer after the slice checks were gated by reset
+021,depth_slice,detailed route,40.1,0.0,4.6,0,0,,,clean rebuild under make signoff (c257d14 to 9ab7cd7); 23348 cells synthesized; routed -0.4 ps at SS in the views; ECO of 331 threshold-voltage swaps to +40.1 ps; hold at FF 4.6 ps; no slew violation
+022,depth_unit,clock tree,1.1,0.0,4.7,,,,,views of run 013's routed slice; hold margin 5 ps: 3109 hold buffers; repair_timing crashes after the tree (setupMoveSequence; VTSwapSpeedMove::isSwappable)
+023,depth_unit,global route,-126.3,-31755.4,-15.3,0,,,,scan pins above the slices; repair before the global route on M2 estimates (-106.6 to -81.5 ps); slices' clock pins 560.9 to 643.6 ps
