@@ -67,3 +67,43 @@ and the views of the final database::
 with every net wired in ``5_2_route.odb``, ``5_3_eco.odb`` and
 ``6_final.odb``. The abstract is the same file as before the ECO; the
 Liberty views differ.
+
+Own checks on the final views
+-----------------------------
+
+``make scan-shift-slice`` on the hand-off netlist of the final database::
+
+    PASS scan shift: 2 chains, 1925 flops on them, 1925 scan flops in the netlist, 256 bits each, 1218 edges
+
+and ``make four-state`` on the RTL::
+
+    PASS four-state: 52482 samples of control outputs from reset to 1975 ns, none unknown
+
+Whole sign-off run
+------------------
+
+The first whole run of the ECO'd slice failed only on pending rows under
+which nothing failed any more; those rows went, and the run was repeated
+with ``--record``, which wrote ``runs/signoff.csv``::
+
+    SIGNOFF OPEN depth_slice (not signed off): 26 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +40.1 ps at SS, hold +4.6 ps at FF, 10,448 timed endpoints,
+IR drop 0.36% (2.5 mV), power 25.6 mW (24.0 mW of it the macros'), no DRC
+violation in the 41 of 204 windows that the deck drew, and LVS as a trace
+of the layout's metal to the cells' pins, since the kit has no LVS deck.
+The open check::
+
+    fail registers: 854 of 1926 registers' next states differ from the RTL
+    fail macros: 28 of 1060 macro inputs differ from the RTL
+
+Its points list three registers only in the RTL
+(``sequencer.stage1_last_pass``, ``sequencer.stage2_last_pass``,
+``lanes[0].interpolator.offset_12[0]``). With one pass the two pass flags
+are always 1 and synthesis removes them, while the check starts the RTL's
+copies from any value; the read block and the write reservation that they
+gate then differ, and with them the input queue's shifts and everything
+after. (``offset_12[0]`` always equals ``offset_03[0]``, and synthesis
+merged the two.) The RTL change that drops the pass flags with one pass
+synthesized to 23,346 cells, a netlist other than the routed one, so it
+waits for the next rebuild of the slice.

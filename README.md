@@ -9,91 +9,105 @@ lanes, placed eight times, and `depth_unit`, the top, with the quad
 distributor, the result collector, the spill engine (mapping cache in a 64x28
 SRAM, page walker, AXI master on its own clock) and the register port.
 
-![depth_slice after global placement](doc/images/depth_slice_placed.png)
+![depth_slice routed](doc/images/depth_slice_routed.png)
 
-*`depth_slice` after global placement (run 005): the four macros at the west
-and east edges with their pins facing the logic column, pins on the south
-edge.*
+*`depth_slice` routed (run 021): the four macros at the west and east edges
+with their pins facing the logic column, pins on the south edge; signal
+wiring coloured by layer, M2 to M6.*
 
 ## Status
 
-Both levels are synthesized at full size, placed on designed floorplans and
-given clock trees, and both global-route without overflow. The slice is
-routed with no DRC marker and has its GDS and hand-off views (runs/013).
-The top is not routed yet: its global route on the views of the slice's
-clock-tree database missed setup by 347 ps, mostly on the clock branch to
-the slices, and its detailed route was lost unfinished (runs/019). Nothing
-is signed off: no whole `signoff run` has been made at either level.
-`signoff` has passed its lock, design, bench, coverage and mutant checks,
-its early checks of the constraints, and on the routed slice every timing
-check but slew.
+`depth_slice` is built from a clean checkout to GDS by `make signoff`
+(run 021): routed with no DRC marker, repaired on the routed database by a
+scripted ECO of threshold-voltage swaps, and given its hand-off views. Its
+whole `signoff run` passes 26 checks and leaves one open: `rtl`, which
+finds 854 registers that differ from the RTL downstream of registers that
+synthesis removed as constants (in `signoff/pending`, with the RTL change
+that it needs). So the slice is not signed off; its verdict is SIGNOFF
+OPEN, and its figures are recorded in `runs/signoff.csv`.
 
-The RTL is frozen at commit 7982a9a. Later RTL changes need a reason from a
-report, a review or a failing test. At the frozen commit:
+`depth_unit` is placed, has its clock tree and global route, and was in
+detailed routing when these figures were taken (run 024). Its global route
+misses setup by 148.3 ps at SS. No whole `signoff run` of the top exists
+yet, so nothing at the top is signed off.
+
+The RTL was frozen at commit 7982a9a. One change came after it, with its
+reason: the slice's checks now wait for three cycles of reset (c257d14),
+since bench runs from random initial values failed. The slice's outline is
+fixed at the frozen synthesis. At the frozen commit:
 
 | Level | Synthesized cells | Standard-cell area |
 |---|---|---|
 | `depth_slice` | 23,345 (flops 1,925, clock gates 22) | 2,571.1 um2, core 158.976 x 115.290 um at 47.99% |
 | `depth_unit`, own logic | 35,286 (flops 9,057, clock gates 90) | 4,864.6 um2 |
 
-The figures below come from the runs named and from commit 5f29b8c (CI
-dry run in a clean clone, 9 passed, 0 failed, 16 minutes).
+After the change the slice synthesizes to 23,348 cells and 2,573.7 um2
+(48.00% of the same core).
+
+The figures below come from the runs named. Commit 2990e38, the last to
+change code, passed a CI dry run in a clean clone with an empty HOME (9
+passed, 0 failed, 22 minutes on a loaded machine); later commits change
+only documents, run records and pending rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload` |
 | Flush and next load after a tile's last quad | at most 800 cycles | 752 | bench `+test=workload` |
 | Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload` |
-| `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | placed +40.8 ps; at global route +38.7 ps; routed +9.1 ps | runs/020, 013 (`signoff run --only timing`) |
-| `gclk` hold, slice | 0 ps at FF | +9.6 ps at global route; routed +6.0 ps | runs/013 (`signoff run --only timing`) |
-| Slew, capacitance, fanout, slice | within the limits | slew over 0.32 ns on 100 pins at SS (worst 0.352 ns) | runs/013 (`signoff run --only timing`) |
-| Slice detailed route | no DRC marker | 0 markers after 7 iterations | runs/013 |
-| `gclk` setup at SS, top | 0 ps | placed +37.9 ps; after the tree +2.3 ps; at global route -346.9 ps (-238.3 ps with a driver for each slice-branch wire, tried at global route only) | runs/016, 018, 019 |
-| Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,345 synthesized, 26,292 after the tree and repair | runs/020, 012 |
-| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized, 50,479 after the tree (8,127 hold buffers) | runs/016, 018 |
-| SLVT share | at most 35% per level | slice 0.1%, top 20.7% synthesized | runs/020, 016 |
+| `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | placed +42.0 ps; at global route +28.7 ps; routed -0.4 ps; after the ECO +40.1 ps | runs/021 (`signoff run`) |
+| `gclk` hold, slice | 0 ps at FF | +4.6 ps | runs/021 (`signoff run`) |
+| Slew, capacitance, fanout, slice | within the limits | no violation | runs/021 (`signoff run`) |
+| Slice DRC | the kit's rules | no violation in the 41 of 204 windows that the check drew (16,749 markers in rules that stock blocks break too are not judged) | runs/021 (`signoff run`) |
+| Slice LVS, antennas | match; the kit's rules | LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck); the kit has no antenna rules | runs/021 (`signoff run`) |
+| Slice IR drop, power | 0.9% IR drop | 0.36% (2.5 mV, static, supplies at the M6 pins); 25.6 mW, of which 24.0 mW is the macros' Liberty figure | runs/021 (`signoff run`) |
+| Slice netlist against its RTL | equal | `equiv` passes; `rtl` fails on 854 registers (see Status) | runs/021 (`signoff run`) |
+| `gclk` setup at SS, top | 0 ps | placed +35.1 ps; after the tree +0.7 ps; at global route -126.3 ps (run 023) and -148.3 ps (run 024) | runs/023, 024 |
+| Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,348 synthesized, 23,874 placed | runs/021 |
+| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized | runs/016 |
+| SLVT share | at most 35% per level | slice 3.4% after the ECO, top 20.7% synthesized | runs/021, 016 |
 | FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.53% | runs/020, 016 |
-| Slice starting utilization | 48% | 47.99% | `make target-utilization` |
-| Channels between slices | at most 12 um | 9.72 um between columns, 11.88 um between rows | `make target-channels` |
+| Slice starting utilization | 48% | 48.00% | runs/021, `make slice-check` |
+| Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/023 (floorplan check) |
 | Registered read data to macro write pins | one cycle | every one of the 1,024 write-data pins, one cycle, +42.6 ps (placed) | `make target-read-modify-write` |
-| Skew between top and slice registers | at most 30 ps at SS | up to 42 ps after the tree (strip 692.6 to 771.1 ps, slices' registers 732.7 to 734.8 ps) | runs/018 |
+| Skew between top and slice registers | at most 30 ps at SS | after the tree: strip 681.2 to 769.2 ps against the slices' registers near 713 ps; at global route the slices' clock pins spread over 83 ps | runs/023 |
 | Bench coverage, lines and branches | 90% | top 98.5% and 97.7%, slice 99.2% and 97.7% | CI, `signoff run --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 | CI |
-| Scan shift through every chain | every bit | slice 2 chains and top 24 chains, no bit wrong (placed netlists) | `make scan-shift-slice`, `make scan-shift-unit` |
-| No unknown control output after reset (Icarus, four-state) | none | none in 52,482 samples | `make four-state` |
-| Flat timing across both levels | 0 ps | functional setup at SS -51.1 ps (the `gclk` reset into slice 7), hold at FF +4.1 ps, on placed netlists with estimated wires | `make flat-timing TARGETS_VIEWS=placed` |
+| Scan shift through every chain | every bit | slice 2 chains on its final netlist, no bit wrong; top 24 chains on placed netlists | `make scan-shift-slice` (run 021), `make scan-shift-unit` |
+| No unknown control output after reset (Icarus, four-state) | none | none | `make four-state` |
+| Flat timing across both levels | 0 ps | functional setup at SS -51.1 ps, hold at FF +4.1 ps, on placed netlists with estimated wires | `make flat-timing TARGETS_VIEWS=placed` |
 
-Open, each standing in `signoff/pending` with its reason: detailed routing,
-GDS and every check that needs them (timing with parasitics, power, IR
-drop, DRC, LVS, equivalence, crossings on the final netlist, gate-level
-simulation), the whole sign-off runs, the hand-off views and the kit-update
+Open, each standing in `signoff/pending` with its reason: the slice's `rtl`
+check; at the top, detailed routing, GDS, every check that needs them and
+its whole sign-off run; the hand-off views of the top; and the kit-update
 ECO. Also open:
 
-- The routed slice has 9.1 ps of setup slack at SS in sign-off's timing,
-  against the 38.7 ps that the global route estimated and the 40 ps that
-  the plan keeps for the kit update, and 100 pins over the slew limit.
-  Sign-off's other groups (layout, decks, logic, gate-level simulation,
-  power) have not run on it yet.
-- The top's clock branch to the slices: the leaf wires, about 630 um each
-  from one driver per side, reached the slices' clock pins 548.6 to 779.3 ps
-  after the root at global route (runs/019). A driver for each wire is in
-  the tree stage now but has not been routed.
-- `make signoff`, `make handoff` and the top's view scripts
-  (`flow/handoff/`) have not run yet, since the top has no routed
-  database.
-- The top's strip registers spread over 78 ps, so a strip register can
-  sit 42 ps from the slices' registers, where the clock plan allows 30.
-- Hold repair at the top inserted 8,127 buffers for 9,057 flip-flops; most
-  endpoints missed only the 10 ps margin, and 5,847 were scan inputs.
-- The testbench fails with random initial flip-flop values for some seeds
-  (`+verilator+rand+reset+2`): the reset synchronizer can give the slices a
-  one-cycle reset ahead of the real one, and the slice's checks, armed by
-  the first reset cycle, then read `$past` values from before it. The
-  checks must wait for three cycles of reset. This is a change to the slice
-  RTL after the freeze (reason: this failing run), to be made with the next
-  rebuild of the slice. Sign-off's gate-level simulation of the top, which
-  starts from random values with the slices as RTL, is expected to fail on
-  it until then.
+- The slice's RTL keeps three registers that are constant with one pass
+  (`sequencer.stage1_last_pass`, `stage2_last_pass`) or by construction
+  (`lanes[0].interpolator.offset_12[0]`). Synthesis removes them, and
+  sign-off's `rtl` check, which starts both designs from any state, then
+  finds 854 registers and 28 macro inputs that differ. They must go from
+  the RTL. A trial that drops the two pass registers synthesized to 23,346
+  cells, a netlist other than the routed one, so the change waits for the
+  next rebuild of the slice.
+- The top was routed in this pass on the slice's views from before the
+  slice's ECO. The ECO changed only cells' threshold flavours inside the
+  slice, but the views' Liberty changed, so the next `make signoff` runs
+  the top again from placement.
+- Top timing at global route (runs 023, 024): the worst paths run inside
+  the strip (the collector's count to its result mask and tag, -148.3 ps;
+  the flush stage to the write FIFO, -106.7 ps) and out of the latest
+  slices, whose clock pins spread over 83 ps on routed wires. On the worst
+  path the two registers take their clock 102.5 ps apart: the strip's own
+  tree spreads its registers over about 90 ps, gated and free alike. The
+  resizer crashes in its threshold-voltage swap at the top, so repair there
+  runs without swaps.
+- The top's detailed route left 28,469 violations after its first
+  iteration, which took 86 minutes at eight threads (run 024).
+- The slice's routed setup fell by about 29 ps from the global route to the
+  extracted layout, in both rebuilds; the ECO restores the 40 ps margin
+  with 331 swaps.
+- `make handoff` and the top's view scripts (`flow/handoff/`) have not run
+  on a routed top.
 - One slice mutant survives: an input-queue entry that shifts while it is
   invalid (`slice_input_queue.sv:58`). It changes no output, since the next
   push overwrites the entry, and sign-off's proof gave up at its limit.
