@@ -292,7 +292,6 @@ module slice_sequencer
     if (issue) begin
       stage1_access <= is_quad && has_words;
       stage1_pass <= pass;
-      stage1_last_pass <= !(is_quad && has_words) || issue_last_pass;
       stage1_write <= is_quad && has_words && issue_last_pass && write_possible;
       stage1_quad_first <= is_quad && issue_quad_first;
       stage1_quad_last <= is_quad && issue_quad_last;
@@ -312,7 +311,6 @@ module slice_sequencer
     if (stage1_valid) begin
       stage2_access <= stage1_access;
       stage2_pass <= stage1_pass;
-      stage2_last_pass <= stage1_last_pass;
       stage2_quad_first <= stage1_quad_first;
       stage2_quad_last <= stage1_quad_last;
       stage2_tile_end <= stage1_tile_end;
@@ -322,6 +320,27 @@ module slice_sequencer
       stage2_stencil_reference <= stage1_stencil_reference;
       stage2_masked_reference <= stage1_stencil_reference & stencil_read_mask;
       stage2_tag <= stage1_tag;
+    end
+  end
+
+  // Last pass
+  // With one pass every operation is in its last pass, so no register holds
+  // it: synthesis would remove such registers as constants, and the netlist
+  // would no longer match the RTL from every state.
+  if (PASSES == 1) begin : one_pass
+    assign stage1_last_pass = 1'b1;
+    assign stage2_last_pass = 1'b1;
+  end else begin : more_passes
+    always_ff @(posedge gclk) begin
+      if (issue) begin
+        stage1_last_pass <= !(is_quad && has_words) || issue_last_pass;
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (stage1_valid) begin
+        stage2_last_pass <= stage1_last_pass;
+      end
     end
   end
 
