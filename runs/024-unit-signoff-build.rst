@@ -56,7 +56,9 @@ Detailed routing at eight threads, beside the slice's sign-off run::
 
 The first iteration took 86 minutes. The slice's detailed route went from
 11,237 violations after its first iteration to none after 94 minutes in
-all; at that rate the top would need about four hours.
+all; at that rate the top would need about four hours. The route was
+stopped in its second iteration, since the slice's views had changed and
+the slice was to be rebuilt from a changed RTL (run 025).
 
 The slice's ECO
 ---------------

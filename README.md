@@ -17,23 +17,30 @@ wiring coloured by layer, M2 to M6.*
 
 ## Status
 
-`depth_slice` is built from a clean checkout to GDS by `make signoff`
-(run 021): routed with no DRC marker, repaired on the routed database by a
-scripted ECO of threshold-voltage swaps, and given its hand-off views. Its
-whole `signoff run` passes 26 checks and leaves one open: `rtl`, which
-finds 854 registers that differ from the RTL downstream of registers that
-synthesis removed as constants (in `signoff/pending`, with the RTL change
-that it needs). So the slice is not signed off; its verdict is SIGNOFF
-OPEN, and its figures are recorded in `runs/signoff.csv`.
+`depth_slice` is signed off: its whole `signoff run` says SIGNOFF PASS,
+28 checks passed (run 025). The layout is the one that `make signoff` built
+from a clean checkout (run 021): routed with no DRC marker, repaired on the
+routed database by a scripted ECO of threshold-voltage swaps, and given its
+hand-off views. Sign-off judged it against the current RTL, whose one
+change since that build (b628bca) removed two registers that were constant
+and that synthesis had already removed; `equiv` and `rtl` proved the routed
+netlist equal to the new synthesized netlist and to the RTL. Because the
+RTL changed, the next `make signoff` rebuilds the slice from it, and that
+layout needs its own run.
 
-`depth_unit` is placed, has its clock tree and global route, and was in
-detailed routing when these figures were taken (run 024). Its global route
-misses setup by 148.3 ps at SS. No whole `signoff run` of the top exists
-yet, so nothing at the top is signed off.
+`depth_unit` is placed and has its clock tree and global route, which
+misses setup by 148.3 ps at SS (run 024). Its detailed route was stopped in
+its second iteration, once the slice's views had changed under it, so the
+top has no routed database, GDS or whole `signoff run` yet, and nothing at
+the top is signed off.
 
-The RTL was frozen at commit 7982a9a. One change came after it, with its
-reason: the slice's checks now wait for three cycles of reset (c257d14),
-since bench runs from random initial values failed. The slice's outline is
+The RTL was frozen at commit 7982a9a. Two changes came after it, each with
+its reason: the slice's checks wait for three cycles of reset (c257d14),
+since bench runs from random initial values failed; and with one pass the
+slice sequencer's last-pass flags are constants rather than registers
+(b628bca), since sign-off's `rtl` check of run 021 failed on them. The
+slice's layouts in this README (run 021) predate the second change, and
+the next `make signoff` rebuilds the slice from it. The slice's outline is
 fixed at the frozen synthesis. At the frozen commit:
 
 | Level | Synthesized cells | Standard-cell area |
@@ -41,26 +48,26 @@ fixed at the frozen synthesis. At the frozen commit:
 | `depth_slice` | 23,345 (flops 1,925, clock gates 22) | 2,571.1 um2, core 158.976 x 115.290 um at 47.99% |
 | `depth_unit`, own logic | 35,286 (flops 9,057, clock gates 90) | 4,864.6 um2 |
 
-After the change the slice synthesizes to 23,348 cells and 2,573.7 um2
-(48.00% of the same core).
+After the first change the slice synthesizes to 23,348 cells and 2,573.7
+um2 (48.00% of the same core), after the second to 23,346 cells.
 
-The figures below come from the runs named. Commit 2990e38, the last to
+The figures below come from the runs named. Commit b628bca, the last to
 change code, passed a CI dry run in a clean clone with an empty HOME (9
-passed, 0 failed, 22 minutes on a loaded machine); later commits change
-only documents, run records and pending rows.
+passed, 0 failed, 16 minutes); later commits change only documents, run
+records and pending rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload` |
 | Flush and next load after a tile's last quad | at most 800 cycles | 752 | bench `+test=workload` |
 | Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload` |
-| `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | placed +42.0 ps; at global route +28.7 ps; routed -0.4 ps; after the ECO +40.1 ps | runs/021 (`signoff run`) |
+| `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | placed +42.0 ps; at global route +28.7 ps; routed -0.4 ps; after the ECO +40.1 ps | runs/021, 025 (`signoff run`) |
 | `gclk` hold, slice | 0 ps at FF | +4.6 ps | runs/021 (`signoff run`) |
 | Slew, capacitance, fanout, slice | within the limits | no violation | runs/021 (`signoff run`) |
 | Slice DRC | the kit's rules | no violation in the 41 of 204 windows that the check drew (16,749 markers in rules that stock blocks break too are not judged) | runs/021 (`signoff run`) |
 | Slice LVS, antennas | match; the kit's rules | LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck); the kit has no antenna rules | runs/021 (`signoff run`) |
 | Slice IR drop, power | 0.9% IR drop | 0.36% (2.5 mV, static, supplies at the M6 pins); 25.6 mW, of which 24.0 mW is the macros' Liberty figure | runs/021 (`signoff run`) |
-| Slice netlist against its RTL | equal | `equiv` passes; `rtl` fails on 854 registers (see Status) | runs/021 (`signoff run`) |
+| Slice netlist against its RTL | equal | `equiv` and `rtl` pass (run 021 found 854 registers apart, fixed in the RTL) | runs/025 (`signoff run`) |
 | `gclk` setup at SS, top | 0 ps | placed +35.1 ps; after the tree +0.7 ps; at global route -126.3 ps (run 023) and -148.3 ps (run 024) | runs/023, 024 |
 | Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,348 synthesized, 23,874 placed | runs/021 |
 | Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized | runs/016 |
@@ -76,19 +83,13 @@ only documents, run records and pending rows.
 | No unknown control output after reset (Icarus, four-state) | none | none | `make four-state` |
 | Flat timing across both levels | 0 ps | functional setup at SS -51.1 ps, hold at FF +4.1 ps, on placed netlists with estimated wires | `make flat-timing TARGETS_VIEWS=placed` |
 
-Open, each standing in `signoff/pending` with its reason: the slice's `rtl`
-check; at the top, detailed routing, GDS, every check that needs them and
-its whole sign-off run; the hand-off views of the top; and the kit-update
-ECO. Also open:
+Open, each standing in `signoff/pending` with its reason: at the top,
+detailed routing, GDS, every check that needs them and its whole sign-off
+run; the hand-off views of the top; and the kit-update ECO. Also open:
 
-- The slice's RTL keeps three registers that are constant with one pass
-  (`sequencer.stage1_last_pass`, `stage2_last_pass`) or by construction
-  (`lanes[0].interpolator.offset_12[0]`). Synthesis removes them, and
-  sign-off's `rtl` check, which starts both designs from any state, then
-  finds 854 registers and 28 macro inputs that differ. They must go from
-  the RTL. A trial that drops the two pass registers synthesized to 23,346
-  cells, a netlist other than the routed one, so the change waits for the
-  next rebuild of the slice.
+- The slice's layout predates the RTL change b628bca; the next
+  `make signoff` rebuilds it (23,346 synthesized cells) and must sign it
+  off again before the top can use it.
 - The top was routed in this pass on the slice's views from before the
   slice's ECO. The ECO changed only cells' threshold flavours inside the
   slice, but the views' Liberty changed, so the next `make signoff` runs
@@ -102,7 +103,8 @@ ECO. Also open:
   resizer crashes in its threshold-voltage swap at the top, so repair there
   runs without swaps.
 - The top's detailed route left 28,469 violations after its first
-  iteration, which took 86 minutes at eight threads (run 024).
+  iteration, which took 86 minutes at eight threads (run 024); it was
+  stopped in the second.
 - The slice's routed setup fell by about 29 ps from the global route to the
   extracted layout, in both rebuilds; the ECO restores the 40 ps margin
   with 331 swaps.
