@@ -87,9 +87,12 @@ Open, each standing in `signoff/pending` with its reason: at the top,
 detailed routing, GDS, every check that needs them and its whole sign-off
 run; the hand-off views of the top; and the kit-update ECO. Also open:
 
-- The slice's layout predates the RTL change b628bca; the next
+- The slice's signed-off layout predates the RTL change b628bca; the next
   `make signoff` rebuilds it (23,346 synthesized cells) and must sign it
-  off again before the top can use it.
+  off again before the top can use it. A rebuild from b628bca (run 026)
+  came out of its ECO at +40.1 ps but with 23 slew violations in the
+  flow's count (14 from routing, more after the swaps), which the ECO
+  stage neither repairs nor checks yet.
 - The top was routed in this pass on the slice's views from before the
   slice's ECO. The ECO changed only cells' threshold flavours inside the
   slice, but the views' Liberty changed, so the next `make signoff` runs
