@@ -13,6 +13,11 @@ set macro_clock_pin clk
 set setup_margin 40
 set hold_margin 10
 
+# The ECO's slew and load repair on routed wires, in percent. It repairs only
+# nets over or near a limit, since each costs a detailed route.
+set eco_slew_margin 10
+set eco_cap_margin 10
+
 # Hold repair may use the kit's delay cells, which the platform's *xp* pattern
 # bars. With BUFx2 alone, the quad inputs took chains of hold buffers that
 # filled the cells under their pins to 90% and stalled detailed routing.

@@ -40,10 +40,10 @@ proc report_figures {stage} {
 # Extraction, in a session of its own, since OpenRCX keeps its network in
 # the database, which then grew by a third
 if {[info exists ::env(SLICE_ECO_EXTRACT)]} {
-  read_db $build/5_2_route.odb
+  read_db $::env(SLICE_ECO_EXTRACT)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+  write_spef $::env(SLICE_ECO_SPEF)
   exit
 }
 
@@ -80,7 +80,7 @@ if {[info exists ::env(SLICE_ECO_PLAN)]} {
   exit
 }
 
-exec env SLICE_ECO_EXTRACT=1 openroad -threads 6 -no_init -exit flow/slice/eco.tcl >@ stdout 2>@ stderr
+exec env SLICE_ECO_EXTRACT=$build/5_2_route.odb SLICE_ECO_SPEF=$spef openroad -threads 6 -no_init -exit flow/slice/eco.tcl >@ stdout 2>@ stderr
 exec env SLICE_ECO_PLAN=1 openroad -threads 6 -no_init -exit flow/slice/eco.tcl >@ stdout 2>@ stderr
 
 # Swaps made in the database itself
@@ -138,6 +138,119 @@ if {[sta::worst_slack -min] < 0} {
 }
 
 puts "ECO: [llength $swaps] cells swapped to a faster flavour"
+
+# Slew and load repair
+# Routed wires can take a net past its slew limit where the placement
+# estimate kept it under (one buffer's 121 loads in run 026). Only those nets
+# get buffers, placed around cells that stay where they are, and only the
+# nets whose pins change are routed again.
+if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_eco_hold.rpt
+  write_db $build/5_3_eco.odb
+  exit
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set old_nets [dict create]
+foreach net [$block getNets] {
+  dict set old_nets [$net getName] [net_pins $net]
+}
+
+set_platform_rc $min_routing_layer $max_routing_layer
+set_dont_use $dont_use
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name] || [$inst getPlacementStatus] ne "PLACED"
+      || [lindex [dict get $old_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set added 0
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $old_cells $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    error "the slew repair moved $name"
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]}]
+  foreach pin [$net getITerms] {
+    if {[[$pin getInst] getName] in $resized} {
+      set changed 1
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted $changed
+}
+puts "Slew repair: $added buffers added, [llength $resized] cells resized, $rerouted nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
+  -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
+set markers 0
+if {[file exists $reports/5_3_eco_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type} [read [open $reports/5_3_eco_drc.rpt]]]
+}
+if {![design_is_routed]} {
+  write_db $build/5_3_eco_failed.odb
+  error "the slice has unrouted nets after the slew repair"
+}
+if {$markers > 0} {
+  write_db $build/5_3_eco_failed.odb
+  error "the slew repair's route left $markers DRC markers"
+}
+write_db $build/5_3_eco.odb
+
+# Figures on the ECO's own extraction
+exec env SLICE_ECO_EXTRACT=$build/5_3_eco.odb SLICE_ECO_SPEF=$build/5_3_eco.spef \
+  openroad -threads 6 -no_init -exit flow/slice/eco.tcl >@ stdout 2>@ stderr
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
+report_figures "Slew repair, extracted"
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_eco_hold.rpt
-write_db $build/5_3_eco.odb
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/5_3_eco_electrical.rpt
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  error "slew or load limits still missed after the repair"
+}
+if {[sta::worst_slack -min] < 0} {
+  error "the slew repair broke hold: [format %.1f [sta::worst_slack -min]] ps"
+}
+if {[sta::worst_slack -max] < 0} {
+  error "the slew repair broke setup: [format %.1f [sta::worst_slack -max]] ps"
+}

@@ -24,7 +24,7 @@ proc report_slack {stage} {
 
 # Detailed route
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
-  -drc_report_iter_step 5 -droute_end_iter $route_end_iteration -verbose 1
+  -drc_report_iter_step 1 -droute_end_iter $route_end_iteration -verbose 1
 set markers 0
 if {[file exists $reports/5_2_route_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type} [read [open $reports/5_2_route_drc.rpt]]]
