@@ -62,17 +62,20 @@ doc-image-slice-routed: slice-final
 	convert $(SLICE_BUILD)/reports/6_final.png -resize 800x -colors 64 PNG8:doc/images/depth_slice_routed.png
 
 # Hand-off views of the top: abstract, netlist, SDC and GDS, then Liberty and
-# SPEF with one corner a session
+# SPEF with one corner a session. They read the slice's final views, whichever
+# views the top was built on.
 UNIT_VIEWS := $(UNIT_BUILD)/views
 UNIT_VIEW_CORNERS := SS TT FF
+UNIT_VIEW_SLICE_LEF := $(SLICE_FINAL_VIEWS)/depth_slice.lef
 .PHONY: unit-views handoff signoff
 unit-views: unit-final
-	$(UNIT_STAGE) unit-views $(UNIT_BUILD) $(UNIT_VIEWS)/depth_unit.lef \
-	  $(UNIT_BUILD)/6_final.odb $(UNIT_BUILD)/6_final.gds flow/handoff/unit_views.tcl $(UNIT_COMMON) \
+	UNIT_SLICE_LEF=$(UNIT_VIEW_SLICE_LEF) $(UNIT_STAGE) unit-views $(UNIT_BUILD) $(UNIT_VIEWS)/depth_unit.lef \
+	  $(UNIT_BUILD)/6_final.odb $(UNIT_BUILD)/6_final.gds $(UNIT_VIEW_SLICE_LEF) flow/handoff/unit_views.tcl $(UNIT_COMMON) \
 	  -- $(UNIT_OPENROAD) flow/handoff/unit_views.tcl
 	for corner in $(UNIT_VIEW_CORNERS); do \
-	  UNIT_CORNER=$$corner $(UNIT_STAGE) unit-views-$$corner $(UNIT_BUILD) $(UNIT_VIEWS)/depth_unit_$$corner.lib \
-	    $(UNIT_BUILD)/6_final.odb flow/handoff/unit_timing.tcl $(UNIT_COMMON) \
+	  UNIT_CORNER=$$corner UNIT_SLICE_LEF=$(UNIT_VIEW_SLICE_LEF) $(UNIT_STAGE) unit-views-$$corner $(UNIT_BUILD) \
+	    $(UNIT_VIEWS)/depth_unit_$$corner.lib $(UNIT_BUILD)/6_final.odb $(UNIT_VIEW_SLICE_LEF) \
+	    $(SLICE_FINAL_VIEWS)/depth_slice_$$corner.lib flow/handoff/unit_timing.tcl $(UNIT_COMMON) \
 	    -- $(UNIT_OPENROAD) flow/handoff/unit_timing.tcl || exit 1; \
 	done
 
