@@ -34,12 +34,6 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # Global route: the platform's adjustment
 set routing_adjustment 0.25
 
-# Detailed route ends after this many iterations, converged or not. The
-# top's first iteration took 85 minutes at eight threads and left 21,192
-# violations (run 024), so this pass stops after two and leaves what
-# remains to the DRC of sign-off.
-set route_end_iteration 2
-
 # Fill after routing: fillers of every threshold flavour, since the placer
 # fills each implant with its own, and no decaps, whose M1 can meet the
 # router's M1 patches

@@ -23,6 +23,10 @@ proc report_slack {stage} {
 }
 
 # Detailed route
+# It stops after eight iterations, converged or not, and leaves what remains
+# to sign-off's DRC. The first iteration took 85 minutes at eight threads
+# beside other runs in run 024, and about 30 here.
+set route_end_iteration 8
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
   -drc_report_iter_step 1 -droute_end_iter $route_end_iteration -verbose 1
 set markers 0
