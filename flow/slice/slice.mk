@@ -66,6 +66,11 @@ slice-eco: slice-route
 	  $(SLICE_BUILD)/5_2_route.odb flow/slice/eco.tcl $(SLICE_BACKEND) \
 	  -- $(SLICE_OPENROAD) flow/slice/eco.tcl
 
+# The ECO's checks, each on a copy of the stage with one fault
+.PHONY: slice-eco-negative
+slice-eco-negative: slice-eco
+	scripts/eco_negative/run.sh
+
 slice-final: slice-eco
 	$(SLICE_STAGE) slice-fill $(SLICE_BUILD) $(SLICE_BUILD)/6_final.odb \
 	  $(SLICE_BUILD)/5_3_eco.odb flow/slice/final.tcl $(SLICE_BACKEND) \
