@@ -92,7 +92,7 @@ for name in ${CASES:-moved unrouted markers slew hold setup}; do
   dir=$work/$name
   rm -rf "$dir"
   mkdir -p "$dir/flow/slice" "$dir/build/slice"
-  cp flow/slice/*.tcl "$dir/flow/slice/"
+  cp flow/slice/* "$dir/flow/slice/"
   ln -s "$PWD/flow/common" "$dir/flow/common"
   for input in "${inputs[@]}"; do
     cp "$source_build/$input" "$dir/build/slice/"
