@@ -18,6 +18,12 @@ set delay_buffer BUFx4_ASAP7_75t_L
 # Strip registers are balanced to the slice registers within this many ps
 set balance_tolerance 10.0
 
+# Strip branches: delay buffers ahead of a clock gate or a leaf buffer, with
+# the delay that each added there at SS, and how far in ps a group of
+# registers may lie from its target
+set branch_delays {BUFx6f_ASAP7_75t_L 20.5 BUFx2_ASAP7_75t_L 25.0 BUFx4_ASAP7_75t_L 30.0}
+set branch_tolerance 4.0
+
 # Repair margins in ps. The SDC already holds 8 ps of hold uncertainty and
 # the 5% early derate; a 10 ps hold margin on top of them took 6,431 hold
 # buffers for 9,057 flip-flops after the tree (run 018), most of them on scan

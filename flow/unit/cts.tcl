@@ -274,6 +274,156 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Strip branches
+# The tree builder's own balance leaves the registers of each clock gate,
+# and of each leaf of the free registers' tree, at an arrival of their own,
+# up to 80 ps apart, while inside a group they lie a few ps apart. A chain
+# of delay buffers ahead of each early gate or leaf brings its group to the
+# latest group's arrival.
+proc branch_input {register_pin} {
+  set pin $register_pin
+  set leaf ""
+  while 1 {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$cell findITerm CLK]
+    }
+    if {![string match BUF* $master]} break
+    set pin [pin_on $cell INPUT]
+    if {$leaf eq ""} {
+      set leaf $pin
+    }
+  }
+  return $leaf
+}
+
+set strip_registers {}
+set branches [dict create]
+foreach pin [all_registers -clock_pins -clock gclk] {
+  if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set name [get_full_name $pin]
+    lappend strip_registers $name
+    set input [branch_input [sta::sta_to_db_pin $pin]]
+    if {$input ne ""} {
+      dict lappend branches $input $name
+    }
+  }
+}
+
+proc branch_arrivals {} {
+  global branches
+  set arrivals [dict create]
+  dict for {input names} $branches {
+    dict set arrivals $input [mean_arrival $names]
+  }
+  return $arrivals
+}
+
+proc chain_delay {cells} {
+  global branch_delays
+  set total 0.0
+  foreach cell $cells {
+    set total [expr {$total + [dict get $branch_delays $cell]}]
+  }
+  return $total
+}
+
+# Shortest chain of at most four delay buffers whose delay is nearest to
+# the one wanted
+proc branch_chain {wanted} {
+  global branch_delays
+  set names [dict keys $branch_delays]
+  set chains {{}}
+  set best {}
+  set best_error [expr {abs($wanted)}]
+  for {set length 1} {$length <= 4} {incr length} {
+    set longer {}
+    foreach chain $chains {
+      set first [expr {$chain eq "" ? 0 : [lsearch $names [lindex $chain end]]}]
+      foreach cell [lrange $names $first end] {
+        lappend longer [concat $chain $cell]
+      }
+    }
+    set chains $longer
+    foreach chain $chains {
+      set error [expr {abs($wanted - [chain_delay $chain])}]
+      if {$error < $best_error - 1.0} {
+        set best $chain
+        set best_error $error
+      }
+    }
+  }
+  return $best
+}
+
+# Rounds: each group's chain is chosen again for its buffers' delays in the
+# settings plus the gap that is left, then its buffers are swapped, removed
+# or added to match
+set chains [dict create]
+proc balance_branches {target} {
+  global chains branch_tolerance
+  set arrivals [branch_arrivals]
+  for {set round 1} {$round <= 4} {incr round} {
+    set changed 0
+    set additions [dict create]
+    dict for {input arrival} $arrivals {
+      set gap [expr {$target - $arrival}]
+      set chain {}
+      if {[dict exists $chains $input]} {
+        set chain [dict get $chains $input]
+      }
+      if {abs($gap) <= $branch_tolerance || ($gap < 0 && $chain eq "")} continue
+      set cells [lmap buffer $chain {[$buffer getMaster] getName}]
+      set wanted [branch_chain [expr {[chain_delay $cells] + $gap}]]
+      if {[lsort $wanted] eq [lsort $cells]} continue
+      set kept {}
+      foreach buffer $chain cell [lrange $wanted 0 [llength $chain]-1] {
+        if {$cell eq ""} {
+          remove_buffer $buffer
+        } else {
+          if {[[$buffer getMaster] getName] ne $cell} {
+            replace_cell [get_cells [$buffer getName]] $cell
+          }
+          lappend kept $buffer
+        }
+      }
+      dict set chains $input $kept
+      dict set additions $input [lrange $wanted [llength $chain] end]
+      incr changed
+    }
+    if {$changed == 0} break
+
+    # insert_buffer fails on parasitics left from a swap (EST-0104) until
+    # they are estimated again
+    estimate_parasitics -placement
+    set inserted 0
+    dict for {input cells} $additions {
+      set location [centre [[$input getInst] getBBox]]
+      foreach cell $cells {
+        dict lappend chains $input [inserted [insert_buffer -buffer_cell $cell -load_pins [sta_pin $input] \
+          -location $location -buffer_name gclk_branch -net_name gclk_branch]]
+        incr inserted
+      }
+    }
+    estimate_parasitics -placement
+    set arrivals [branch_arrivals]
+    set buffers [llength [concat {*}[dict values $chains]]]
+    puts [format "Strip branches: round %d, %d groups changed, %d delay buffers, groups %.1f to %.1f ps" \
+      $round $changed $buffers [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+  }
+}
+
+set arrivals [branch_arrivals]
+set branch_target [tcl::mathfunc::max {*}[dict values $arrivals]]
+puts [format "Strip branches: %d groups, %.1f to %.1f ps" [dict size $branches] \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] $branch_target]
+balance_branches $branch_target
+detailed_placement
+estimate_parasitics -placement
+
 # Balance
 # A slice's registers see its pin's arrival plus the insertion delay of its
 # timing view. Delay buffers between the tap and the later side's root bring
@@ -282,12 +432,6 @@ set insertion [slice_insertion SS]
 set slice_clock_names [lmap entry $slice_pins {
   get_full_name [sta_pin [[lindex $entry 0] findITerm $slice_clock_pin]]
 }]
-set strip_registers {}
-foreach pin [all_registers -clock_pins -clock gclk] {
-  if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend strip_registers [get_full_name $pin]
-  }
-}
 proc balance_gap {} {
   global slice_clock_names strip_registers insertion
   return [expr {[mean_arrival $slice_clock_names] + $insertion - [mean_arrival $strip_registers]}]
@@ -303,6 +447,7 @@ proc delay_root_pins {gap} {
   return $roots
 }
 
+set branch_mean [mean_arrival $strip_registers]
 set gap [balance_gap]
 puts [format "Clock balance: slice insertion %.1f ps, slice registers %.1f ps after the strip's" $insertion $gap]
 set delays 0
@@ -330,6 +475,17 @@ while {abs($gap) > $balance_tolerance && $delays < 200} {
   if {$step < 1.0 || (($before > 0) != ($gap > 0))} {
     break
   }
+}
+
+# Fine balance
+# The loop leaves up to half of a delay buffer's delay, so the branches'
+# chains move the whole strip by what is left.
+if {abs($gap) > $branch_tolerance} {
+  balance_branches [expr {$branch_target + [mean_arrival $strip_registers] - $branch_mean + $gap}]
+  detailed_placement
+  estimate_parasitics -placement
+  set gap [balance_gap]
+  puts [format "Clock balance: strip branches moved, slice registers %.1f ps after the strip's" $gap]
 }
 
 # Port budgets move to the mean register arrival once the tree is built
