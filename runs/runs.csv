@@ -24,3 +24,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 024,depth_unit,global route,-148.3,-28892.3,-27.5,0,,,,sign-off build on run 021's slice views before its ECO; detailed route 28469 violations after its first iteration (86 min); worst path collector count to result mask with 102.5 ps of clock skew inside the strip
 025,depth_slice,sign-off,40.1,0.0,4.6,0,0,3008.3,,SIGNOFF PASS (28 checks) on run 021's layout against the RTL of b628bca (pass flags as constants); rtl check fixed
 026,depth_slice,detailed route,40.1,0.0,6.7,0,0,,,rebuild from b628bca (23346 cells); routed -17.1 ps and 14 slew violations; ECO of 393 swaps to +40.1 ps with 23 slew violations (flow count, SS and FF); not signed off
+027,depth_slice,sign-off,39.1,0.0,6.3,0,0,3000.9,25540,SIGNOFF PASS (27 checks) on the slice rebuilt at c5b159e; ECO of 393 swaps and a slew repair (3 buffers; 23 slew violations to none)

@@ -2,15 +2,15 @@ name,figure,value
 depth_slice,bench_quad_latency_cycles,9
 depth_slice,bench_quads_per_cycle,1
 depth_slice,bench_spill_cycles,752
-depth_slice,cell_area_um2,3008.34
+depth_slice,cell_area_um2,3000.88
 depth_slice,core_area_um2,18328.3
 depth_slice,die_area_um2,18925.4
 depth_slice,excepted_endpoints,0
 depth_slice,exceptions,2
-depth_slice,hold_slack_ns,0.004618
+depth_slice,hold_slack_ns,0.00634
 depth_slice,period_ns,0.943
-depth_slice,power_mw,25.5785
-depth_slice,setup_slack_ns,0.040053
-depth_slice,synth_cells,23348
+depth_slice,power_mw,25.6015
+depth_slice,setup_slack_ns,0.039136
+depth_slice,synth_cells,23346
 depth_slice,timed_endpoints,10448
-depth_slice,wire_length_um,273476
+depth_slice,wire_length_um,269348
