@@ -61,6 +61,14 @@ doc-image-slice-routed: slice-final
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 	convert $(SLICE_BUILD)/reports/6_final.png -resize 800x -colors 64 PNG8:doc/images/depth_slice_routed.png
 
+# Picture of the routed top, from its final database
+.PHONY: doc-image-unit-routed
+doc-image-unit-routed: unit-final
+	mkdir -p doc/images $(UNIT_BUILD)/reports
+	$(PYTHON_EXE) flow/common/routed_image.py $(UNIT_BUILD)/6_final.def $(UNIT_BUILD)/reports/6_final.png M7 \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(UNIT_SLICE_LEF)
+	convert $(UNIT_BUILD)/reports/6_final.png -resize 800x -colors 64 PNG8:doc/images/depth_unit_routed.png
+
 # Hand-off views of the top: abstract, netlist, SDC and GDS, then Liberty and
 # SPEF with one corner a session. They read the slice's final views, whichever
 # views the top was built on.

@@ -26,6 +26,7 @@ TARGETS_UNIT_SPEF_SS := $(TARGETS_BUILD)/placed/unit.spef
 TARGETS_UNIT_SPEF_FF := $(TARGETS_BUILD)/placed/unit.spef
 TARGETS_CLOCKS := ideal
 TARGETS_VIEW_TARGET := targets-placed-views
+TARGETS_SLICE_LEF := $(UNIT_SLICE_LEF)
 else
 TARGETS_SLICE_LAYOUT := build/slice/6_final.odb
 TARGETS_UNIT_LAYOUT := build/unit/6_final.odb
@@ -37,6 +38,7 @@ TARGETS_UNIT_SPEF_SS := $(UNIT_SIGNOFF)/parasitics/SS.spef
 TARGETS_UNIT_SPEF_FF := $(UNIT_SIGNOFF)/parasitics/FF.spef
 TARGETS_CLOCKS := propagated
 TARGETS_VIEW_TARGET :=
+TARGETS_SLICE_LEF := $(SLICE_FINAL_VIEWS)/depth_slice.lef
 endif
 
 # Cell ceilings of the count: one and a half times each level's planned cells
@@ -92,15 +94,15 @@ target-utilization-negative:
 # Channels between the slices at the top, at most 12 um
 target-channels:
 	$(TARGETS_RUN) "$@ ($(TARGETS_VIEWS))" $(TARGETS_LOGS)/$@.log $(TARGETS_RESULTS) -- \
-	  scripts/targets/channels.sh $(TARGETS_UNIT_LAYOUT) $(TARGETS_LOGS)/$@.floorplan.log
+	  env UNIT_SLICE_LEF=$(TARGETS_SLICE_LEF) scripts/targets/channels.sh $(TARGETS_UNIT_LAYOUT) $(TARGETS_LOGS)/$@.floorplan.log
 
 # Bad input: the far row lifted by 2 um, which widens the row channel to 14 um
 target-channels-negative:
 	mkdir -p $(TARGETS_BUILD)/negative
 	SOURCE_DB=$(TARGETS_UNIT_LAYOUT) BAD_DB=$(TARGETS_BUILD)/negative/lifted_row.odb \
 	  $(TARGETS_OPENROAD) flow/unit/lift_far_row.tcl > $(TARGETS_BUILD)/negative/lifted_row.log 2>&1
-	$(TARGETS_RUN) --negative 'TOP CHANNELS FAIL' "$@ ($(TARGETS_VIEWS))" $(TARGETS_LOGS)/$@.log $(TARGETS_RESULTS) -- \
-	  scripts/targets/channels.sh $(TARGETS_BUILD)/negative/lifted_row.odb $(TARGETS_LOGS)/$@.floorplan.log
+	$(TARGETS_RUN) --negative 'TOP CHANNELS FAIL: [0-9]' "$@ ($(TARGETS_VIEWS))" $(TARGETS_LOGS)/$@.log $(TARGETS_RESULTS) -- \
+	  env UNIT_SLICE_LEF=$(TARGETS_SLICE_LEF) scripts/targets/channels.sh $(TARGETS_BUILD)/negative/lifted_row.odb $(TARGETS_LOGS)/$@.floorplan.log
 
 # SLVT share and banned cells of each level's netlist
 target-cells: $(TARGETS_VIEW_TARGET)
