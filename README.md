@@ -11,37 +11,45 @@ SRAM, page walker, AXI master on its own clock) and the register port.
 
 ![depth_slice routed](doc/images/depth_slice_routed.png)
 
-*`depth_slice` routed (run 021): the four macros at the west and east edges
+*`depth_slice` routed (run 027): the four macros at the west and east edges
 with their pins facing the logic column, pins on the south edge; signal
 wiring coloured by layer, M2 to M6.*
+
+![depth_unit routed](doc/images/depth_unit_routed.png)
+
+*`depth_unit` routed (run 028): the top's own wiring coloured by layer,
+with the slices and the mapping cache left undrawn. The M7 buses run over
+the far row of slices, the strip with the shared logic lies between the
+rows, and the spine comes down from the north edge.*
 
 ## Status
 
 `depth_slice` is signed off: its whole `signoff run` says SIGNOFF PASS,
-28 checks passed (run 025). The layout is the one that `make signoff` built
-from a clean checkout (run 021): routed with no DRC marker, repaired on the
-routed database by a scripted ECO of threshold-voltage swaps, and given its
-hand-off views. Sign-off judged it against the current RTL, whose one
-change since that build (b628bca) removed two registers that were constant
-and that synthesis had already removed; `equiv` and `rtl` proved the routed
-netlist equal to the new synthesized netlist and to the RTL. Because the
-RTL changed, the next `make signoff` rebuilds the slice from it, and that
-layout needs its own run.
+27 checks passed (run 027), on the layout that its flow built from the
+current RTL in a clean build folder. The layout is routed with no DRC
+marker and repaired on the routed database by a scripted ECO of
+threshold-voltage swaps and a slew repair, which the new checks of that
+stage judge, then filled and given its hand-off views.
 
-`depth_unit` is placed and has its clock tree and global route, which
-misses setup by 148.3 ps at SS (run 024). Its detailed route was stopped in
-its second iteration, once the slice's views had changed under it, so the
-top has no routed database, GDS or whole `signoff run` yet, and nothing at
-the top is signed off.
+`depth_unit` is routed, filled and streamed to GDS, and has its hand-off
+views, but it is not signed off (run 028). Its detailed route left 796 DRC
+markers, all at the mapping cache's pin edge, and on the extracted layout
+setup misses by 213.0 ps at SS and hold by 22.6 ps at FF, mostly from
+clock skew inside the strip. Its sign-off run left out `drc` and `gatesim`
+for time and ended SIGNOFF FAIL: 7 checks passed, 9 were open under
+their pending rows (structure, crossings, routing, ir, lvs, slack, clocks,
+electrical, record), and 13 failed only because their pending rows from
+before the layout had nothing left to hold; those rows are gone. The
+static IR drop at the top, 6.87% against its 2%, is the largest miss after
+timing.
 
 The RTL was frozen at commit 7982a9a. Two changes came after it, each with
 its reason: the slice's checks wait for three cycles of reset (c257d14),
 since bench runs from random initial values failed; and with one pass the
 slice sequencer's last-pass flags are constants rather than registers
 (b628bca), since sign-off's `rtl` check of run 021 failed on them. The
-slice's layouts in this README (run 021) predate the second change, and
-the next `make signoff` rebuilds the slice from it. The slice's outline is
-fixed at the frozen synthesis. At the frozen commit:
+slice's layout in this README (run 027) is built from that RTL. The slice's
+outline is fixed at the frozen synthesis. At the frozen commit:
 
 | Level | Synthesized cells | Standard-cell area |
 |---|---|---|
@@ -51,71 +59,78 @@ fixed at the frozen synthesis. At the frozen commit:
 After the first change the slice synthesizes to 23,348 cells and 2,573.7
 um2 (48.00% of the same core), after the second to 23,346 cells.
 
-The figures below come from the runs named. Commit b628bca, the last to
-change code, passed a CI dry run in a clean clone with an empty HOME (9
-passed, 0 failed, 16 minutes); later commits change only documents, run
-records and pending rows.
+The figures below come from the runs named. The slice's layout (run 027)
+comes from commit c5b159e and the top's (run 028) from 6d619f3; the top's
+tree change cb7a4de came after it. Commit 1264833, the last to change
+code, passed a CI dry run in a clean clone with an empty HOME (9 passed,
+0 failed, 15 minutes); later commits change only documents, run records
+and pending rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload` |
 | Flush and next load after a tile's last quad | at most 800 cycles | 752 | bench `+test=workload` |
 | Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload` |
-| `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | placed +42.0 ps; at global route +28.7 ps; routed -0.4 ps; after the ECO +40.1 ps | runs/021, 025 (`signoff run`) |
-| `gclk` hold, slice | 0 ps at FF | +4.6 ps | runs/021 (`signoff run`) |
-| Slew, capacitance, fanout, slice | within the limits | no violation | runs/021 (`signoff run`) |
-| Slice DRC | the kit's rules | no violation in the 41 of 204 windows that the check drew (16,749 markers in rules that stock blocks break too are not judged) | runs/021 (`signoff run`) |
-| Slice LVS, antennas | match; the kit's rules | LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck); the kit has no antenna rules | runs/021 (`signoff run`) |
-| Slice IR drop, power | 0.9% IR drop | 0.36% (2.5 mV, static, supplies at the M6 pins); 25.6 mW, of which 24.0 mW is the macros' Liberty figure | runs/021 (`signoff run`) |
-| Slice netlist against its RTL | equal | `equiv` and `rtl` pass (run 021 found 854 registers apart, fixed in the RTL) | runs/025 (`signoff run`) |
-| `gclk` setup at SS, top | 0 ps | placed +35.1 ps; after the tree +0.7 ps; at global route -126.3 ps (run 023) and -148.3 ps (run 024) | runs/023, 024 |
-| Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,348 synthesized, 23,874 placed | runs/021 |
-| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized | runs/016 |
-| SLVT share | at most 35% per level | slice 3.4% after the ECO, top 20.7% synthesized | runs/021, 016 |
-| FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.53% | runs/020, 016 |
-| Slice starting utilization | 48% | 48.00% | runs/021, `make slice-check` |
-| Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/023 (floorplan check) |
-| Registered read data to macro write pins | one cycle | every one of the 1,024 write-data pins, one cycle, +42.6 ps (placed) | `make target-read-modify-write` |
-| Skew between top and slice registers | at most 30 ps at SS | after the tree: strip 681.2 to 769.2 ps against the slices' registers near 713 ps; at global route the slices' clock pins spread over 83 ps | runs/023 |
+| `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | placed +40.1 ps; at global route +38.3 ps; routed -17.1 ps; after the ECO +39.1 ps | runs/027 (`signoff run`) |
+| `gclk` hold, slice | 0 ps at FF | +6.3 ps | runs/027 (`signoff run`) |
+| Slew, capacitance, fanout, slice | within the limits | no violation (23 slew violations after the swaps, repaired by the ECO's 3 buffers) | runs/027 (`signoff run`) |
+| Slice DRC | the kit's rules | no violation in the 41 of 204 windows that the check drew (15,232 markers in 14 rules that stock blocks break too are not judged) | runs/027 (`signoff run`) |
+| Slice LVS, antennas | match; the kit's rules | LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck); the kit has no antenna rules | runs/027 (`signoff run`) |
+| Slice IR drop, power | 0.9% IR drop | 0.36% (2.5 mV, static, supplies at the M6 pins); 25.6 mW, of which 24.0 mW is the macros' Liberty figure | runs/027 (`signoff run`) |
+| Slice netlist against its RTL | equal | `equiv` and `rtl` pass (run 021 found 854 registers apart, fixed in the RTL) | runs/027 (`signoff run`) |
+| `gclk` setup and hold, top | 0 ps at every corner | placed +39.0 ps; after the tree -0.5 ps; at global route -102.9 ps; routed setup -213.0 ps at SS, hold -8.9 ps at SS and -22.6 ps at FF | runs/028 (`signoff run --only`) |
+| Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,346 synthesized, 25,540 placed in sign-off's count | runs/027 (`signoff run`) |
+| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized, 48,443 in the final netlist | runs/016, 028 (`make target-cells`) |
+| SLVT share | at most 35% per level | slice 3.3%, top 13.0%, final netlists | runs/027, 028 (`make target-cells`) |
+| FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.38%, final netlists | runs/027, 028 (`make target-cells`) |
+| Slice starting utilization | 48% | 48.00% | runs/027, `make target-utilization` |
+| Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/028 (`make target-channels`) |
+| Registered read data to macro write pins | one cycle | every one of the 1,024 write-data pins, one cycle, +39.9 ps at SS on the final slice | runs/027, `make target-read-modify-write` |
+| Skew between top and slice registers | at most 30 ps at SS | -141.4 ps on the final views (gclk at the top's registers 608.1 to 727.7 ps, at the slices' 650.8 to 757.8 ps) | runs/028 (`make target-skew`) |
+| IR drop summed over both levels | under 3% per rail | VDD 7.21% (slice 0.34% and top 6.87%), VSS 7.19% | runs/027, 028 (`make target-ir-split`) |
 | Bench coverage, lines and branches | 90% | top 98.5% and 97.7%, slice 99.2% and 97.7% | CI, `signoff run --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 | CI |
-| Scan shift through every chain | every bit | slice 2 chains on its final netlist, no bit wrong; top 24 chains on placed netlists | `make scan-shift-slice` (run 021), `make scan-shift-unit` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | CI, runs/027 (`signoff run`) |
+| Scan shift through every chain | every bit | slice 2 chains, 1,925 flops; top 24 chains, 24,457 flops with the slices'; final netlists, no bit wrong | runs/027, 028 (`make scan-shift-slice`, `make scan-shift-unit`) |
 | No unknown control output after reset (Icarus, four-state) | none | none | `make four-state` |
-| Flat timing across both levels | 0 ps | functional setup at SS -51.1 ps, hold at FF +4.1 ps, on placed netlists with estimated wires | `make flat-timing TARGETS_VIEWS=placed` |
+| Flat timing across both levels | 0 ps | functional setup at SS -267.5 ps (top to slice), hold at FF -22.6 ps; shift setup met, hold -22.6 ps; final netlists and extracted parasitics | runs/028 (`make flat-timing`) |
 
-Open, each standing in `signoff/pending` with its reason: at the top,
-detailed routing, GDS, every check that needs them and its whole sign-off
-run; the hand-off views of the top; and the kit-update ECO. Also open:
+Open, each standing in `signoff/pending` with its reason and figure: at
+the top, every check that its sign-off run failed (run 028) and the two
+checks that run left out (`drc` and `gatesim`). The kit-update ECO has not
+been started. Also open:
 
-- The slice's signed-off layout predates the RTL change b628bca; the next
-  `make signoff` rebuilds it (23,346 synthesized cells) and must sign it
-  off again before the top can use it. A rebuild from b628bca (run 026)
-  came out of its ECO at +40.1 ps but with 23 slew violations in the
-  flow's count (14 from routing, more after the swaps), which the ECO
-  stage neither repairs nor checks yet.
-- The top was routed in this pass on the slice's views from before the
-  slice's ECO. The ECO changed only cells' threshold flavours inside the
-  slice, but the views' Liberty changed, so the next `make signoff` runs
-  the top again from placement.
-- Top timing at global route (runs 023, 024): the worst paths run inside
-  the strip (the collector's count to its result mask and tag, -148.3 ps;
-  the flush stage to the write FIFO, -106.7 ps) and out of the latest
-  slices, whose clock pins spread over 83 ps on routed wires. On the worst
-  path the two registers take their clock 102.5 ps apart: the strip's own
-  tree spreads its registers over about 90 ps, gated and free alike. The
-  resizer crashes in its threshold-voltage swap at the top, so repair there
-  runs without swaps.
-- The top's detailed route left 28,469 violations after its first
-  iteration, which took 86 minutes at eight threads (run 024); it was
-  stopped in the second.
-- The slice's routed setup fell by about 29 ps from the global route to the
-  extracted layout, in both rebuilds; the ECO restores the 40 ps margin
-  with 331 swaps.
-- `make handoff` and the top's view scripts (`flow/handoff/`) have not run
-  on a routed top.
-- One slice mutant survives: an input-queue entry that shifts while it is
-  invalid (`slice_input_queue.sv:58`). It changes no output, since the next
-  push overwrites the entry, and sign-off's proof gave up at its limit.
+- Top timing on the extracted layout (run 028): setup misses by 213.0 ps at
+  SS inside the strip, where the data FIFO's clock gates take their clock
+  about 140 ps before the flush stage's registers, and flat timing across
+  both levels misses by 267.5 ps on a path from the spill engine into a
+  slice. The tree change cb7a4de, which followed that layout, balances the
+  strip's register groups to 18.8 ps at the tree stage, but it has not
+  been routed. On global-route wires the slices' clock pins spread over
+  64 ps (542.1 to 606.2 ps), although the tree stage put them within
+  3 ps.
+- The top's detailed route left 796 DRC markers, every one within 20 um
+  of the mapping cache's pin edge; iterations after the fourth changed
+  nothing there. The cache's pins need more room.
+- The top was built on the slice's clock-tree views (insertion 237.4 ps at
+  SS) and judged on its final views (233.1 ps). Its fill, GDS and hand-off
+  views read the final views.
+- The top's sign-off run left out `drc`, most of a top run, and `gatesim`,
+  for time. `make handoff` has not run; the top's views were written by
+  `make unit-views`.
+- The resizer crashes in its threshold-voltage swap at the top, so repair
+  there runs without swaps.
+- The negative tests of `make flat-timing` and `make target-skew` (a slice
+  input or clock delayed by a chain of buffers) fail as they must, but the
+  final views fail the same checks without the fault, so on these views the
+  tests show only that the checks can fail.
+- Once, in a CI dry run beside the top's detailed route, sign-off's
+  `mutants` stopped with "Text file busy" when starting a bench script
+  (run 028). The same target passed when run again.
+- In earlier runs one slice mutant survived: an input-queue entry that
+  shifts while it is invalid (`slice_input_queue.sv:58`). It changes no
+  output, since the next push overwrites the entry, and sign-off's proof
+  gave up at its limit. The slice's run 027 caught all 20 control mutants
+  of its draw.
 - The top's own logic is about twice the plan's estimate of 16,000 cells,
   because its two 256-bit clock-crossing FIFOs are flip-flops.
 - `fakeram7_64x256` and `fakeram7_64x28` ship no GDS, so their cells stay
@@ -139,9 +154,11 @@ floorplan check with its negative test. Other targets:
 | `make slice-place`, `make unit-place` | each level from synthesis to global placement, each stage saving a database under `build/` |
 | `make slice-views`, `make unit-views` | each level on to its clock tree, routing, fill, GDS and hand-off views |
 | `make handoff` | GDS, abstract, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks on the final views |
+| `make signoff` | both levels from a clean checkout to GDS, the top built on the slice's clock-tree views while the slice routes, `signoff run` on each, and the own checks on the final views |
 | `make scan-shift-slice`, `make scan-shift-unit`, `make four-state`, `make targets` | the project's own checks, each with a `-negative` target that must see it fail |
 | `make slice-check` | holds the placed slice to its floorplan and scan targets |
+| `make slice-eco-negative` | each check of the slice's ECO stage on a copy of the stage with one fault |
+| `make doc-image-slice-routed`, `make doc-image-unit-routed` | the pictures of the routed levels in `doc/images/` |
 | `make model` | the Murphi models of the spill protocol and of the read-modify-write pipeline (outside CI) |
 
 Tools the project needs, all installed on the machine image: `signoff` (the
