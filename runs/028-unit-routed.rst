@@ -99,8 +99,19 @@ Sign-off run
 
 The 13 failed checks failed only on their pending rows, written before the
 top had a layout, which had nothing left to hold. Those rows were removed
-and the others given this run's figures. The run was not made again after
-that change. Its figures: power 219.3 mW, 1.23 m of wire, 7,105.6
+and the others given this run's figures. A second run of seven of the
+checks on the same layout, with the new pending rows, read::
+
+    PASS  equiv        6 of 6 items passed, 102 s
+    OPEN  structure    6 of 7 items passed, 108 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 231 s
+    OPEN  crossings    5 of 6 items passed, 282 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF PARTIAL depth_unit (not signed off): 3 passed; open: structure, crossings, record; ...
+
+The other checks were not run again after the change. Its figures: power 219.3 mW, 1.23 m of wire, 7,105.6
 um2 of the top's own cells, setup -213.0 ps, hold -22.6 ps.
 
 Own checks on the final views
