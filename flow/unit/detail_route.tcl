@@ -4,8 +4,8 @@
 source flow/unit/settings.tcl
 source flow/unit/views.tcl
 source flow/unit/backend_settings.tcl
-# views.tcl sets six threads for every stage; detailed routing takes eight
-set_thread_count 8
+# views.tcl sets six threads for every stage; detailed routing takes twelve
+set_thread_count 12
 read_unit_lefs
 read_unit_corners {SS FF}
 read_db $build/5_1_grt.odb

@@ -191,18 +191,47 @@ puts [format "south pins %.1f to %.1f um, AXI from %.1f; north pins around %.1f 
 
 # Mapping cache
 # East of the AXI write pins in the strip, pins (west edge) towards the page
-# walker and translation logic
+# walker and translation logic. Its 65 pins stand on the M4 tracks of its
+# 6 um west edge, so each must leave on M4 and turn up or down some way west
+# of it. In run 028 the edge stood under an M7 supply column, 20 um east of
+# the AXI pins, and the router left 796 markers there, all within 1 um of the
+# pins, most of them M5 wires dropped onto the pins from above. The edge now
+# stands mid-way between two M7 columns, on the west side of that place.
 set caches [instances_of fakeram7_64x28]
 if {[llength $caches] != 1} {
   error "expected one fakeram7_64x28, found [llength $caches]"
 }
 set cache [lindex $caches 0]
-set cache_x [snap [expr {$south_east + 20.0}] 0.432]
+set planned_x [expr {$south_east + 20.0}]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set column_pair_centre [expr {$core_x0 + [dict get $m7_columns offset] + \
+  ([dict get $m7_columns width] + [dict get $m7_columns spacing]) / 2.0}]
+set pitch [dict get $m7_columns pitch]
+set between [expr {$column_pair_centre + $pitch / 2.0}]
+set cache_x [snap [expr {$between + floor(($planned_x - $between) / $pitch) * $pitch}] 0.432]
 set cache_y [snap [expr {[lindex $row_y 0] / 2}] 0.54]
 $cache setOrient R0
 $cache setLocation [dbu $cache_x] [dbu $cache_y]
 $cache setPlacementStatus FIRM
-puts [format "%s at (%.3f, %.3f)" [$cache getName] $cache_x $cache_y]
+puts [format "%s at (%.3f, %.3f), pin edge %.2f um from the nearest M7 column pair's centre" \
+  [$cache getName] $cache_x $cache_y \
+  [expr {abs(fmod($cache_x - $column_pair_centre + $pitch / 2.0, $pitch) - $pitch / 2.0)}]]
+
+# No cell within the halo round the cache, nor in a wider band in front of
+# its pins, where their wires fan out on M4 and turn. Over the pins and the
+# first part of that band, M3 and M5 are closed to every net, so that no wire
+# runs there across the pins' M4 and no pin is reached by a via from above.
+set box [$cache getBBox]
+set halo [dbu $macro_halo]
+odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $cache_fanout_band]}] [expr {[$box yMin] - $halo}] \
+  [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+foreach layer_name {M3 M5} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+    [expr {[$box xMin] - [dbu $cache_turn_band]}] [$box yMin] \
+    [expr {[$box xMin] + [dbu $cache_pin_cover]}] [$box yMax]
+}
+puts [format "cache: no cells %.1f um west of its pins, M3 and M5 closed %.1f um west of them" \
+  $cache_fanout_band $cache_turn_band]
 
 # Rows and taps
 # Rows stop 2 um short of every macro. Taps every 25 um keep each cell within

@@ -15,7 +15,8 @@ add_pdn_stripe -grid unit -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid unit -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid unit -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid unit -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid unit -layer M7 -width 0.544 -spacing 0.352 -pitch 20.0 -offset 10.0
+add_pdn_stripe -grid unit -layer M7 -width [dict get $m7_columns width] -spacing [dict get $m7_columns spacing] \
+  -pitch [dict get $m7_columns pitch] -offset [dict get $m7_columns offset]
 add_pdn_stripe -grid unit -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0 -extend_to_boundary
 

@@ -33,7 +33,11 @@ proc report_slack {stage} {
 set_wire_rc -signal -layer M2
 estimate_parasitics -placement
 report_slack "Estimates on M2"
-repair_design -slew_margin 10
+# The margin is 30%: with 10% (run 028) all but 78 pins passed at global
+# route, but 404 pins exceeded the slew limit at SS on the extracted wires,
+# the worst by 76%, nearly all of them inputs of buffers on the flush and
+# collector nets that cross the strip.
+repair_design -slew_margin 30 -cap_margin 10
 # The resizer's threshold-voltage swap crashes on the top (signal 11 in
 # VTSwapSpeedMove::isSwappable, and before that in setupMoveSequence with or
 # without cloning and pin swaps), so swaps and the size-down, clone and split

@@ -15,6 +15,16 @@ set north_margin 10.0
 set core_margin 1.08
 set macro_halo 2.0
 
+# Mapping cache: cells stay this far from its pin edge; M3 and M5 are closed
+# this far west of the pins and this far over them
+set cache_fanout_band 6.0
+set cache_turn_band 1.5
+set cache_pin_cover 0.2
+
+# M7 supply columns of the power grid (flow/unit/pdn.tcl): a VSS and a VDD
+# strap, offset from the core's west edge to the first strap's centre
+set m7_columns {width 0.544 spacing 0.352 pitch 20.0 offset 10.0}
+
 # Pins on M5, every fourth track
 set pin_layer M5
 set pin_pitch 0.192

@@ -5,8 +5,9 @@
 UNIT_BUILD := build/unit
 UNIT_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 UNIT_OPENROAD := openroad -threads 6 -no_init -exit
-# Detailed routing, the longest stage, takes eight threads
-UNIT_DETAIL_OPENROAD := openroad -threads 8 -no_init -exit
+# Detailed routing, the longest stage, takes twelve threads of the machine's
+# fifteen and runs alone
+UNIT_DETAIL_OPENROAD := openroad -threads 12 -no_init -exit
 UNIT_STAGE := flow/common/stage.sh
 UNIT_COMMON := flow/common/platform.tcl flow/unit/settings.tcl flow/unit/views.tcl \
 	flow/unit/depth_unit.sdc flow/unit/depth_unit_scan.sdc
