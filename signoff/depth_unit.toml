@@ -71,11 +71,23 @@ ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_in[20
 stage = "layout"
 reason = "the top's flip-flops become scan flip-flops after synthesis and are stitched into chains 16 to 23 after global placement, where the RTL ties those outputs low"
 
-# Constant output
+# Constant outputs
 [[allow]]
 what = "constant_output"
 names = ["axi_awlen"]
 reason = "AXI needs the write length, and every write burst of this master has 16 beats"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "reads start on a 32-byte beat, so the address's five low bits are 0, and a read is one beat or a burst of 16, so the length's four high bits are 0; AXI needs the full fields"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+         "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]", "axi_awaddr[8]"]
+reason = "every write is a 512-byte burst of 16 beats on a 512-byte boundary, so the address's nine low bits are 0; AXI needs the full field"
 
 # Unread inputs
 [[allow]]
@@ -83,18 +95,14 @@ what = "unread_input"
 names = ["reg_address[0]", "reg_address[1]"]
 reason = "register addresses are word addresses; bits 1:0 select a byte and are ignored"
 
-# Resets: each pin enters its own synchronizer, which scan_mode bypasses in test modes
+# Resets: each pin enters its own synchronizer, which scan_mode bypasses in
+# test modes. Shift mode only shifts the chains and is not searched for
+# crossings, so the entry names functional mode alone.
 [[crossing]]
 scheme = "reset"
 from = ["gclk_reset_n", "fclk_reset_n", "rclk_reset_n"]
 modes = ["func"]
 reason = "outside pins, asserted at any time and released through a two-flop synchronizer in their own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["gclk_reset_n", "fclk_reset_n", "rclk_reset_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so each reset pin drives its domain directly; all three are held during shift"
 
 # Levels between gclk and the other clocks, each into a two-flop synchronizer:
 # the FIFOs' Gray pointers and the reset phases of their two sides, and the

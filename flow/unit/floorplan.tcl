@@ -221,10 +221,14 @@ puts [format "%s at (%.3f, %.3f), pin edge %.2f um from the nearest M7 column pa
 # its pins, where their wires fan out on M4 and turn. Over the pins and the
 # first part of that band, M3 and M5 are closed to every net, so that no wire
 # runs there across the pins' M4 and no pin is reached by a via from above.
+# The halo's rows are cut below; the blockage covers the rest of the band
+# and stops short of the end caps that the tap step puts at the cut rows'
+# ends, which the placement check would otherwise count as blocked.
 set box [$cache getBBox]
 set halo [dbu $macro_halo]
+set end_cap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
 odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $cache_fanout_band]}] [expr {[$box yMin] - $halo}] \
-  [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  [expr {[$box xMin] - $halo - $end_cap_width}] [expr {[$box yMax] + $halo}]
 foreach layer_name {M3 M5} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
     [expr {[$box xMin] - [dbu $cache_turn_band]}] [$box yMin] \
