@@ -217,30 +217,45 @@ puts [format "%s at (%.3f, %.3f), pin edge %.2f um from the nearest M7 column pa
   [$cache getName] $cache_x $cache_y \
   [expr {abs(fmod($cache_x - $column_pair_centre + $pitch / 2.0, $pitch) - $pitch / 2.0)}]]
 
-# No cell within the halo round the cache, nor in a wider band in front of
-# its pins, where their wires fan out on M4 and turn. Over the pins and the
-# first part of that band, M3 and M5 are closed to every net, so that no wire
-# runs there across the pins' M4 and no pin is reached by a via from above.
-# The halo's rows are cut below; the blockage covers the rest of the band
-# and stops short of the end caps that the tap step puts at the cut rows'
-# ends, which the placement check would otherwise count as blocked.
+# Over the cache's pins and the first part of the band in front of them,
+# M3 and M5 are closed to every net, so that no wire runs there across the
+# pins' M4 and no pin is reached by a via from above.
 set box [$cache getBBox]
-set halo [dbu $macro_halo]
-set end_cap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
-odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $cache_fanout_band]}] [expr {[$box yMin] - $halo}] \
-  [expr {[$box xMin] - $halo - $end_cap_width}] [expr {[$box yMax] + $halo}]
 foreach layer_name {M3 M5} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
     [expr {[$box xMin] - [dbu $cache_turn_band]}] [$box yMin] \
     [expr {[$box xMin] + [dbu $cache_pin_cover]}] [$box yMax]
 }
-puts [format "cache: no cells %.1f um west of its pins, M3 and M5 closed %.1f um west of them" \
-  $cache_fanout_band $cache_turn_band]
 
 # Rows and taps
-# Rows stop 2 um short of every macro. Taps every 25 um keep each cell within
+# Rows stop 2 um short of every macro. The rows beside the cache stop
+# further west, leaving a band without cells in front of its pins, where
+# their wires fan out on M4 and turn. Taps every 25 um keep each cell within
 # the kit's 30 um of one, also in the 6 um rows left in the channels.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set halo [dbu $macro_halo]
+set shortened 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] <= [$box yMin] - $halo || [$row_box yMin] >= [$box yMax] + $halo ||
+      [$row_box xMax] > [$box xMin] - $halo || [$row_box xMax] < [$box xMin] - $halo - [dbu 1.0]} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set sites [expr {([$box xMin] - [dbu $cache_fanout_band] - [$row_box xMin]) / $site_width}]
+  lassign [$row getOrigin] origin_x origin_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $site_width
+  incr shortened
+}
+if {$shortened == 0} {
+  error "no row ends at the mapping cache's halo"
+}
+puts [format "cache: %d rows end %.1f um west of its pins, M3 and M5 closed %.1f um west of them" \
+  $shortened $cache_fanout_band $cache_turn_band]
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
