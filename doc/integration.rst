@@ -71,10 +71,16 @@ Power
 
 ``VDD`` and ``VSS`` have their pins on the top's M9 straps. The grid is M8
 (horizontal) and M9 (vertical) over the whole outline, and its pitch and
-offsets are in the LEF. The shader core's grid must join every M9 strap.
+offsets are in the LEF. The shader core feeds the unit through bumps on
+those straps: for each rail a bump every 50 um in x and y, the VSS array
+offset by 25 um in both directions from the VDD array, each bump a 16 um
+pad centred on an M9 strap of its rail. The feed points that sign-off
+uses are generated from that plan by ``scripts/power/feed_points.py``
+into ``signoff/depth_unit.feed.toml``. Fed only at the straps' ends on the
+north and south edges, the top dropped 6.87% (run 028).
 The unit's static IR budget is 2.9% per rail (slice 0.9%, top 2.0%),
-counted from its M9 pins, so the drop in the shader core's own grid comes
-on top of it. The 33 macros count 96.4 mW, and the logic's power will come
+counted from those feed points, so the drop in the shader core's own grid
+and bumps comes on top of it. The 33 macros count 96.4 mW, and the logic's power will come
 from the workload run on the routed netlist.
 
 Clocks and resets

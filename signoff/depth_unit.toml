@@ -1,5 +1,5 @@
 # Sign-off of depth_unit, the top level with its eight depth_slice blocks
-include = "signoff/depth_unit.limits.toml"
+include = ["signoff/depth_unit.limits.toml", "signoff/depth_unit.feed.toml"]
 design = "design.json"
 patience = 4
 
