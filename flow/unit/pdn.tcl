@@ -1,8 +1,8 @@
 # Power grid of depth_unit
 # Rails and M5/M6 straps serve the strip and the channels, M7 columns stand
-# every 20 um over the whole core, and M8/M9 straps cover the die. The slices'
-# M6 pins join the M7 columns, so their via stacks line up in columns and leave
-# the rest of M7 to the far row's buses.
+# every 20 um over the core and over each slice, and M8/M9 straps cover the
+# die. The slices' M6 pins join the M7 columns, so their via stacks line up in
+# columns and leave the rest of M7 to the far row's buses.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -28,9 +28,26 @@ add_pdn_connect -grid unit -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid unit -layers {M7 M8}
 add_pdn_connect -grid unit -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: M6 pins to the M7 columns
+# Slices: M7 columns of their own over each slice, at the same pitch as the
+# core's, with one pair on the slice's centre line, joined to its M6 pins and
+# to the M8 straps. Sign-off's drop analysis charges a slice's current to the
+# middle of each of its M6 pins, so the drop at a slice grows with the
+# distance from its centre to the nearest column: with the core's columns,
+# 4.8 um off gave 13.1 mV and 7 um off 15.5 mV (run 029, 2.22%), where the
+# channel cells beside the slices dropped at most 4 mV.
+set slice_master [[ord::get_db] findMaster depth_slice]
+set slice_width [expr {[$slice_master getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set column_pitch [dict get $m7_columns pitch]
+set pair_half [expr {([dict get $m7_columns width] + [dict get $m7_columns spacing]) / 2.0}]
+set slice_column_offset [expr {fmod($slice_width / 2.0 - $pair_half, $column_pitch)}]
+while {$slice_column_offset < $column_pitch / 2.0} {
+  set slice_column_offset [expr {$slice_column_offset + $column_pitch}]
+}
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells depth_slice -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid slices -layer M7 -width [dict get $m7_columns width] -spacing [dict get $m7_columns spacing] \
+  -pitch $column_pitch -offset $slice_column_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # Mapping cache: M4 pins to the M5 straps that cross it
 define_pdn_grid -name cache -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {2.0 2.0 2.0 2.0}
