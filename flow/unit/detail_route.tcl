@@ -4,8 +4,13 @@
 source flow/unit/settings.tcl
 source flow/unit/views.tcl
 source flow/unit/backend_settings.tcl
-# views.tcl sets six threads for every stage; detailed routing takes twelve
-set_thread_count 12
+# views.tcl sets six threads for every stage; detailed routing takes twelve,
+# or UNIT_DETAIL_THREADS beside another run
+set detail_threads 12
+if {[info exists ::env(UNIT_DETAIL_THREADS)]} {
+  set detail_threads $::env(UNIT_DETAIL_THREADS)
+}
+set_thread_count $detail_threads
 read_unit_lefs
 read_unit_corners {SS FF}
 read_db $build/5_1_grt.odb

@@ -191,12 +191,12 @@ puts [format "south pins %.1f to %.1f um, AXI from %.1f; north pins around %.1f 
 
 # Mapping cache
 # East of the AXI write pins in the strip, pins (west edge) towards the page
-# walker and translation logic. Its 65 pins stand on the M4 tracks of its
-# 6 um west edge, so each must leave on M4 and turn up or down some way west
-# of it. In run 028 the edge stood under an M7 supply column, 20 um east of
-# the AXI pins, and the router left 796 markers there, all within 1 um of the
-# pins, most of them M5 wires dropped onto the pins from above. The edge now
-# stands mid-way between two M7 columns, on the west side of that place.
+# walker and translation logic. Its 65 pins stand at the M4 pitch along its
+# 6 um west edge, and lie on the M4 tracks (pitch 0.048 um, offset 0.012 um)
+# only when the macro's origin is on the 0.048 um grid, as the slice places
+# its own macros. In runs 028 and 029 the cache stood on the row grid, its
+# pins 12 nm off the tracks, and the router left 796 and over 1,200 markers
+# at its pins. The edge also stands mid-way between two M7 supply columns.
 set caches [instances_of fakeram7_64x28]
 if {[llength $caches] != 1} {
   error "expected one fakeram7_64x28, found [llength $caches]"
@@ -209,7 +209,7 @@ set column_pair_centre [expr {$core_x0 + [dict get $m7_columns offset] + \
 set pitch [dict get $m7_columns pitch]
 set between [expr {$column_pair_centre + $pitch / 2.0}]
 set cache_x [snap [expr {$between + floor(($planned_x - $between) / $pitch) * $pitch}] 0.432]
-set cache_y [snap [expr {[lindex $row_y 0] / 2}] 0.54]
+set cache_y [snap [expr {[lindex $row_y 0] / 2}] $m4_track_pitch]
 $cache setOrient R0
 $cache setLocation [dbu $cache_x] [dbu $cache_y]
 $cache setPlacementStatus FIRM
@@ -217,45 +217,10 @@ puts [format "%s at (%.3f, %.3f), pin edge %.2f um from the nearest M7 column pa
   [$cache getName] $cache_x $cache_y \
   [expr {abs(fmod($cache_x - $column_pair_centre + $pitch / 2.0, $pitch) - $pitch / 2.0)}]]
 
-# Over the cache's pins and the first part of the band in front of them,
-# M3 and M5 are closed to every net, so that no wire runs there across the
-# pins' M4 and no pin is reached by a via from above.
-set box [$cache getBBox]
-foreach layer_name {M3 M5} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
-    [expr {[$box xMin] - [dbu $cache_turn_band]}] [$box yMin] \
-    [expr {[$box xMin] + [dbu $cache_pin_cover]}] [$box yMax]
-}
-
 # Rows and taps
-# Rows stop 2 um short of every macro. The rows beside the cache stop
-# further west, leaving a band without cells in front of its pins, where
-# their wires fan out on M4 and turn. Taps every 25 um keep each cell within
+# Rows stop 2 um short of every macro. Taps every 25 um keep each cell within
 # the kit's 30 um of one, also in the 6 um rows left in the channels.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-set halo [dbu $macro_halo]
-set shortened 0
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  if {[$row_box yMax] <= [$box yMin] - $halo || [$row_box yMin] >= [$box yMax] + $halo ||
-      [$row_box xMax] > [$box xMin] - $halo || [$row_box xMax] < [$box xMin] - $halo - [dbu 1.0]} {
-    continue
-  }
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  set sites [expr {([$box xMin] - [dbu $cache_fanout_band] - [$row_box xMin]) / $site_width}]
-  lassign [$row getOrigin] origin_x origin_y
-  set name [$row getName]
-  set orient [$row getOrient]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $site_width
-  incr shortened
-}
-if {$shortened == 0} {
-  error "no row ends at the mapping cache's halo"
-}
-puts [format "cache: %d rows end %.1f um west of its pins, M3 and M5 closed %.1f um west of them" \
-  $shortened $cache_fanout_band $cache_turn_band]
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -15,11 +15,8 @@ set north_margin 10.0
 set core_margin 1.08
 set macro_halo 2.0
 
-# Mapping cache: cells stay this far from its pin edge; M3 and M5 are closed
-# this far west of the pins and this far over them
-set cache_fanout_band 6.0
-set cache_turn_band 1.5
-set cache_pin_cover 0.2
+# M4 track pitch: a macro's origin on this grid puts its M4 pins on tracks
+set m4_track_pitch 0.048
 
 # M7 supply columns of the power grid (flow/unit/pdn.tcl): a VSS and a VDD
 # strap, offset from the core's west edge to the first strap's centre
