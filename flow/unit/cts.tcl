@@ -203,7 +203,10 @@ set stages [list \
   gclk_tap [list $spine_x $spine_tap_y] \
   gclk_spine_channel [list $spine_x $row_channel_y] \
   gclk_spine_north [list $spine_x [expr {$port_y - 4.0}]]]
-# insert_buffer appends a number to the names it is given
+# insert_buffer appends a number to the names it is given, from one counter
+# for instances and one for nets, so a buffer and a net given the same name
+# can end up with the same number; a netlist with a cell and a wire of one
+# name cannot be read back (run 029). Nets get a _net suffix.
 proc inserted {instance} {
   global block
   return [$block findInst [get_full_name $instance]]
@@ -212,7 +215,7 @@ set spine {}
 foreach {name location} $stages {
   set loads [lmap iterm [input_loads $gclk_net] {sta_pin $iterm}]
   lappend spine [inserted [insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location $location \
-    -buffer_name $name -net_name $name]]
+    -buffer_name $name -net_name ${name}_net]]
 }
 set tap [lindex $spine 0]
 set tap_net [[pin_on $tap OUTPUT] getNet]
@@ -404,7 +407,7 @@ proc balance_branches {target} {
       set location [centre [[$input getInst] getBBox]]
       foreach cell $cells {
         dict lappend chains $input [inserted [insert_buffer -buffer_cell $cell -load_pins [sta_pin $input] \
-          -location $location -buffer_name gclk_branch -net_name gclk_branch]]
+          -location $location -buffer_name gclk_branch -net_name gclk_branch_net]]
         incr inserted
       }
     }
@@ -462,7 +465,7 @@ while {abs($gap) > $balance_tolerance && $delays < 200} {
     set load_pins [lmap iterm $roots {sta_pin $iterm}]
     set delay [inserted [insert_buffer -buffer_cell $delay_buffer -load_pins $load_pins \
       -location [list [expr {$spine_x + 3.0}] [expr {$spine_tap_y - 4.0}]] \
-      -buffer_name gclk_balance -net_name gclk_balance]]
+      -buffer_name gclk_balance -net_name gclk_balance_net]]
     set roots [list [pin_on $delay INPUT]]
     incr delays
   }
