@@ -26,3 +26,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 026,depth_slice,detailed route,40.1,0.0,6.7,0,0,,,rebuild from b628bca (23346 cells); routed -17.1 ps and 14 slew violations; ECO of 393 swaps to +40.1 ps with 23 slew violations (flow count, SS and FF); not signed off
 027,depth_slice,sign-off,39.1,0.0,6.3,0,0,3000.9,25540,SIGNOFF PASS (27 checks) on the slice rebuilt at c5b159e; ECO of 393 swaps and a slew repair (3 buffers; 23 slew violations to none)
 028,depth_unit,sign-off,-213.0,-44578.0,-22.6,0,796,7105.6,48443,routed on run 027 slice clock-tree views; 796 DRC markers at the mapping cache pins; SIGNOFF FAIL without drc and gatesim (9 open rows with figures; 13 stale rows removed); IR drop 6.87%
+029,depth_unit,sign-off,-262.1,-199278.2,-16.9,0,1202,7577.4,51995,flow of 204c62f on run 027 slice clock-tree views; whole sign-off run with drc and gatesim SIGNOFF FAIL (15 passed); 1202 router markers at the mapping cache pins (off the M4 tracks); tree buffer and net name clash kept six checks from the netlist

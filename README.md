@@ -17,10 +17,11 @@ wiring coloured by layer, M2 to M6.*
 
 ![depth_unit routed](doc/images/depth_unit_routed.png)
 
-*`depth_unit` routed (run 028): the top's own wiring coloured by layer,
-with the slices and the mapping cache left undrawn. The M7 buses run over
-the far row of slices, the strip with the shared logic lies between the
-rows, and the spine comes down from the north edge.*
+*`depth_unit` routed (run 029): the top's own wiring coloured by layer,
+with the slices and the mapping cache left undrawn. The strip with the
+shared logic lies along the south edge, the far row's buses run on M7 over
+the near row down to it, and the spine comes down the central channel from
+the north edge.*
 
 ## Status
 
@@ -32,16 +33,25 @@ threshold-voltage swaps and a slew repair, which the new checks of that
 stage judge, then filled and given its hand-off views.
 
 `depth_unit` is routed, filled and streamed to GDS, and has its hand-off
-views, but it is not signed off (run 028). Its detailed route left 796 DRC
-markers, all at the mapping cache's pin edge, and on the extracted layout
-setup misses by 213.0 ps at SS and hold by 22.6 ps at FF, mostly from
-clock skew inside the strip. Its sign-off run left out `drc` and `gatesim`
-for time and ended SIGNOFF FAIL: 7 checks passed, 9 were open under
-their pending rows (structure, crossings, routing, ir, lvs, slack, clocks,
-electrical, record), and 13 failed only because their pending rows from
-before the layout had nothing left to hold; those rows are gone. The
-static IR drop at the top, 6.87% against its 2%, is the largest miss after
-timing.
+views, but it is not signed off. Its first whole sign-off run, with `drc`
+and `gatesim` (run 029), ended SIGNOFF FAIL: 15 checks passed, among them
+`clocks` in full (port skew 43.8 ps against 47.2 ps); 7 are open under
+their pending rows (gatesim, routing, ir, drc, lvs, slack, electrical) and
+8 failed. Of those, `clocks` and `record` failed only on pending rows that
+had nothing left to hold, and are off the list. The other six (`rtl`,
+`structure`, `crossings`, `equiv`, `power`, `parasitics`) could not judge
+the final netlist, in which a clock-tree buffer and a net share the name
+`collector/gclk_branch21427`. That run's layout is run 029's; on it setup
+misses by 262.1 ps at SS and hold by 16.9 ps at FF, and 1,202 router
+markers and all but two of the judged DRC markers stand at the mapping
+cache's pins, which lay 12 nm off the M4 tracks.
+
+Three fixes followed run 029, none of them yet through a whole sign-off
+run: the cache on the M4 track grid (231e145), the tree's nets named apart
+from its buffers (174351e), and M7 supply columns centred on each slice
+(eafa79d), which in an exploratory analysis of the floorplan took the top's
+static drop from 2.22% to 1.29% with the bump feed that sign-off now uses.
+Run 030 builds the top with all three; see Open below for how far it got.
 
 The RTL was frozen at commit 7982a9a. Two changes came after it, each with
 its reason: the slice's checks wait for three cycles of reset (c257d14),
@@ -60,11 +70,12 @@ After the first change the slice synthesizes to 23,348 cells and 2,573.7
 um2 (48.00% of the same core), after the second to 23,346 cells.
 
 The figures below come from the runs named. The slice's layout (run 027)
-comes from commit c5b159e and the top's (run 028) from 6d619f3; the top's
-tree change cb7a4de came after it. Commit 1264833, the last to change
-code, passed a CI dry run in a clean clone with an empty HOME (9 passed,
-0 failed, 15 minutes); later commits change only documents, run records
-and pending rows.
+comes from commit c5b159e and the top's (run 029) from 204c62f, judged by
+the sign-off configuration of 231e145. The fixes 231e145, 174351e and
+eafa79d came after that layout. Commit 174351e, the last to change code,
+passed a CI dry run in a clean clone with an empty HOME (9 passed, 0
+failed, 17 minutes); later commits change only documents, run records and
+pending rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -78,45 +89,58 @@ and pending rows.
 | Slice LVS, antennas | match; the kit's rules | LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck); the kit has no antenna rules | runs/027 (`signoff run`) |
 | Slice IR drop, power | 0.9% IR drop | 0.36% (2.5 mV, static, supplies at the M6 pins); 25.6 mW, of which 24.0 mW is the macros' Liberty figure | runs/027 (`signoff run`) |
 | Slice netlist against its RTL | equal | `equiv` and `rtl` pass (run 021 found 854 registers apart, fixed in the RTL) | runs/027 (`signoff run`) |
-| `gclk` setup and hold, top | 0 ps at every corner | placed +39.0 ps; after the tree -0.5 ps; at global route -102.9 ps; routed setup -213.0 ps at SS, hold -8.9 ps at SS and -22.6 ps at FF | runs/028 (`signoff run --only`) |
+| `gclk` setup and hold, top | 0 ps at every corner | placed +46.8 ps; after the tree -3.3 ps; at global route -176.0 ps; routed setup -262.1 ps at SS (2,123 endpoints) and -24.6 ps at TT, hold -16.9 ps at FF (89 endpoints) | runs/029 (`signoff run`) |
+| Slew, capacitance, fanout, top | within the limits | slew over the limit on 171 pins at SS (worst 467.8 ps against 320 ps), one load 24.4 fF against 23.04 fF (run 028: 404 pins) | runs/029 (`signoff run`) |
+| Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | `clocks` passes: port skew 43.8 ps at SS against 47.2 ps, clock pin slew 45.0 ps | runs/029 (`signoff run`) |
+| Top DRC, routing, LVS | the kit's rules; no router marker; match | 172 DRC markers in 7 judged rules (456 of 2,277 windows), 1,202 router markers, 6 LVS shorts, all at the mapping cache's pins but a short and two M6 markers at slice_0's north-east corner | runs/029 (`signoff run`) |
+| Top IR drop | 2.0% from the feed points on M9 | 2.22% on VDD, 2.13% on VSS on run 028's layout fed at the bump array (6.87% at the straps' ends); not run on run 029 | runs/029 (`signoff run --only ir`) |
 | Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,346 synthesized, 25,540 placed in sign-off's count | runs/027 (`signoff run`) |
-| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized, 48,443 in the final netlist | runs/016, 028 (`make target-cells`) |
-| SLVT share | at most 35% per level | slice 3.3%, top 13.0%, final netlists | runs/027, 028 (`make target-cells`) |
-| FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.38%, final netlists | runs/027, 028 (`make target-cells`) |
+| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized, 51,995 in the final netlist | runs/016, 029 (`make target-cells`) |
+| SLVT share | at most 35% per level | slice 3.3%, top 12.1%, final netlists | runs/027, 029 (`make target-cells`) |
+| FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.36%, final netlists | runs/027, 029 (`make target-cells`) |
 | Slice starting utilization | 48% | 48.00% | runs/027, `make target-utilization` |
-| Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/028 (`make target-channels`) |
+| Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/029 (`make target-channels`) |
 | Registered read data to macro write pins | one cycle | every one of the 1,024 write-data pins, one cycle, +39.9 ps at SS on the final slice | runs/027, `make target-read-modify-write` |
-| Skew between top and slice registers | at most 30 ps at SS | -141.4 ps on the final views (gclk at the top's registers 608.1 to 727.7 ps, at the slices' 650.8 to 757.8 ps) | runs/028 (`make target-skew`) |
-| IR drop summed over both levels | under 3% per rail | VDD 7.21% (slice 0.34% and top 6.87%), VSS 7.19% | runs/027, 028 (`make target-ir-split`) |
+| Skew between top and slice registers | at most 30 ps at SS | -108.2 ps on the final views, with 317 tree nets of the top unannotated (run 028: -141.4 ps) | runs/029 (`make target-skew`) |
+| IR drop summed over both levels | under 3% per rail | not measured on run 029 (its `ir` did not run); slice 0.34% with the top's 2.22% of run 028's layout fed at bumps would give 2.56% | runs/027, 029 (`make target-ir-split`) |
 | Bench coverage, lines and branches | 90% | top 98.5% and 97.7%, slice 99.2% and 97.7% | CI, `signoff run --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | CI, runs/027 (`signoff run`) |
-| Scan shift through every chain | every bit | slice 2 chains, 1,925 flops; top 24 chains, 24,457 flops with the slices'; final netlists, no bit wrong | runs/027, 028 (`make scan-shift-slice`, `make scan-shift-unit`) |
+| Scan shift through every chain | every bit | slice 2 chains, 1,925 flops, no bit wrong (run 027); top 24 chains, 24,457 flops with the slices', no bit wrong on run 028's netlist; run 029's netlist did not compile (the name clash) | runs/027, 028, 029 (`make scan-shift-slice`, `make scan-shift-unit`) |
 | No unknown control output after reset (Icarus, four-state) | none | none | `make four-state` |
-| Flat timing across both levels | 0 ps | functional setup at SS -267.5 ps (top to slice), hold at FF -22.6 ps; shift setup met, hold -22.6 ps; final netlists and extracted parasitics | runs/028 (`make flat-timing`) |
+| Flat timing across both levels | 0 ps | functional setup at SS -310.2 ps (top to slice), hold at FF -16.9 ps; each run also fails on 317 tree nets without parasitics | runs/029 (`make flat-timing`) |
 
 Open, each standing in `signoff/pending` with its reason and figure: at
-the top, every check that its sign-off run failed (run 028) and the two
-checks that run left out (`drc` and `gatesim`). The kit-update ECO has not
-been started. Also open:
+the top, every check that its whole sign-off run failed (run 029). The
+kit-update ECO has not been started. Also open:
 
-- Top timing on the extracted layout (run 028): setup misses by 213.0 ps at
-  SS inside the strip, where the data FIFO's clock gates take their clock
-  about 140 ps before the flush stage's registers, and flat timing across
-  both levels misses by 267.5 ps on a path from the spill engine into a
-  slice. The tree change cb7a4de, which followed that layout, balances the
-  strip's register groups to 18.8 ps at the tree stage, but it has not
-  been routed. On global-route wires the slices' clock pins spread over
-  64 ps (542.1 to 606.2 ps), although the tree stage put them within
-  3 ps.
-- The top's detailed route left 796 DRC markers, every one within 20 um
-  of the mapping cache's pin edge; iterations after the fourth changed
-  nothing there. The cache's pins need more room.
+- Top timing on the extracted layout (run 029): setup misses by 262.1 ps
+  at SS, again from the flush stage into the data FIFO and from the
+  collector's count to its result tag, and flat timing across both levels
+  by 310.2 ps on a path from the spill engine into a slice. The strip's
+  tree (cb7a4de) put its registers within 13.7 ps at the tree stage, but
+  on global-route wires they spread over 57.3 ps and the slices' clock pins
+  over 48.9 ps, and the global route's total negative slack was six times
+  run 028's. Which of run 029's changes costs that was not separated.
+- Hold misses by 16.9 ps at FF on 89 scan inputs after detailed route;
+  the top has no repair on the routed database yet, as the slice's ECO
+  stage gives the slice.
+- Slew: 171 pins over the limit at SS with 30% margin in the repair before
+  global route (404 with 10%).
+- Every router, DRC and LVS fault of run 029 but those at slice_0's
+  north-east corner stands at the mapping cache's pins, whose origin was on
+  the row grid and the pins 12 nm off the M4 tracks (fixed in 231e145).
+- The name clash of a tree buffer and a net in run 029's netlist (fixed in
+  174351e) kept `rtl`, `structure`, `crossings`, `equiv`, `power`,
+  `parasitics` and the final-netlist simulation of `gatesim` from judging
+  that layout, and with `power`, `ir` too; the own scan shift of the top
+  and the flat timing stopped or failed on it as well.
+- Top IR drop: 2.22% against 2% on run 028's layout fed at the bump array.
+  The M7 columns centred on each slice (eafa79d) gave 1.29% in an
+  exploratory analysis of the floorplan only; sign-off has not judged them.
 - The top was built on the slice's clock-tree views (insertion 237.4 ps at
   SS) and judged on its final views (233.1 ps). Its fill, GDS and hand-off
-  views read the final views.
-- The top's sign-off run left out `drc`, most of a top run, and `gatesim`,
-  for time. `make handoff` has not run; the top's views were written by
-  `make unit-views`.
+  views read the final views. `make handoff` has not run; the top's views
+  were written by `make unit-views`.
 - The resizer crashes in its threshold-voltage swap at the top, so repair
   there runs without swaps.
 - The negative tests of `make flat-timing` and `make target-skew` (a slice
@@ -125,7 +149,8 @@ been started. Also open:
   tests show only that the checks can fail.
 - Once, in a CI dry run beside the top's detailed route, sign-off's
   `mutants` stopped with "Text file busy" when starting a bench script
-  (run 028). The same target passed when run again.
+  (run 028). The same target passed when run again, and in the later dry
+  runs.
 - In earlier runs one slice mutant survived: an input-queue entry that
   shifts while it is invalid (`slice_input_queue.sv:58`). It changes no
   output, since the next push overwrites the entry, and sign-off's proof
