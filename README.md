@@ -74,7 +74,7 @@ comes from commit c5b159e and the top's (run 029) from 204c62f, judged by
 the sign-off configuration of 231e145. The fixes 231e145, 174351e and
 eafa79d came after that layout. Commit 174351e, the last to change code,
 passed a CI dry run in a clean clone with an empty HOME (9 passed, 0
-failed, 17 minutes); later commits change only documents, run records and
+failed, 10 minutes); later commits change only documents, run records and
 pending rows.
 
 | Target | Specification | Measured | Run |
