@@ -51,7 +51,10 @@ run: the cache on the M4 track grid (231e145), the tree's nets named apart
 from its buffers (174351e), and M7 supply columns centred on each slice
 (eafa79d), which in an exploratory analysis of the floorplan took the top's
 static drop from 2.22% to 1.29% with the bump feed that sign-off now uses.
-Run 030 builds the top with all three; see Open below for how far it got.
+Run 030 builds the top with all three. Its detailed route was still
+running when this README was written; after its second iteration none of
+its 3,977 markers stood at the cache's pins, where run 029 had 1,297 at
+the same stage.
 
 The RTL was frozen at commit 7982a9a. Two changes came after it, each with
 its reason: the slice's checks wait for three cycles of reset (c257d14),
