@@ -9,9 +9,9 @@ mapping cache's origin on the 0.048 um M4 track grid (231e145), M7 supply
 columns centred on each slice (eafa79d), and the clock tree's nets named
 apart from its buffers (174351e).
 
-This record stops where the session's time did: the detailed route was
-still running when it was written, so the run has no final layout, no
-extracted timing and no sign-off run yet.
+The detailed route ended clean; fill and GDS followed. No whole sign-off
+run was made on this layout: only the checks named under Sign-off below,
+started at the session's end.
 
 ::
 
@@ -26,12 +26,34 @@ branches and 5,595 hold buffers, and put the strip's registers at 722.2 to
 from 759.5 to 800.6 ps and the slices' clock pins from 558.8 to 604.9 ps;
 287 pins were over the slew limit there (run 029: 50).
 
-Detailed route::
+Detailed route, at six threads, 2 hours 4 minutes in all:
 
-    iteration 0: 30,027 violations (35 minutes at six threads)
-    iteration 1:  3,977 violations (43 minutes, partly beside a CI dry run)
+| Iteration | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|---|
+| Violations | 30,027 | 3,977 | 2,989 | 130 | 7 | 2 | 2 | 0 |
+| Minutes | 35 | 43 | 22 | 13 | 2 | under 1 | under 1 | 4 |
 
-None of the 3,977 markers after iteration 1 lies at the cache's pins
-(x 480 to 483.5 um, y 34 to 43 um), where run 029 had 1,297 of 3,607
-after iteration 2 and all 1,202 at its end. The rest lie in the strip's
-logic, as in the earlier runs' early iterations.
+None of the markers after iteration 1 lay at the cache's pins (x 480 to
+483.5 um, y 34 to 43 um), where run 029 had 1,297 of 3,607 after
+iteration 2 and all 1,202 at its end; the route's own checker leaves no
+marker at all::
+
+    Detailed route: 0 DRC markers
+    Detailed route: worst slack -256.8 ps, total negative slack -136626.0 ps, worst hold slack -13.0 ps
+
+The worst setup paths are again the flush stage into the data FIFO
+(spill/flush/stage_column[4][0] to spill/data_fifo/entries[3][36]), and
+the worst hold paths inside the AXI side's beat FIFO (-2.5 ps in the
+flow's report, which reads both corners in one session).
+
+Sign-off
+--------
+
+``signoff run signoff/depth_unit.toml --only equiv,rtl,structure,parasitics``
+on the final layout, at four cores::
+
+    PASS  equiv        6 of 6 items passed, 45 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  rtl          6 of 6 items passed, 138 s
+
+The final netlist now reads back, so the name clash of run 029 is gone.

@@ -51,10 +51,12 @@ run: the cache on the M4 track grid (231e145), the tree's nets named apart
 from its buffers (174351e), and M7 supply columns centred on each slice
 (eafa79d), which in an exploratory analysis of the floorplan took the top's
 static drop from 2.22% to 1.29% with the bump feed that sign-off now uses.
-Run 030 builds the top with all three. Its detailed route was still
-running when this README was written; after its second iteration none of
-its 3,977 markers stood at the cache's pins, where run 029 had 1,297 at
-the same stage.
+Run 030 built the top with all three to a filled GDS. Its detailed route
+ended with no marker (run 029: 1,202 at the cache), and on its final
+netlist `equiv`, `structure` and `rtl` pass (`signoff run --only`). On
+its extracted wires setup still misses by 256.8 ps and hold by 13.0 ps in
+the flow's report. No whole sign-off run was made on it, so the table
+below keeps run 029's sign-off figures.
 
 The RTL was frozen at commit 7982a9a. Two changes came after it, each with
 its reason: the slice's checks wait for three cycles of reset (c257d14),
