@@ -41,8 +41,7 @@ their pending rows (gatesim, routing, ir, drc, lvs, slack, electrical) and
 had nothing left to hold, and are off the list. The other six (`rtl`,
 `structure`, `crossings`, `equiv`, `power`, `parasitics`) could not judge
 the final netlist, in which a clock-tree buffer and a net share the name
-`collector/gclk_branch21427`. That run's layout is run 029's; on it setup
-misses by 262.1 ps at SS and hold by 16.9 ps at FF, and 1,202 router
+`collector/gclk_branch21427`. On that layout setup misses by 262.1 ps at SS and hold by 16.9 ps at FF, and 1,202 router
 markers and all but two of the judged DRC markers stand at the mapping
 cache's pins, which lay 12 nm off the M4 tracks.
 
@@ -133,7 +132,9 @@ kit-update ECO has not been started. Also open:
   global route (404 with 10%).
 - Every router, DRC and LVS fault of run 029 but those at slice_0's
   north-east corner stands at the mapping cache's pins, whose origin was on
-  the row grid and the pins 12 nm off the M4 tracks (fixed in 231e145).
+  the row grid and the pins 12 nm off the M4 tracks (fixed in 231e145;
+  run 030's detailed route ends with no marker, but its DRC and LVS have
+  not been run).
 - The name clash of a tree buffer and a net in run 029's netlist (fixed in
   174351e) kept `rtl`, `structure`, `crossings`, `equiv`, `power`,
   `parasitics` and the final-netlist simulation of `gatesim` from judging
