@@ -49,11 +49,23 @@ flow's report, which reads both corners in one session).
 Sign-off
 --------
 
-``signoff run signoff/depth_unit.toml --only equiv,rtl,structure,parasitics``
-on the final layout, at four cores::
+Two ``signoff run signoff/depth_unit.toml --only`` runs on the final
+layout, side by side, with the pending rows of 174351e (those of run 028),
+at four and ten cores::
 
     PASS  equiv        6 of 6 items passed, 45 s
     PASS  structure    7 of 7 items passed, 50 s
     PASS  rtl          6 of 6 items passed, 138 s
+    PASS  parasitics   3 of 3 items passed, 873 s
 
-The final netlist now reads back, so the name clash of run 029 is gone.
+    FAIL  lvs          7 of 8 items passed, 644 s
+            fail pending/*: nothing fails under the pending row depth_unit:lvs: remove the row
+    FAIL  routing      6 of 7 items passed, 1113 s
+            fail pending/*: nothing fails under the pending row depth_unit:routing: remove the row
+    figures: wire_length_um=1.2564e+06
+
+Every item of ``routing`` and ``lvs`` passed; each check failed only on
+its pending row, which had nothing left to hold. The final netlist reads
+back, so the name clash of run 029 is gone, and the cache's pins route
+clean. ``drc``, ``gatesim``, ``power``, ``ir``, ``crossings``, timing and
+the rest were not run on this layout.

@@ -27,4 +27,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 027,depth_slice,sign-off,39.1,0.0,6.3,0,0,3000.9,25540,SIGNOFF PASS (27 checks) on the slice rebuilt at c5b159e; ECO of 393 swaps and a slew repair (3 buffers; 23 slew violations to none)
 028,depth_unit,sign-off,-213.0,-44578.0,-22.6,0,796,7105.6,48443,routed on run 027 slice clock-tree views; 796 DRC markers at the mapping cache pins; SIGNOFF FAIL without drc and gatesim (9 open rows with figures; 13 stale rows removed); IR drop 6.87%
 029,depth_unit,sign-off,-262.1,-199278.2,-16.9,0,1202,7577.4,51995,flow of 204c62f on run 027 slice clock-tree views; whole sign-off run with drc and gatesim SIGNOFF FAIL (15 passed); 1202 router markers at the mapping cache pins (off the M4 tracks); tree buffer and net name clash kept six checks from the netlist
-030,depth_unit,detailed route,-256.8,-136626.0,-13.0,0,0,,,174351e with the cache on the M4 track grid and slice-centred M7 columns; detailed route clean after 8 iterations (none at the cache pins after iteration 1); no whole sign-off run
+030,depth_unit,detailed route,-256.8,-136626.0,-13.0,0,0,,,174351e with the cache on the M4 track grid and slice-centred M7 columns; detailed route clean after 8 iterations (none at the cache pins after iteration 1); routing lvs parasitics equiv structure rtl clean by signoff --only; no whole sign-off run

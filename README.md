@@ -51,8 +51,10 @@ from its buffers (174351e), and M7 supply columns centred on each slice
 (eafa79d), which in an exploratory analysis of the floorplan took the top's
 static drop from 2.22% to 1.29% with the bump feed that sign-off now uses.
 Run 030 built the top with all three to a filled GDS. Its detailed route
-ended with no marker (run 029: 1,202 at the cache), and on its final
-netlist `equiv`, `structure` and `rtl` pass (`signoff run --only`). On
+ended with no marker (run 029: 1,202 at the cache), and sign-off's
+`routing`, `lvs`, `parasitics`, `equiv`, `structure` and `rtl` find
+nothing wrong on it (`signoff run --only`; `routing` and `lvs` failed only
+on run 028's pending rows, which had nothing left to hold). On
 its extracted wires setup still misses by 256.8 ps and hold by 13.0 ps in
 the flow's report. No whole sign-off run was made on it, so the table
 below keeps run 029's sign-off figures.
@@ -133,8 +135,8 @@ kit-update ECO has not been started. Also open:
 - Every router, DRC and LVS fault of run 029 but those at slice_0's
   north-east corner stands at the mapping cache's pins, whose origin was on
   the row grid and the pins 12 nm off the M4 tracks (fixed in 231e145;
-  run 030's detailed route ends with no marker, but its DRC and LVS have
-  not been run).
+  run 030's detailed route ends with no marker, and its routing and LVS
+  checks find nothing; its DRC has not been run).
 - The name clash of a tree buffer and a net in run 029's netlist (fixed in
   174351e) kept `rtl`, `structure`, `crossings`, `equiv`, `power`,
   `parasitics` and the final-netlist simulation of `gatesim` from judging
