@@ -78,10 +78,10 @@ um2 (48.00% of the same core), after the second to 23,346 cells.
 The figures below come from the runs named. The slice's layout (run 027)
 comes from commit c5b159e and the top's (run 029) from 204c62f, judged by
 the sign-off configuration of 231e145. The fixes 231e145, 174351e and
-eafa79d came after that layout. Commit 174351e, the last to change code,
-passed a CI dry run in a clean clone with an empty HOME (9 passed, 0
-failed, 10 minutes); later commits change only documents, run records and
-pending rows.
+eafa79d came after that layout. Commit 174351e, the last to change code, passed a CI dry run in a clean
+clone with an empty HOME (9 passed, 0 failed, 10 minutes), and so did
+8043a2e with the pending rows above (9 passed, 11 minutes); later commits
+change only this README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
