@@ -4,7 +4,7 @@ source flow/unit/settings.tcl
 source flow/unit/views.tcl
 source flow/unit/backend_settings.tcl
 read_unit_lefs
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 # Every free site gets a filler, so that each row's wells and implants run on
 filler_placement $fill_masters

@@ -4,10 +4,14 @@
 
 UNIT_BUILD := build/unit
 UNIT_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-UNIT_OPENROAD := openroad -threads 6 -no_init -exit
-# Detailed routing, the longest stage, takes twelve threads of the machine's
-# fifteen and runs alone
-UNIT_DETAIL_OPENROAD := openroad -threads 12 -no_init -exit
+# Every stage runs on the six threads that views.tcl sets, whatever the flag
+# says; results repeat only at the same count. The flag stays at the value
+# that built the layout in the README, since it is part of each stage's stamp.
+UNIT_OPENROAD := openroad -threads 4 -no_init -exit
+# Detailed routing, the longest stage, and the ECO's route take
+# UNIT_DETAIL_THREADS threads: six, so that a sign-off run fits beside them
+UNIT_DETAIL_OPENROAD := openroad -threads 6 -no_init -exit
+export UNIT_DETAIL_THREADS ?= 6
 UNIT_STAGE := flow/common/stage.sh
 UNIT_COMMON := flow/common/platform.tcl flow/unit/settings.tcl flow/unit/views.tcl \
 	flow/unit/depth_unit.sdc flow/unit/depth_unit_scan.sdc
@@ -179,9 +183,18 @@ unit-route: unit-cts
 	  $(UNIT_BUILD)/5_1_grt.odb $(UNIT_CORNER_VIEWS) flow/unit/detail_route.tcl $(UNIT_BACKEND) \
 	  -- $(UNIT_DETAIL_OPENROAD) flow/unit/detail_route.tcl
 
-unit-final: unit-route
+# ECO on the routed database: threshold-voltage swaps for setup and hold,
+# then buffers for slew, load and hold, judged on the slice's final views
+.PHONY: unit-eco
+UNIT_ECO_VIEWS = $(UNIT_VIEW_SLICE_LEF) $(foreach corner,SS FF,$(SLICE_FINAL_VIEWS)/depth_slice_$(corner).lib)
+unit-eco: unit-route
+	UNIT_SLICE_LEF=$(UNIT_VIEW_SLICE_LEF) $(UNIT_STAGE) unit-eco $(UNIT_BUILD) $(UNIT_BUILD)/5_3_eco.odb \
+	  $(UNIT_BUILD)/5_2_route.odb $(UNIT_ECO_VIEWS) flow/unit/eco.tcl flow/unit/eco_settings.tcl $(UNIT_BACKEND) \
+	  -- $(UNIT_OPENROAD) flow/unit/eco.tcl
+
+unit-final: unit-eco
 	$(UNIT_STAGE) unit-fill $(UNIT_BUILD) $(UNIT_BUILD)/6_final.odb \
-	  $(UNIT_BUILD)/5_2_route.odb $(UNIT_SLICE_LEF) flow/unit/final.tcl $(UNIT_BACKEND) \
+	  $(UNIT_BUILD)/5_3_eco.odb $(UNIT_SLICE_LEF) flow/unit/final.tcl $(UNIT_BACKEND) \
 	  -- $(UNIT_OPENROAD) flow/unit/final.tcl
 	$(UNIT_STAGE) unit-gds $(UNIT_BUILD) $(UNIT_BUILD)/6_final.gds \
 	  $(UNIT_BUILD)/6_final.def $(filter-out none,$(UNIT_SLICE_GDS)) $(UNIT_SLICE_LEF) flow/unit/gds.sh \
