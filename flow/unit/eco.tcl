@@ -58,7 +58,9 @@ proc read_timed {odb spef} {
 # Flavours
 # A standard cell's master name ends in _ASAP7_75t_ and its flavour. Flops,
 # clock gates, latches, ties, taps and fill keep theirs, and so does every
-# cell on a clock net, so that the trees stay as built.
+# cell that drives a clock net, so that the trees stay as built. Hold swaps
+# may also slow the scan flops, whose clock-to-output starts each hold path
+# (eco_hold_fixed_masters).
 proc flavour_of {master_name} {
   if {[regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} {
     return [list $base $flavour]
@@ -66,20 +68,20 @@ proc flavour_of {master_name} {
   return {}
 }
 
-proc swappable {inst} {
+proc swappable {inst fixed_masters} {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} {
     return 0
   }
   set name [$master getName]
-  foreach pattern $::eco_fixed_masters {
+  foreach pattern $fixed_masters {
     if {[string match $pattern $name]} {
       return 0
     }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
       return 0
     }
   }
@@ -135,7 +137,7 @@ proc output_slack {inst bound} {
 
 # One round: each failing endpoint's worst path at its corner, every cell on
 # it that may change, swapped when the other check keeps the guard
-proc swap_round {bound corner order guard} {
+proc swap_round {bound corner order guard fixed_masters} {
   global block
   set swaps {}
   if {1} {
@@ -149,7 +151,7 @@ proc swap_round {bound corner order guard} {
     set other [expr {$bound eq "max" ? "min" : "max"}]
     set count 0
     dict for {name inst} $candidates {
-      if {![swappable $inst]} continue
+      if {![swappable $inst $fixed_masters]} continue
       set from [lindex [flavour_of [[$inst getMaster] getName]] 1]
       set index [lsearch $order $from]
       if {$index < 0 || $index == [llength $order] - 1} continue
@@ -206,9 +208,9 @@ if {[info exists ::env(UNIT_ECO_ROUND)]} {
   set cells_before [llength [$block getInsts]]
   set unwired_before [unwired_nets]
   if {$kind eq "setup"} {
-    set swaps [swap_round max SS {R L SL} $eco_hold_guard]
+    set swaps [swap_round max SS {R L SL} $eco_hold_guard $eco_fixed_masters]
   } else {
-    set swaps [swap_round min FF {SL L R} $eco_setup_guard]
+    set swaps [swap_round min FF {SL L R} $eco_setup_guard $eco_hold_fixed_masters]
   }
   set file [open $swap_list a]
   foreach swap $swaps {
@@ -267,6 +269,15 @@ set block [ord::get_db_block]
 report_figures "Swapped"
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_swapped_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_eco_swapped_hold.rpt
+
+# Without the buffer repair, the swapped database is the ECO's result: its
+# wires are those of the routed database, and so are its parasitics.
+if {!$eco_buffer_repair} {
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/5_3_eco_electrical.rpt
+  write_db $build/5_3_eco.odb
+  puts "ECO: swaps only; the buffer repair is off (eco_buffer_repair)"
+  exit
+}
 
 # Slew, load, setup and hold repair with new and resized cells
 # Only new and resized cells may move; every other cell is locked around the

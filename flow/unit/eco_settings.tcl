@@ -5,6 +5,7 @@
 # Masters that keep their flavour: flops, clock gates, latches, ties, taps
 # and fill. The specification bars SLVT XOR and XNOR, and FA and HA.
 set eco_fixed_masters {SDF* ICG* DFF* DLL* TIE* FILL* TAP* DECAP*}
+set eco_hold_fixed_masters {ICG* DFF* DLL* TIE* FILL* TAP* DECAP*}
 set eco_barred_masters {XOR*_ASAP7_75t_SL XNOR*_ASAP7_75t_SL FA* HA*}
 
 # Failing endpoints read in each round, and the rounds of each kind of swap
@@ -16,6 +17,12 @@ set eco_hold_rounds 6
 # and a hold swap this much setup slack at SS, in ps
 set eco_hold_guard 8.0
 set eco_setup_guard 40.0
+
+# Buffer repair after the swaps. It is off: on run 030's layout its detailed
+# route of the 809 changed nets stopped in its third iteration (68 minutes at six threads) with DRT-1231
+# (a pin without access point, port/access_write_data[13]/SI, on a net that
+# the repair had not touched).
+set eco_buffer_repair 0
 
 # Repair after the swaps: margins in percent for slew and load, in ps for
 # setup and hold

@@ -192,6 +192,11 @@ unit-eco: unit-route
 	  $(UNIT_BUILD)/5_2_route.odb $(UNIT_ECO_VIEWS) flow/unit/eco.tcl flow/unit/eco_settings.tcl $(UNIT_BACKEND) \
 	  -- $(UNIT_OPENROAD) flow/unit/eco.tcl
 
+# Each check of the ECO's swap rounds on a copy of the stage with one fault
+.PHONY: unit-eco-negative
+unit-eco-negative: unit-eco
+	scripts/eco_negative/unit.sh
+
 unit-final: unit-eco
 	$(UNIT_STAGE) unit-fill $(UNIT_BUILD) $(UNIT_BUILD)/6_final.odb \
 	  $(UNIT_BUILD)/5_3_eco.odb $(UNIT_SLICE_LEF) flow/unit/final.tcl $(UNIT_BACKEND) \
