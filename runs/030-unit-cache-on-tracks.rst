@@ -69,3 +69,33 @@ its pending row, which had nothing left to hold. The final netlist reads
 back, so the name clash of run 029 is gone, and the cache's pins route
 clean. ``drc``, ``gatesim``, ``power``, ``ir``, ``crossings``, timing and
 the rest were not run on this layout.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/depth_unit.toml --record`` on the same final layout,
+at ten cores, with the pending rows of run 029 (54ad4d7), took 61 minutes::
+
+    SIGNOFF FAIL depth_unit (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure, crossings,
+      routing, power, drc, lvs, parasitics; open: ir, slack, electrical
+
+Each of the ten failed checks passed every one of its own items and failed
+only on its pending row, which had nothing left to hold (``nothing fails
+under the pending row``): the name clash of run 029 is gone, and with the
+cache on the M4 tracks the drc check's 456 drawn windows hold no judged
+marker (run 029: 172). The three open checks::
+
+    fail setup/func/SS: -0.25685 ns, spill/flush/stage_column[4][0]$_DFFE_PP_/QN to spill/data_fifo/entries[3][36]$_DFFE_PP_/D;
+      1871 of 21659 endpoints miss
+    fail setup/func/TT: -0.002576 ns; 5 of 21659 endpoints miss
+    fail hold/func/FF: -0.01296 ns, spill/translate/walk_page[1][7]$_DFFE_PP_/QN to spill/translate/cache/macro/wd_in[25];
+      51 of 21550 endpoints miss (TT -8.8 ps, SS -8.1 ps; the same in shift)
+    fail slew/func/SS: 435 pins over; worst wire21284/A 0.4891 ns (at most 0.32)   (TT 186, FF 183)
+    fail capacitance/func/SS: 1 pins over; worst hold30151/Y 24.16 fF (at most 23.04)
+    fail drop/VDD: 2.1293 % (at most 2), 14.9 mV at spill/translate/cache/macro (488.995, 39.024)
+
+VSS passed. The worst VDD node is no longer a slice's (run 028: 15.5 mV at
+slice_7) but the mapping cache's, which stands in the strip mid-way between
+two M7 columns, so that its M4 pins reach M7 through the strip's M5 and M6
+straps alone. Its figures, recorded by the run: power 220.32 mW, cell area
+7,539.7 um2, wire length 1,256,400 um.

@@ -17,7 +17,7 @@ wiring coloured by layer, M2 to M6.*
 
 ![depth_unit routed](doc/images/depth_unit_routed.png)
 
-*`depth_unit` routed (run 029): the top's own wiring coloured by layer,
+*`depth_unit` routed (run 031, the wiring of run 030): the top's own wiring coloured by layer,
 with the slices and the mapping cache left undrawn. The strip with the
 shared logic lies along the south edge, the far row's buses run on M7 over
 the near row down to it, and the spine comes down the central channel from
@@ -32,32 +32,33 @@ marker and repaired on the routed database by a scripted ECO of
 threshold-voltage swaps and a slew repair, which the new checks of that
 stage judge, then filled and given its hand-off views.
 
-`depth_unit` is routed, filled and streamed to GDS, and has its hand-off
-views, but it is not signed off. Its first whole sign-off run, with `drc`
-and `gatesim` (run 029), ended SIGNOFF FAIL: 15 checks passed, among them
-`clocks` in full (port skew 43.8 ps against 47.2 ps); 7 are open under
-their pending rows (gatesim, routing, ir, drc, lvs, slack, electrical) and
-8 failed. Of those, `clocks` and `record` failed only on pending rows that
-had nothing left to hold, and are off the list. The other six (`rtl`,
-`structure`, `crossings`, `equiv`, `power`, `parasitics`) could not judge
-the final netlist, in which a clock-tree buffer and a net share the name
-`collector/gclk_branch21427`. On that layout setup misses by 262.1 ps at SS and hold by 16.9 ps at FF, and 1,202 router
-markers and all but two of the judged DRC markers stand at the mapping
-cache's pins, which lay 12 nm off the M4 tracks.
+`depth_unit` is routed, repaired on its routed database by a scripted ECO
+stage, filled and streamed to GDS, and has its hand-off views, but it is
+not signed off. Its latest whole sign-off run (run 031) ended SIGNOFF OPEN:
+26 checks passed, among them `drc`, `lvs`, `routing`, `clocks` (port
+skew 36.0 ps against 47.2 ps), `power`, `gatesim`, `equiv` and `rtl`, and
+three are open under their pending rows:
 
-Three fixes followed run 029, none of them yet through a whole sign-off
-run: the cache on the M4 track grid (231e145), the tree's nets named apart
-from its buffers (174351e), and M7 supply columns centred on each slice
-(eafa79d), which in an exploratory analysis of the floorplan took the top's
-static drop from 2.22% to 1.29% with the bump feed that sign-off now uses.
-Run 030 built the top with all three to a filled GDS. Its detailed route
-ended with no marker (run 029: 1,202 at the cache), and sign-off's
-`routing`, `lvs`, `parasitics`, `equiv`, `structure` and `rtl` find
-nothing wrong on it (`signoff run --only`; `routing` and `lvs` failed only
-on run 028's pending rows, which had nothing left to hold). On
-its extracted wires setup still misses by 256.8 ps and hold by 13.0 ps in
-the flow's report. No whole sign-off run was made on it, so the table
-below keeps run 029's sign-off figures.
+- `slack`: setup -121.5 ps at SS (49 of 21,659 endpoints, 1.24 ns in all),
+  from the spill engine's load slot into `slice_4/load_slot[1]`; setup
+  passes at TT and FF. Hold -12.2 ps at FF (43 endpoints, scan inputs),
+  -8.8 ps at TT and -8.1 ps at SS, in both modes.
+- `electrical`: 355 pins over the slew limit at SS (worst 489.1 ps against
+  320 ps), 158 at TT and 169 at FF, and one load 24.2 fF against 23.04 fF.
+- `ir`: 2.13% VDD drop against 2% at the mapping cache (VSS within the
+  limit); the cache stands in the strip mid-way between two M7 columns.
+
+The layout is run 030's: the cache on the M4 track grid (231e145), the
+tree's nets named apart from its buffers (174351e) and M7 supply columns
+centred on each slice (eafa79d). In run 030's own whole sign-off run
+every item of every other check passed (ten checks failed only on pending
+rows that had nothing left to hold), with setup at -256.9 ps. The
+ECO stage (`make unit-eco`, run 031) swapped 2,204 cells to a faster
+threshold-voltage flavour on failing setup paths and 22 to a slower one on
+failing hold paths, leaving every wire as it was. Its buffer repair for
+slew and hold is written but off: on run 030's layout its detailed route
+stopped with DRT-1231 after 68 minutes, on a pin whose net the repair had
+not changed.
 
 The RTL was frozen at commit 7982a9a. Two changes came after it, each with
 its reason: the slice's checks wait for three cycles of reset (c257d14),
@@ -76,12 +77,13 @@ After the first change the slice synthesizes to 23,348 cells and 2,573.7
 um2 (48.00% of the same core), after the second to 23,346 cells.
 
 The figures below come from the runs named. The slice's layout (run 027)
-comes from commit c5b159e and the top's (run 029) from 204c62f, judged by
-the sign-off configuration of 231e145. The fixes 231e145, 174351e and
-eafa79d came after that layout. Commit 174351e, the last to change code, passed a CI dry run in a clean
-clone with an empty HOME (9 passed, 0 failed, 10 minutes), and so did
-8043a2e with the pending rows above (9 passed, 11 minutes); later commits
-change only this README.
+comes from commit c5b159e. The top's layout (run 031) is run 030's routed
+database, built at commit 174351e, with the ECO stage of commit 8275ab5;
+`make unit-views UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE=`, as
+`make signoff` calls it, finds every stage of the top up to date on those
+databases at this README's commit. Its sign-off run used the configuration of
+commit c979591, whose pending rows carried run 030's figures; the rows
+now carry run 031's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -95,62 +97,59 @@ change only this README.
 | Slice LVS, antennas | match; the kit's rules | LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck); the kit has no antenna rules | runs/027 (`signoff run`) |
 | Slice IR drop, power | 0.9% IR drop | 0.36% (2.5 mV, static, supplies at the M6 pins); 25.6 mW, of which 24.0 mW is the macros' Liberty figure | runs/027 (`signoff run`) |
 | Slice netlist against its RTL | equal | `equiv` and `rtl` pass (run 021 found 854 registers apart, fixed in the RTL) | runs/027 (`signoff run`) |
-| `gclk` setup and hold, top | 0 ps at every corner | placed +46.8 ps; after the tree -3.3 ps; at global route -176.0 ps; routed setup -262.1 ps at SS (2,123 endpoints) and -24.6 ps at TT, hold -16.9 ps at FF (89 endpoints) | runs/029 (`signoff run`) |
-| Slew, capacitance, fanout, top | within the limits | slew over the limit on 171 pins at SS (worst 467.8 ps against 320 ps), one load 24.4 fF against 23.04 fF (run 028: 404 pins) | runs/029 (`signoff run`) |
-| Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | `clocks` passes: port skew 43.8 ps at SS against 47.2 ps, clock pin slew 45.0 ps | runs/029 (`signoff run`) |
-| Top DRC, routing, LVS | the kit's rules; no router marker; match | 172 DRC markers in 7 judged rules (456 of 2,277 windows), 1,202 router markers, 6 LVS shorts, all at the mapping cache's pins but a short and two M6 markers at slice_0's north-east corner | runs/029 (`signoff run`) |
-| Top IR drop | 2.0% from the feed points on M9 | 2.22% on VDD, 2.13% on VSS on run 028's layout fed at the bump array (6.87% at the straps' ends); not run on run 029 | runs/029 (`signoff run --only ir`) |
+| `gclk` setup and hold, top | 0 ps at every corner | placed +37.7 ps; after the tree +2.7 ps; at global route -176.0 ps; routed -256.9 ps at SS (run 030, 1,871 endpoints); after the ECO's swaps setup -121.5 ps at SS (49 endpoints), met at TT and FF; hold -12.2 ps at FF (43 endpoints), -8.8 ps at TT, -8.1 ps at SS | runs/030, 031 (`signoff run`) |
+| Slew, capacitance, fanout, top | within the limits | slew over the limit on 355 pins at SS, 158 at TT, 169 at FF (worst 489.1 ps against 320 ps), one load 24.2 fF against 23.04 fF (run 030 before the swaps: 435 pins at SS) | runs/031 (`signoff run`) |
+| Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | `clocks` passes: port skew 36.0 ps against 47.2 ps, clock pin slew 43.5 ps | runs/031 (`signoff run`) |
+| Top DRC, routing, LVS | the kit's rules; no router marker; match | `drc` passes in the 456 of 2,277 windows that it drew (236,954 markers in 18 rules that stock blocks break too are not judged); `routing` and `lvs` pass, LVS as a trace of metal and vias to the pins (run 029: 172 judged DRC markers, 1,202 router markers and 6 shorts, at the mapping cache's pins) | runs/031 (`signoff run`) |
+| Top IR drop | 2.0% from the feed points on M9 | 2.13% on VDD (14.9 mV at the mapping cache), VSS within the limit (1.95%), static, fed at the bump array; power 220.4 mW | runs/031 (`signoff run`) |
 | Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,346 synthesized, 25,540 placed in sign-off's count | runs/027 (`signoff run`) |
-| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized, 51,995 in the final netlist | runs/016, 029 (`make target-cells`) |
-| SLVT share | at most 35% per level | slice 3.3%, top 12.1%, final netlists | runs/027, 029 (`make target-cells`) |
-| FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.36%, final netlists | runs/027, 029 (`make target-cells`) |
+| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized, 51,559 in the final netlist | runs/016, 031 (`make target-cells`) |
+| SLVT share | at most 35% per level | slice 3.3%, top 14.3% after the ECO's swaps, final netlists | runs/027, 031 (`make target-cells`) |
+| FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.36%, final netlists | runs/027, 031 (`make target-cells`) |
 | Slice starting utilization | 48% | 48.00% | runs/027, `make target-utilization` |
-| Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/029 (`make target-channels`) |
+| Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/031 (`make target-channels`) |
 | Registered read data to macro write pins | one cycle | every one of the 1,024 write-data pins, one cycle, +39.9 ps at SS on the final slice | runs/027, `make target-read-modify-write` |
-| Skew between top and slice registers | at most 30 ps at SS | -108.2 ps on the final views, with 317 tree nets of the top unannotated (run 028: -141.4 ps) | runs/029 (`make target-skew`) |
-| IR drop summed over both levels | under 3% per rail | not measured on run 029 (its `ir` did not run); slice 0.34% with the top's 2.22% of run 028's layout fed at bumps would give 2.56% | runs/027, 029 (`make target-ir-split`) |
+| Skew between top and slice registers | at most 30 ps at SS | -91.2 ps on the final views, every loaded net annotated (run 029: -108.2 ps) | runs/031 (`make target-skew`) |
+| IR drop summed over both levels | under 3% per rail | VDD 0.344% + 2.129% = 2.47%, VSS 0.357% + 1.953% = 2.31% | runs/027, 031 (`make target-ir-split`) |
 | Bench coverage, lines and branches | 90% | top 98.5% and 97.7%, slice 99.2% and 97.7% | CI, `signoff run --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | CI, runs/027 (`signoff run`) |
-| Scan shift through every chain | every bit | slice 2 chains, 1,925 flops, no bit wrong (run 027); top 24 chains, 24,457 flops with the slices', no bit wrong on run 028's netlist; run 029's netlist did not compile (the name clash) | runs/027, 028, 029 (`make scan-shift-slice`, `make scan-shift-unit`) |
+| Scan shift through every chain | every bit | slice 2 chains, 1,925 flops, no bit wrong (run 027); top 24 chains, 24,457 flops with the slices', no bit wrong, and no unknown control output in 15,514 samples after the shift (run 031) | runs/027, 031 (`make scan-shift-slice`, `make scan-shift-unit`) |
 | No unknown control output after reset (Icarus, four-state) | none | none | `make four-state` |
-| Flat timing across both levels | 0 ps | functional setup at SS -310.2 ps (top to slice), hold at FF -16.9 ps; each run also fails on 317 tree nets without parasitics | runs/029 (`make flat-timing`) |
+| Flat timing across both levels | 0 ps | functional setup at SS -329.3 ps (spill engine into slice_4), hold at FF -12.2 ps in both modes; shift setup at SS passes; every loaded net annotated | runs/031 (`make flat-timing`) |
 
 Open, each standing in `signoff/pending` with its reason and figure: at
-the top, every check that its whole sign-off run failed (run 029). The
-kit-update ECO has not been started. Also open:
+the top, `slack`, `electrical` and `ir` of run 031. The kit-update ECO has
+not been started. Also open:
 
-- Top timing on the extracted layout (run 029): setup misses by 262.1 ps
-  at SS, again from the flush stage into the data FIFO and from the
-  collector's count to its result tag, and flat timing across both levels
-  by 310.2 ps on a path from the spill engine into a slice. The strip's
-  tree (cb7a4de) put its registers within 13.7 ps at the tree stage, but
-  on global-route wires they spread over 57.3 ps and the slices' clock pins
-  over 48.9 ps, and the global route's total negative slack was six times
-  run 028's. Which of run 029's changes costs that was not separated.
-- Hold misses by 16.9 ps at FF on 89 scan inputs after detailed route;
-  the top has no repair on the routed database yet, as the slice's ECO
-  stage gives the slice.
-- Slew: 171 pins over the limit at SS with 30% margin in the repair before
-  global route (404 with 10%).
-- Every router, DRC and LVS fault of run 029 but those at slice_0's
-  north-east corner stands at the mapping cache's pins, whose origin was on
-  the row grid and the pins 12 nm off the M4 tracks (fixed in 231e145;
-  run 030's detailed route ends with no marker, and its routing and LVS
-  checks find nothing; its DRC has not been run).
-- The name clash of a tree buffer and a net in run 029's netlist (fixed in
-  174351e) kept `rtl`, `structure`, `crossings`, `equiv`, `power`,
-  `parasitics` and the final-netlist simulation of `gatesim` from judging
-  that layout, and with `power`, `ir` too; the own scan shift of the top
-  and the flat timing stopped or failed on it as well.
-- Top IR drop: 2.22% against 2% on run 028's layout fed at the bump array.
-  The M7 columns centred on each slice (eafa79d) gave 1.29% in an
-  exploratory analysis of the floorplan only; sign-off has not judged them.
+- Top setup: -121.5 ps at SS after the swaps, on long wires into the far
+  slices through weak buffers (spill/load/load_slot[1] to slice_4), which
+  a swap cannot make stronger. Flat timing across both levels misses by
+  329.3 ps at SS on a path from the spill engine into slice_4's load data, far
+  more than the slice's timing view shows for the same inputs; the cause
+  was not looked into. The strip's registers spread over 41 ps and the
+  slices' clock pins over 46 ps on global-route wires (run 030), where the
+  tree stage put them within 24 ps and 3 ps; run 030's worst path had
+  87 ps of clock skew against it after detailed route.
+- Hold -12.2 ps at FF on 43 scan inputs, and slew on 355 pins at SS: the
+  ECO stage's buffer repair, which the resizer ran to +5.0 ps hold and 70
+  slew violations in its own figures, is off, since its detailed route
+  stopped with DRT-1231 (run 031). The ECO's hold swaps slowed only 22
+  cells; why so few was not looked into.
+- Repair on the global route's parasitics in the route stage (run 032, an
+  experiment): with the slices back to BLOCK the incremental route stopped
+  with GRT-0228 after 1,500 setup moves (-176.0 ps to -61.4 ps); with them
+  kept CORE the slew repair had not ended after half an hour.
+- Top IR drop: 2.13% at the mapping cache, which reaches the M7 columns
+  only through the strip's M5 and M6 straps.
 - The top was built on the slice's clock-tree views (insertion 237.4 ps at
   SS) and judged on its final views (233.1 ps). Its fill, GDS and hand-off
   views read the final views. `make handoff` has not run; the top's views
   were written by `make unit-views`.
-- The resizer crashes in its threshold-voltage swap at the top, so repair
-  there runs without swaps.
+- The resizer crashes in its threshold-voltage swap at the top (also on
+  the routed database, and with the slices and cache dont_touch), so the
+  route stage repairs without swaps and the ECO stage chooses its swaps
+  itself, one round a session, since a session's own slack figures went
+  stale after `swapMaster`.
 - The negative tests of `make flat-timing` and `make target-skew` (a slice
   input or clock delayed by a chain of buffers) fail as they must, but the
   final views fail the same checks without the fault, so on these views the
@@ -191,6 +190,7 @@ floorplan check with its negative test. Other targets:
 | `make scan-shift-slice`, `make scan-shift-unit`, `make four-state`, `make targets` | the project's own checks, each with a `-negative` target that must see it fail |
 | `make slice-check` | holds the placed slice to its floorplan and scan targets |
 | `make slice-eco-negative` | each check of the slice's ECO stage on a copy of the stage with one fault |
+| `make unit-eco`, `make unit-eco-negative` | the top's ECO on its routed database, and each check of its swap rounds on a copy of the stage with one fault |
 | `make doc-image-slice-routed`, `make doc-image-unit-routed` | the pictures of the routed levels in `doc/images/` |
 | `make model` | the Murphi models of the spill protocol and of the read-modify-write pipeline (outside CI) |
 
