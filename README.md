@@ -83,7 +83,9 @@ database, built at commit 174351e, with the ECO stage of commit 8275ab5;
 `make signoff` calls it, finds every stage of the top up to date on those
 databases at this README's commit. Its sign-off run used the configuration of
 commit c979591, whose pending rows carried run 030's figures; the rows
-now carry run 031's.
+now carry run 031's. Commit 429559a passed a CI dry run in a clean clone
+with an empty HOME (9 passed, 0 failed, 9 minutes); later commits change
+only this README and the project's own rows in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -118,7 +120,8 @@ now carry run 031's.
 | Flat timing across both levels | 0 ps | functional setup at SS -329.3 ps (spill engine into slice_4), hold at FF -12.2 ps in both modes; shift setup at SS passes; every loaded net annotated | runs/031 (`make flat-timing`) |
 
 Open, each standing in `signoff/pending` with its reason and figure: at
-the top, `slack`, `electrical` and `ir` of run 031. The kit-update ECO has
+the top, `slack`, `electrical` and `ir` of run 031, and the project's own
+`target-skew` and `flat-timing`, which fail on it. The kit-update ECO has
 not been started. Also open:
 
 - Top setup: -121.5 ps at SS after the swaps, on long wires into the far
