@@ -108,16 +108,18 @@ proc flavour_master {master_name to} {
   return $master
 }
 
-# Instances whose outputs lie on the data part of a path, after its startpoint
+# Instances whose outputs lie on the data part of a path, from its startpoint on
 proc path_instances {path_end} {
   set start [get_full_name [get_property $path_end startpoint]]
   set started 0
   set found {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
+    # The startpoint itself counts when it is an output: a hold path from a
+    # flop starts at its QN, and slowing the flop slows the path
     if {!$started} {
       set started [expr {[get_full_name $pin] eq $start}]
-      continue
+      if {!$started} continue
     }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} continue
