@@ -30,3 +30,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 030,depth_unit,detailed route,-256.8,-136626.0,-13.0,0,0,,,174351e with the cache on the M4 track grid and slice-centred M7 columns; detailed route clean after 8 iterations (none at the cache pins after iteration 1); whole sign-off run (54ad4d7 pending rows): 16 passed, 10 failed only on stale pending rows, open ir (VDD 2.13% at the mapping cache), slack (-256.9 ps SS, hold -13.0 ps FF) and electrical (435 slew pins SS)
 031,depth_unit,sign-off,-121.5,-1243.0,-12.2,0,0,7539.7,51559,ECO of threshold-voltage swaps on run 030 (2204 faster for setup; 22 slower for hold) with its buffer repair off after DRT-1231; SIGNOFF OPEN (26 passed; open ir 2.13% VDD at the mapping cache; slack setup -121.5 ps SS and hold -12.2 ps FF; electrical 355 slew pins SS); flat setup -329.3 ps; skew -91.2 ps
 032,depth_unit,global route,-176.0,-41466.9,-23.5,,,,,experiment: repair on global-route parasitics in incremental mode from run 030 tree (figures before the repair); GRT-0228 after 1500 setup moves with slices as BLOCK (the resizer at -61.4 ps then); with slices kept CORE the slew repair ran over half an hour and was stopped; no detailed route
+033,depth_unit,sign-off,-121.5,-1243.0,-10.3,0,0,7539.7,51559,ECO of 7668a2b on run 030: hold rounds may slow the launching scan flop (57 cells slower for hold against 22); SIGNOFF OPEN (26 passed; open ir 2.13%; slack setup -121.5 ps SS and hold -10.3 ps FF on 16 endpoints; electrical 355 slew pins SS); flat hold -10.3 ps; skew -91.2 ps

@@ -22,7 +22,7 @@ depth_unit,core_area_um2,222624
 depth_unit,die_area_um2,224807
 depth_unit,excepted_endpoints,5280
 depth_unit,exceptions,12
-depth_unit,hold_slack_ns,-0.012201
+depth_unit,hold_slack_ns,-0.010317
 depth_unit,max_delays_ns,12.193
 depth_unit,period_ns,0.943
 depth_unit,power_mw,220.371

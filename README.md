@@ -17,7 +17,7 @@ wiring coloured by layer, M2 to M6.*
 
 ![depth_unit routed](doc/images/depth_unit_routed.png)
 
-*`depth_unit` routed (run 031, the wiring of run 030): the top's own wiring coloured by layer,
+*`depth_unit` routed (run 033, the wiring of run 030): the top's own wiring coloured by layer,
 with the slices and the mapping cache left undrawn. The strip with the
 shared logic lies along the south edge, the far row's buses run on M7 over
 the near row down to it, and the spine comes down the central channel from
@@ -34,15 +34,16 @@ stage judge, then filled and given its hand-off views.
 
 `depth_unit` is routed, repaired on its routed database by a scripted ECO
 stage, filled and streamed to GDS, and has its hand-off views, but it is
-not signed off. Its latest whole sign-off run (run 031) ended SIGNOFF OPEN:
+not signed off. Its latest whole sign-off run (run 033) ended SIGNOFF OPEN:
 26 checks passed, among them `drc`, `lvs`, `routing`, `clocks` (port
 skew 36.0 ps against 47.2 ps), `power`, `gatesim`, `equiv` and `rtl`, and
 three are open under their pending rows:
 
 - `slack`: setup -121.5 ps at SS (49 of 21,659 endpoints, 1.24 ns in all),
   from the spill engine's load slot into `slice_4/load_slot[1]`; setup
-  passes at TT and FF. Hold -12.2 ps at FF (43 endpoints, scan inputs),
-  -8.8 ps at TT and -8.1 ps at SS, in both modes.
+  passes at TT and FF. Hold -10.3 ps at FF (16 endpoints, scan inputs),
+  -6.5 ps at TT and -3.6 ps at SS, in both modes (run 031: -12.2 ps at FF
+  on 43 endpoints).
 - `electrical`: 355 pins over the slew limit at SS (worst 489.1 ps against
   320 ps), 158 at TT and 169 at FF, and one load 24.2 fF against 23.04 fF.
 - `ir`: 2.13% VDD drop against 2% at the mapping cache (VSS within the
@@ -53,9 +54,10 @@ tree's nets named apart from its buffers (174351e) and M7 supply columns
 centred on each slice (eafa79d). In run 030's own whole sign-off run
 every item of every other check passed (ten checks failed only on pending
 rows that had nothing left to hold), with setup at -256.9 ps. The
-ECO stage (`make unit-eco`, run 031) swapped 2,204 cells to a faster
-threshold-voltage flavour on failing setup paths and 22 to a slower one on
-failing hold paths, leaving every wire as it was. Its buffer repair for
+ECO stage (`make unit-eco`, runs 031 and 033) swapped 2,204 cells to a
+faster threshold-voltage flavour on failing setup paths and 57 to a slower
+one on failing hold paths, scan flops among them (run 031, before the
+stage looked at the launching flop: 22), leaving every wire as it was. Its buffer repair for
 slew and hold is written but off: on run 030's layout its detailed route
 stopped with DRT-1231 after 68 minutes, on a pin whose net the repair had
 not changed.
@@ -77,13 +79,13 @@ After the first change the slice synthesizes to 23,348 cells and 2,573.7
 um2 (48.00% of the same core), after the second to 23,346 cells.
 
 The figures below come from the runs named. The slice's layout (run 027)
-comes from commit c5b159e. The top's layout (run 031) is run 030's routed
-database, built at commit 174351e, with the ECO stage of commit 8275ab5;
+comes from commit c5b159e. The top's layout (run 033) is run 030's routed
+database, built at commit 174351e, with the ECO stage of commit 7668a2b;
 `make unit-views UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE=`, as
 `make signoff` calls it, finds every stage of the top up to date on those
 databases at this README's commit. Its sign-off run used the configuration of
-commit c979591, whose pending rows carried run 030's figures; the rows
-now carry run 031's. Commit 429559a passed a CI dry run in a clean clone
+commit 429559a, whose pending rows carried run 031's figures; the rows
+now carry run 033's. Commit 429559a passed a CI dry run in a clean clone
 with an empty HOME (9 passed, 0 failed, 9 minutes); later commits change
 only this README and the project's own rows in `signoff/pending`.
 
@@ -99,28 +101,28 @@ only this README and the project's own rows in `signoff/pending`.
 | Slice LVS, antennas | match; the kit's rules | LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck); the kit has no antenna rules | runs/027 (`signoff run`) |
 | Slice IR drop, power | 0.9% IR drop | 0.36% (2.5 mV, static, supplies at the M6 pins); 25.6 mW, of which 24.0 mW is the macros' Liberty figure | runs/027 (`signoff run`) |
 | Slice netlist against its RTL | equal | `equiv` and `rtl` pass (run 021 found 854 registers apart, fixed in the RTL) | runs/027 (`signoff run`) |
-| `gclk` setup and hold, top | 0 ps at every corner | placed +37.7 ps; after the tree +2.7 ps; at global route -176.0 ps; routed -256.9 ps at SS (run 030, 1,871 endpoints); after the ECO's swaps setup -121.5 ps at SS (49 endpoints), met at TT and FF; hold -12.2 ps at FF (43 endpoints), -8.8 ps at TT, -8.1 ps at SS | runs/030, 031 (`signoff run`) |
-| Slew, capacitance, fanout, top | within the limits | slew over the limit on 355 pins at SS, 158 at TT, 169 at FF (worst 489.1 ps against 320 ps), one load 24.2 fF against 23.04 fF (run 030 before the swaps: 435 pins at SS) | runs/031 (`signoff run`) |
-| Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | `clocks` passes: port skew 36.0 ps against 47.2 ps, clock pin slew 43.5 ps | runs/031 (`signoff run`) |
-| Top DRC, routing, LVS | the kit's rules; no router marker; match | `drc` passes in the 456 of 2,277 windows that it drew (236,954 markers in 18 rules that stock blocks break too are not judged); `routing` and `lvs` pass, LVS as a trace of metal and vias to the pins (run 029: 172 judged DRC markers, 1,202 router markers and 6 shorts, at the mapping cache's pins) | runs/031 (`signoff run`) |
-| Top IR drop | 2.0% from the feed points on M9 | 2.13% on VDD (14.9 mV at the mapping cache), VSS within the limit (1.95%), static, fed at the bump array; power 220.4 mW | runs/031 (`signoff run`) |
+| `gclk` setup and hold, top | 0 ps at every corner | placed +37.7 ps; after the tree +2.7 ps; at global route -176.0 ps; routed -256.9 ps at SS (run 030, 1,871 endpoints); after the ECO's swaps setup -121.5 ps at SS (49 endpoints), met at TT and FF; hold -10.3 ps at FF (16 endpoints), -6.5 ps at TT, -3.6 ps at SS | runs/030, 033 (`signoff run`) |
+| Slew, capacitance, fanout, top | within the limits | slew over the limit on 355 pins at SS, 158 at TT, 169 at FF (worst 489.1 ps against 320 ps), one load 24.2 fF against 23.04 fF (run 030 before the swaps: 435 pins at SS) | runs/033 (`signoff run`) |
+| Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | `clocks` passes: port skew 36.0 ps against 47.2 ps, clock pin slew 43.5 ps | runs/031, 033 (`signoff run`) |
+| Top DRC, routing, LVS | the kit's rules; no router marker; match | `drc` passes in the 456 of 2,277 windows that it drew (236,954 markers in 18 rules that stock blocks break too are not judged); `routing` and `lvs` pass, LVS as a trace of metal and vias to the pins (run 029: 172 judged DRC markers, 1,202 router markers and 6 shorts, at the mapping cache's pins) | runs/033 (`signoff run`) |
+| Top IR drop | 2.0% from the feed points on M9 | 2.13% on VDD (14.9 mV at the mapping cache), VSS within the limit (1.95%), static, fed at the bump array; power 220.4 mW | runs/031, 033 (`signoff run`) |
 | Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,346 synthesized, 25,540 placed in sign-off's count | runs/027 (`signoff run`) |
-| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized, 51,559 in the final netlist | runs/016, 031 (`make target-cells`) |
-| SLVT share | at most 35% per level | slice 3.3%, top 14.3% after the ECO's swaps, final netlists | runs/027, 031 (`make target-cells`) |
-| FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.36%, final netlists | runs/027, 031 (`make target-cells`) |
+| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 35,286 synthesized, 51,559 in the final netlist | runs/016, 033 (`make target-cells`) |
+| SLVT share | at most 35% per level | slice 3.3%, top 14.3% after the ECO's swaps, final netlists | runs/027, 033 (`make target-cells`) |
+| FA, HA, SLVT XOR/XNOR | under 3% per level | slice 0.00%, top 0.36%, final netlists | runs/027, 033 (`make target-cells`) |
 | Slice starting utilization | 48% | 48.00% | runs/027, `make target-utilization` |
-| Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/031 (`make target-channels`) |
+| Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/033 (`make target-channels`) |
 | Registered read data to macro write pins | one cycle | every one of the 1,024 write-data pins, one cycle, +39.9 ps at SS on the final slice | runs/027, `make target-read-modify-write` |
-| Skew between top and slice registers | at most 30 ps at SS | -91.2 ps on the final views, every loaded net annotated (run 029: -108.2 ps) | runs/031 (`make target-skew`) |
-| IR drop summed over both levels | under 3% per rail | VDD 0.344% + 2.129% = 2.47%, VSS 0.357% + 1.953% = 2.31% | runs/027, 031 (`make target-ir-split`) |
+| Skew between top and slice registers | at most 30 ps at SS | -91.2 ps on the final views, every loaded net annotated (run 029: -108.2 ps) | runs/033 (`make target-skew`) |
+| IR drop summed over both levels | under 3% per rail | VDD 0.344% + 2.129% = 2.47%, VSS 0.357% + 1.953% = 2.31% | runs/027, 033 (`make target-ir-split`) |
 | Bench coverage, lines and branches | 90% | top 98.5% and 97.7%, slice 99.2% and 97.7% | CI, `signoff run --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | CI, runs/027 (`signoff run`) |
-| Scan shift through every chain | every bit | slice 2 chains, 1,925 flops, no bit wrong (run 027); top 24 chains, 24,457 flops with the slices', no bit wrong, and no unknown control output in 15,514 samples after the shift (run 031) | runs/027, 031 (`make scan-shift-slice`, `make scan-shift-unit`) |
+| Scan shift through every chain | every bit | slice 2 chains, 1,925 flops, no bit wrong (run 027); top 24 chains, 24,457 flops with the slices', no bit wrong, and no unknown control output in 15,514 samples after the shift (runs 031, 033) | runs/027, 033 (`make scan-shift-slice`, `make scan-shift-unit`) |
 | No unknown control output after reset (Icarus, four-state) | none | none | `make four-state` |
-| Flat timing across both levels | 0 ps | functional setup at SS -329.3 ps (spill engine into slice_4), hold at FF -12.2 ps in both modes; shift setup at SS passes; every loaded net annotated | runs/031 (`make flat-timing`) |
+| Flat timing across both levels | 0 ps | functional setup at SS -329.3 ps (spill engine into slice_4), hold at FF -10.3 ps in both modes; shift setup at SS passes; every loaded net annotated | runs/033 (`make flat-timing`) |
 
 Open, each standing in `signoff/pending` with its reason and figure: at
-the top, `slack`, `electrical` and `ir` of run 031, and the project's own
+the top, `slack`, `electrical` and `ir` of run 033, and the project's own
 `target-skew` and `flat-timing`, which fail on it. The kit-update ECO has
 not been started. Also open:
 
@@ -133,11 +135,12 @@ not been started. Also open:
   slices' clock pins over 46 ps on global-route wires (run 030), where the
   tree stage put them within 24 ps and 3 ps; run 030's worst path had
   87 ps of clock skew against it after detailed route.
-- Hold -12.2 ps at FF on 43 scan inputs, and slew on 355 pins at SS: the
+- Hold -10.3 ps at FF on 16 scan inputs, and slew on 355 pins at SS: the
   ECO stage's buffer repair, which the resizer ran to +5.0 ps hold and 70
   slew violations in its own figures, is off, since its detailed route
-  stopped with DRT-1231 (run 031). The ECO's hold swaps slowed only 22
-  cells; why so few was not looked into.
+  stopped with DRT-1231 (run 031). The hold swaps leave a flop's flavour
+  where its output has under 40 ps of setup slack at SS; the worst hold
+  endpoint left starts at such a flop (run 033).
 - Repair on the global route's parasitics in the route stage (run 032, an
   experiment): with the slices back to BLOCK the incremental route stopped
   with GRT-0228 after 1,500 setup moves (-176.0 ps to -61.4 ps); with them
