@@ -85,9 +85,9 @@ database, built at commit 174351e, with the ECO stage of commit 7668a2b;
 `make signoff` calls it, finds every stage of the top up to date on those
 databases at this README's commit. Its sign-off run used the configuration of
 commit 429559a, whose pending rows carried run 031's figures; the rows
-now carry run 033's. Commit 429559a passed a CI dry run in a clean clone
+now carry run 033's. Commit 006da0e passed a CI dry run in a clean clone
 with an empty HOME (9 passed, 0 failed, 9 minutes); later commits change
-only this README and the project's own rows in `signoff/pending`.
+only this README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
