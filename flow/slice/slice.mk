@@ -91,7 +91,7 @@ slice-views: slice-final
 	for corner in $(SLICE_VIEW_CORNERS); do \
 	  SLICE_CORNER=$$corner $(SLICE_STAGE) slice-views-$$corner $(SLICE_BUILD) \
 	    $(SLICE_VIEWS)/depth_slice_$$corner.lib \
-	    $(SLICE_BUILD)/6_final.odb flow/slice/timing_views.tcl $(SLICE_BACKEND) \
+	    $(SLICE_BUILD)/6_final.odb flow/slice/timing_views.tcl flow/slice/view_inputs.tcl $(SLICE_BACKEND) \
 	    -- $(SLICE_OPENROAD) flow/slice/timing_views.tcl || exit 1; \
 	done
 

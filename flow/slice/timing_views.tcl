@@ -6,6 +6,7 @@ source flow/common/platform.tcl
 source flow/slice/settings.tcl
 source flow/slice/backend_settings.tcl
 source $platform_dir/liberty_suppressions.tcl
+source flow/slice/view_inputs.tcl
 
 set corner $::env(SLICE_CORNER)
 read_platform_libs $corner $macro_master
@@ -26,6 +27,7 @@ set ::timing_views 1
 set ::clock_tree_built 1
 read_sdc flow/slice/depth_slice.sdc
 set_propagated_clock [all_clocks]
+constrain_view_inputs
 
 puts [format "Views at %s: worst slack %.1f ps, worst hold slack %.1f ps, clock insertion %.1f ps" \
   $corner [sta::worst_slack -max] [sta::worst_slack -min] [mean_clock_arrival $clock_port]]
@@ -35,3 +37,4 @@ report_clock_latency -digits 1 > $views/depth_slice_${corner}_clock.rpt
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name depth_slice_$corner -cell_name depth_slice \
   $views/depth_slice_$corner.lib
+limit_view_inputs $views/depth_slice_$corner.lib

@@ -4,6 +4,7 @@
 
 source flow/common/platform.tcl
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+source flow/slice/view_inputs.tcl
 set_thread_count 6
 set corner $::env(SLICE_CORNER)
 set views $::env(SLICE_VIEW_DIR)
@@ -24,6 +25,7 @@ if {$clocks eq "propagated"} {
 } elseif {$clocks ne "ideal"} {
   error "SLICE_VIEW_CLOCKS is $clocks, not ideal or propagated"
 }
+constrain_view_inputs
 set_platform_rc M2 M6
 if {$clocks eq "propagated"} {
   set_wire_rc -clock -layer M5
@@ -36,6 +38,7 @@ puts [format "Slice view at %s: worst slack %.1f ps, worst hold slack %.1f ps" \
 set_clock_latency -source 0 [all_clocks]
 file mkdir $views
 write_timing_model $views/depth_slice_$corner.lib
+limit_view_inputs $views/depth_slice_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/depth_slice.lef
 }

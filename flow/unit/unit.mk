@@ -60,7 +60,7 @@ unit-slice-views: $(UNIT_SLICE_PREREQUISITE)
 	for corner in $(UNIT_SLICE_CORNERS); do \
 	  SLICE_CORNER=$$corner SLICE_VIEW_SOURCE=$(SLICE_PLACED) SLICE_VIEW_DIR=$(UNIT_BUILD)/slice SLICE_VIEW_CLOCKS=ideal \
 	  $(UNIT_STAGE) unit-slice-view-$$corner $(UNIT_BUILD) $(UNIT_BUILD)/slice/depth_slice_$$corner.lib \
-	    $(SLICE_PLACED) flow/unit/slice_views.tcl flow/slice/depth_slice.sdc flow/common/platform.tcl \
+	    $(SLICE_PLACED) flow/unit/slice_views.tcl flow/slice/view_inputs.tcl flow/slice/depth_slice.sdc flow/common/platform.tcl \
 	    -- $(UNIT_OPENROAD) flow/unit/slice_views.tcl || exit 1; \
 	done
 	test -f $(UNIT_BUILD)/slice/depth_slice.lef
@@ -71,7 +71,7 @@ unit-slice-cts-views: $(UNIT_SLICE_CTS_PREREQUISITE)
 	for corner in $(UNIT_SLICE_CORNERS); do \
 	  SLICE_CORNER=$$corner SLICE_VIEW_SOURCE=$(SLICE_CTS) SLICE_VIEW_DIR=$(UNIT_BUILD)/slice_cts SLICE_VIEW_CLOCKS=propagated \
 	  $(UNIT_STAGE) unit-slice-cts-view-$$corner $(UNIT_BUILD) $(UNIT_BUILD)/slice_cts/depth_slice_$$corner.lib \
-	    $(SLICE_CTS) flow/unit/slice_views.tcl flow/slice/depth_slice.sdc flow/common/platform.tcl \
+	    $(SLICE_CTS) flow/unit/slice_views.tcl flow/slice/view_inputs.tcl flow/slice/depth_slice.sdc flow/common/platform.tcl \
 	    -- $(UNIT_OPENROAD) flow/unit/slice_views.tcl || exit 1; \
 	done
 	test -f $(UNIT_BUILD)/slice_cts/depth_slice.lef
