@@ -209,7 +209,20 @@ set column_pair_centre [expr {$core_x0 + [dict get $m7_columns offset] + \
 set pitch [dict get $m7_columns pitch]
 set between [expr {$column_pair_centre + $pitch / 2.0}]
 set cache_x [snap [expr {$between + floor(($planned_x - $between) / $pitch) * $pitch}] 0.432]
-set cache_y [snap [expr {[lindex $row_y 0] / 2}] $m4_track_pitch]
+# North to south, the cache stands mid-way up the strip, moved so that its
+# 6 um cover one whole pair of M8 straps, VSS and VDD (4.8 um), which its
+# own M7 straps then reach (flow/unit/pdn.tcl)
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set m8_pitch [dict get $m8_straps pitch]
+set m8_pair [expr {2 * [dict get $m8_straps width] + [dict get $m8_straps spacing]}]
+set m8_first [expr {$core_y0 + [dict get $m8_straps offset] - [dict get $m8_straps width] / 2.0}]
+set cache_height [expr {[[$cache getMaster] getHeight] / double($dbu)}]
+set planned_y [expr {[lindex $row_y 0] / 2}]
+set pair_bottom [expr {$m8_first + round(($planned_y + ($cache_height - $m8_pair) / 2.0 - $m8_first) / $m8_pitch) * $m8_pitch}]
+set cache_y [snap_down [expr {$pair_bottom - ($cache_height - $m8_pair) / 2.0}] $m4_track_pitch]
+if {$cache_y > $pair_bottom || $cache_y + $cache_height < $pair_bottom + $m8_pair} {
+  error "the mapping cache ($cache_y um, $cache_height um tall) does not cover the M8 pair at $pair_bottom um"
+}
 $cache setOrient R0
 $cache setLocation [dbu $cache_x] [dbu $cache_y]
 $cache setPlacementStatus FIRM

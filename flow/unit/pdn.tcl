@@ -17,7 +17,8 @@ add_pdn_stripe -grid unit -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid unit -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid unit -layer M7 -width [dict get $m7_columns width] -spacing [dict get $m7_columns spacing] \
   -pitch [dict get $m7_columns pitch] -offset [dict get $m7_columns offset]
-add_pdn_stripe -grid unit -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid unit -layer M8 -width [dict get $m8_straps width] -spacing [dict get $m8_straps spacing] \
+  -pitch [dict get $m8_straps pitch] -offset [dict get $m8_straps offset] -extend_to_boundary
 add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0 -extend_to_boundary
 
 # Cut pitches keep the V6 and V8 arrays within the deck's spacing
@@ -49,8 +50,21 @@ add_pdn_stripe -grid slices -layer M7 -width [dict get $m7_columns width] -spaci
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 
-# Mapping cache: M4 pins to the M5 straps that cross it
+# Mapping cache: a grid of its own over it. Sign-off's drop analysis charges
+# the cache's current to the middle of its pins, and with the core's straps
+# across it (three M5 straps, one M6 and one M7 of each net) that point fed
+# through a few vias and dropped 14.9 mV, where the cells beside it dropped
+# 6 mV (run 033). Here M5 straps every 1.08 um meet each of its M4 pins,
+# M6 straps every 1.536 um and M7 straps every 4 um stand over it, and the
+# M7 straps join the pair of M8 straps that the floorplan puts across it
+# (flow/unit/floorplan.tcl). The M5 straps keep 1.5 um from its pin edge.
 define_pdn_grid -name cache -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid cache -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.5
+add_pdn_stripe -grid cache -layer M6 -width 0.288 -spacing 0.096 -pitch 1.536 -offset 0.5
+add_pdn_stripe -grid cache -layer M7 -width 0.544 -spacing 0.352 -pitch 4.0 -offset 2.0
 add_pdn_connect -grid cache -layers {M4 M5}
+add_pdn_connect -grid cache -layers {M5 M6}
+add_pdn_connect -grid cache -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid cache -layers {M7 M8}
 
 pdngen

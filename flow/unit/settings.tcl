@@ -22,6 +22,10 @@ set m4_track_pitch 0.048
 # strap, offset from the core's west edge to the first strap's centre
 set m7_columns {width 0.544 spacing 0.352 pitch 20.0 offset 10.0}
 
+# M8 straps of the power grid: a VSS strap centred at the offset from the
+# core's south edge and a VDD strap one width and one spacing above it
+set m8_straps {width 1.6 spacing 1.6 pitch 10.0 offset 2.0}
+
 # Pins on M5, every fourth track
 set pin_layer M5
 set pin_pitch 0.192
