@@ -38,10 +38,30 @@ report_slack "Estimates on M2"
 # the worst by 76%, nearly all of them inputs of buffers on the flush and
 # collector nets that cross the strip.
 repair_design -slew_margin 30 -cap_margin 10
+report_slack "Slew repair on estimates on M2"
 # The resizer's threshold-voltage swap crashes on the top (signal 11 in
 # VTSwapSpeedMove::isSwappable, and before that in setupMoveSequence with or
 # without cloning and pin swaps), so swaps and the size-down, clone and split
 # moves are left out.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer" \
+  -skip_vt_swap -skip_crit_vt_swap
+unset_dont_use $hold_cells
+set_opt_config -disable_buffer_pruning true
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use $dont_use
+report_slack "Hold repair on estimates on M2"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_slack "Legalized on estimates on M2"
+
+# A second pass on the legalized places. The slew repair puts buffers on the
+# nets' Steiner trees, also over the slices, and the legalizer moves them to
+# the nearest rows: with the slices' input slew limit (flow/slice/view_inputs.tcl)
+# the route stage's buffers lengthened the placement's wires by 9% and
+# took the worst slack from -14.8 ps to -139.0 ps at SS (run 034).
+# Setup repair runs with buffer pruning, as in the tree stage.
+set_opt_config -disable_buffer_pruning false
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer" \
   -skip_vt_swap -skip_crit_vt_swap
 unset_dont_use $hold_cells
