@@ -83,7 +83,7 @@ unit-views: unit-final
 	for corner in $(UNIT_VIEW_CORNERS); do \
 	  UNIT_CORNER=$$corner UNIT_SLICE_LEF=$(UNIT_VIEW_SLICE_LEF) $(UNIT_STAGE) unit-views-$$corner $(UNIT_BUILD) \
 	    $(UNIT_VIEWS)/depth_unit_$$corner.lib $(UNIT_BUILD)/6_final.odb $(UNIT_VIEW_SLICE_LEF) \
-	    $(SLICE_FINAL_VIEWS)/depth_slice_$$corner.lib flow/handoff/unit_timing.tcl $(UNIT_COMMON) \
+	    $(SLICE_FINAL_VIEWS)/depth_slice_$$corner.lib flow/handoff/unit_timing.tcl flow/slice/view_inputs.tcl $(UNIT_COMMON) \
 	    -- $(UNIT_OPENROAD) flow/handoff/unit_timing.tcl || exit 1; \
 	done
 

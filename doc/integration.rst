@@ -27,7 +27,11 @@ The Makefile builds every view from a clean checkout.
    * - Liberty
      - top and slice, one file per corner (SS, TT, FF), each written in a
        session with that corner alone and from an SDC without a driving
-       cell on the clock ports
+       cell on the clock ports. Each input but the clocks has scalar setup
+       and hold checks, taken at 150 ps of input slew for setup and at
+       0 ps for hold, and a ``max_transition`` of 150 ps: the checks hold
+       only for slews up to that limit, and a tool that reads the view
+       flags any input beyond it
    * - Netlist
      - final Verilog of the top and the slice
    * - SPEF

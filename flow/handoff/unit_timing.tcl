@@ -3,6 +3,7 @@
 
 source flow/unit/settings.tcl
 source flow/unit/views.tcl
+source flow/slice/view_inputs.tcl
 set corner $::env(UNIT_CORNER)
 read_unit_lefs
 read_unit_libs $corner
@@ -27,9 +28,11 @@ puts $file [regsub -all -line {^\s*set_driving_cell\M.*$} $constraints ""]
 close $file
 read_sdc $copy
 set_propagated_clock [all_clocks]
+constrain_view_inputs {gclk fclk rclk}
 puts [format "Views at %s: worst slack %.1f ps, worst hold slack %.1f ps" \
   $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name depth_unit_$corner -cell_name depth_unit \
   $views/depth_unit_$corner.lib
+limit_view_inputs $views/depth_unit_$corner.lib {gclk fclk rclk}
