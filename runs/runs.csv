@@ -31,3 +31,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 031,depth_unit,sign-off,-121.5,-1243.0,-12.2,0,0,7539.7,51559,ECO of threshold-voltage swaps on run 030 (2204 faster for setup; 22 slower for hold) with its buffer repair off after DRT-1231; SIGNOFF OPEN (26 passed; open ir 2.13% VDD at the mapping cache; slack setup -121.5 ps SS and hold -12.2 ps FF; electrical 355 slew pins SS); flat setup -329.3 ps; skew -91.2 ps
 032,depth_unit,global route,-176.0,-41466.9,-23.5,,,,,experiment: repair on global-route parasitics in incremental mode from run 030 tree (figures before the repair); GRT-0228 after 1500 setup moves with slices as BLOCK (the resizer at -61.4 ps then); with slices kept CORE the slew repair ran over half an hour and was stopped; no detailed route
 033,depth_unit,sign-off,-121.5,-1243.0,-10.3,0,0,7539.7,51559,ECO of 7668a2b on run 030: hold rounds may slow the launching scan flop (57 cells slower for hold against 22); SIGNOFF OPEN (26 passed; open ir 2.13%; slack setup -121.5 ps SS and hold -10.3 ps FF on 16 endpoints; electrical 355 slew pins SS); flat hold -10.3 ps; skew -91.2 ps
+034,depth_unit,global route,-180.1,-151583.1,-29.2,0,,,,"839148e, 232b793, 22dfe40: slice views at 150 ps input slew with a 150 ps max_transition on each input; mapping cache grid of its own over a pair of M8 straps; second repair pass on legalized places (first try without it: -231.2 ps); figures at global route, views now as strict as flat timing at the slice pins"

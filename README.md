@@ -78,12 +78,32 @@ outline is fixed at the frozen synthesis. At the frozen commit:
 After the first change the slice synthesizes to 23,348 cells and 2,573.7
 um2 (48.00% of the same core), after the second to 23,346 cells.
 
+Since run 033 the flow has changed in three ways, and run 034 is
+rebuilding the top with them (runs/034; its figures to global route are
+there, and the top's figures in this README are still run 033's):
+
+- The slices' timing views were written at 0 ps of input slew, so their
+  scalar input checks held at any slew, and they set no limit on it. On
+  run 033 the slices' inputs saw up to 1,019 ps, which neither the top's
+  repair nor sign-off's slew check looked at; that is why flat timing
+  (-329.3 ps) and sign-off (-121.5 ps) disagreed. The views are now
+  written at 150 ps for setup and 0 ps for hold, and carry 150 ps as each
+  input's `max_transition` (839148e); the top's hand-off views likewise
+  (4545827). Against the old views every slice input's setup check is
+  up to 55.7 ps later.
+- The mapping cache has a power grid of its own and stands across a pair
+  of M8 straps (232b793), for the VDD drop at it.
+- The route stage repairs setup and hold a second time on the legalized
+  places (22dfe40), since with the slices' limit its slew repair's
+  buffers, legalized off the slices, cost 124 ps.
+
 The figures below come from the runs named. The slice's layout (run 027)
 comes from commit c5b159e. The top's layout (run 033) is run 030's routed
 database, built at commit 174351e, with the ECO stage of commit 7668a2b;
+at commit 41b2726,
 `make unit-views UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE=`, as
-`make signoff` calls it, finds every stage of the top up to date on those
-databases at this README's commit. Its sign-off run used the configuration of
+`make signoff` calls it, found every stage of the top up to date on those
+databases; from 839148e on, every stage of the top runs again. Its sign-off run used the configuration of
 commit 429559a, whose pending rows carried run 031's figures; the rows
 now carry run 033's. Commit 006da0e passed a CI dry run in a clean clone
 with an empty HOME (9 passed, 0 failed, 9 minutes); later commits change
@@ -119,7 +139,7 @@ only this README.
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | CI, runs/027 (`signoff run`) |
 | Scan shift through every chain | every bit | slice 2 chains, 1,925 flops, no bit wrong (run 027); top 24 chains, 24,457 flops with the slices', no bit wrong, and no unknown control output in 15,514 samples after the shift (runs 031, 033) | runs/027, 033 (`make scan-shift-slice`, `make scan-shift-unit`) |
 | No unknown control output after reset (Icarus, four-state) | none | none | `make four-state` |
-| Flat timing across both levels | 0 ps | functional setup at SS -329.3 ps (spill engine into slice_4), hold at FF -10.3 ps in both modes; shift setup at SS passes; every loaded net annotated | runs/033 (`make flat-timing`) |
+| Flat timing across both levels | 0 ps | functional setup at SS -329.3 ps (spill engine into slice_4, 888 ps of slew at the slice's pin, which the old views did not see), hold at FF -10.3 ps in both modes; shift setup at SS passes; every loaded net annotated | runs/033, 034 (`make flat-timing`) |
 
 Open, each standing in `signoff/pending` with its reason and figure: at
 the top, `slack`, `electrical` and `ir` of run 033, and the project's own
@@ -130,8 +150,9 @@ not been started. Also open:
   slices through weak buffers (spill/load/load_slot[1] to slice_4), which
   a swap cannot make stronger. Flat timing across both levels misses by
   329.3 ps at SS on a path from the spill engine into slice_4's load data, far
-  more than the slice's timing view shows for the same inputs; the cause
-  was not looked into. The strip's registers spread over 41 ps and the
+  more than the slice's timing view showed for the same inputs: 677 ps of
+  it lies in a hold buffer behind the slice's pin, at 888 ps of input slew,
+  which the old views neither timed nor limited (runs/034). The strip's registers spread over 41 ps and the
   slices' clock pins over 46 ps on global-route wires (run 030), where the
   tree stage put them within 24 ps and 3 ps; run 030's worst path had
   87 ps of clock skew against it after detailed route.
