@@ -86,3 +86,53 @@ the launching register's clock came through the free registers' H-tree at
 812.4 ps, the capturing one's through a clock gate at 672.7 ps (strip
 registers 733.9 to 843.3 ps at global route, 698.8 to 740.0 ps after the
 tree stage).
+
+Detailed route, ECO and sign-off
+--------------------------------
+
+Detailed route at six threads, beside run 035's, took 2 hours 6 minutes
+and stopped after its last iteration with 19 violations left (28,814
+after iteration 0, 4,684, 3,204, 173, 61, then 48, 41, 30 and 19 in the
+guide-tile iterations), all in one spot at the south-west corner of
+``slice_2`` (348.2 to 348.5, 71.3 to 72.9 um). The ECO stage then swapped
+7,810 cells faster for setup and 124 slower for hold (eight sessions)::
+
+    Before setup round 1: worst slack -201.9 ps, total negative slack -229503.2 ps, worst hold slack -26.8 ps, 344 slew and 0 load violations
+    Swapped: worst slack -79.3 ps, total negative slack -1659.4 ps, worst hold slack -16.2 ps, 311 slew and 0 load violations
+
+``signoff run signoff/depth_unit.toml --record`` at six cores, with the
+pending rows of run 033, took 74 minutes::
+
+    SIGNOFF FAIL depth_unit (not signed off): 22 passed; failed: routing, ir, drc, lvs, clocks;
+      open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+    fail setup/func/SS: -79.3 ps, gclk_reset_synchronizer/second_stage/QN to slice_7/load_valid; 95 of 21659 endpoints miss
+    fail hold/func/FF: -16.2 ps, distributor/slice_depth[22]/QN to slice_1/quad_depth[22]; 87 endpoints
+      (TT -8.3 ps on 73, SS -5.3 ps on 2; the same in shift)
+    fail slew/func/SS: 290 pins over; worst slice_1/quad_depth_dy[0] 370.1 ps (at most 150)   (TT 158, FF 165)
+    fail pending/*: nothing fails under the pending row depth_unit:ir: remove the row
+    fail shorts: 3 shorts, all at slice_2's south-west corner, where routing lists 19 markers and drc 2 (M4.S.2)
+    fail port_skew/func/SS/gclk: 59.1 ps (at most 47.15), spill/flush/read_valid[2]/CLK at 744.9 ps, mean 685.7 ps (TT 54.0, FF 51.6)
+    fail slew/func/TT: 125.0 ps (at most 60) at spill/flush/read_valid[2]/CLK; 19 of 9,057 clock pins over
+
+The IR drop passed: VDD 1.29% (9.0 mV, now at ``slice_4``, not at the
+mapping cache). Flat timing and the other own checks on this run's
+sign-off netlists and parasitics::
+
+    FAIL flat setup func SS: -58.3 ps, gclk_reset_synchronizer/second_stage$_DFF_P_/QN to slice_5/memory/_14677_/ENA
+    FAIL flat hold func FF: -24.9 ps, distributor/slice_depth[22]$_DFFE_PP_/QN to slice_1/queue/entries[3][112]$_DFFE_PP_/D
+    FAIL top to slice skew func SS: -132.8 ps (at most 30) over 5792 slice pins, slice_1/update/result_tag[8] to collector/entry[232]
+    IR DROP SPLIT PASS: VDD 0.344% + 1.292% = 1.636%, VSS 0.357% + 1.320% = 1.677%
+    CELL SHARES PASS depth_unit: SLVT 11259 of 58729 cells, 19.2% (limit 35%); FA, HA, SLVT XOR/XNOR 0.32%
+    TOP CHANNELS PASS: 9.94 9.94 9.94 11.61 um
+    PASS scan shift: 24 chains, 24457 flops on them, 256 bits each; PASS scan exit: none of 15514 samples unknown
+
+Against run 033, flat setup went from -329.3 ps to -58.3 ps and sign-off's
+setup from -121.5 ps to -79.3 ps, now on the same kind of path (the reset
+synchronizer's output into the slices' clock gates and load inputs), and
+the VDD drop from 2.13% to 1.29%. Hold got worse (-10.3 to -16.2 ps in
+sign-off, -24.9 ps flat, now on the distributor's quad bus into slice_1's
+inputs), and so did the top to slice skew (-91.2 to -132.8 ps). The
+routing hotspot, the three shorts and the one late clock pin are new.
+Flat timing's hold figure is 8.7 ps worse than sign-off's on the views;
+the cause was not looked into.

@@ -32,3 +32,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 032,depth_unit,global route,-176.0,-41466.9,-23.5,,,,,experiment: repair on global-route parasitics in incremental mode from run 030 tree (figures before the repair); GRT-0228 after 1500 setup moves with slices as BLOCK (the resizer at -61.4 ps then); with slices kept CORE the slew repair ran over half an hour and was stopped; no detailed route
 033,depth_unit,sign-off,-121.5,-1243.0,-10.3,0,0,7539.7,51559,ECO of 7668a2b on run 030: hold rounds may slow the launching scan flop (57 cells slower for hold against 22); SIGNOFF OPEN (26 passed; open ir 2.13%; slack setup -121.5 ps SS and hold -10.3 ps FF on 16 endpoints; electrical 355 slew pins SS); flat hold -10.3 ps; skew -91.2 ps
 034,depth_unit,global route,-180.1,-151583.1,-29.2,0,,,,"839148e, 232b793, 22dfe40: slice views at 150 ps input slew with a 150 ps max_transition on each input; mapping cache grid of its own over a pair of M8 straps; second repair pass on legalized places (first try without it: -231.2 ps); figures at global route, views now as strict as flat timing at the slice pins"
+034,depth_unit,sign-off,-79.3,-1659.4,-16.2,0,19,8623.4,58729,"ECO swaps on run 034 (7810 faster, 124 slower); SIGNOFF FAIL (22 passed; failed routing, drc, lvs on one spot at slice_2 (19 router markers, 3 shorts), clocks (port skew 59.1 ps, one clock pin 125 ps at TT), ir only on its stale row (VDD 1.29%); open slack and electrical (290 slew pins SS, limit 150 ps at slice pins)); flat setup -58.3 ps, flat hold -24.9 ps, skew -132.8 ps"
+035,both,sign-off,-121.5,-1243.0,-10.3,0,0,7539.7,51559,"make signoff in a fresh clone of 41b2726: slice SIGNOFF PASS (28 passed), top SIGNOFF OPEN (27 passed; open ir, slack, electrical); routed top identical to run 030, sign-off netlist to run 033; own checks as run 033 (skew and flat timing fail)"

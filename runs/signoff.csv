@@ -17,16 +17,16 @@ depth_slice,wire_length_um,269348
 depth_unit,bench_quad_latency_cycles,9
 depth_unit,bench_quads_per_cycle,1
 depth_unit,bench_spill_cycles,752
-depth_unit,cell_area_um2,7539.74
+depth_unit,cell_area_um2,8623.36
 depth_unit,core_area_um2,222624
 depth_unit,die_area_um2,224807
 depth_unit,excepted_endpoints,5280
 depth_unit,exceptions,12
-depth_unit,hold_slack_ns,-0.010317
+depth_unit,hold_slack_ns,-0.016171
 depth_unit,max_delays_ns,12.193
 depth_unit,period_ns,0.943
-depth_unit,power_mw,220.371
-depth_unit,setup_slack_ns,-0.121466
+depth_unit,power_mw,222.148
+depth_unit,setup_slack_ns,-0.079323
 depth_unit,synth_cells,35286
 depth_unit,timed_endpoints,44225
-depth_unit,wire_length_um,1.25636e+06
+depth_unit,wire_length_um,1.34186e+06

@@ -17,7 +17,7 @@ wiring coloured by layer, M2 to M6.*
 
 ![depth_unit routed](doc/images/depth_unit_routed.png)
 
-*`depth_unit` routed (run 033, the wiring of run 030): the top's own wiring coloured by layer,
+*`depth_unit` routed (run 034): the top's own wiring coloured by layer,
 with the slices and the mapping cache left undrawn. The strip with the
 shared logic lies along the south edge, the far row's buses run on M7 over
 the near row down to it, and the spine comes down the central channel from
@@ -78,9 +78,24 @@ outline is fixed at the frozen synthesis. At the frozen commit:
 After the first change the slice synthesizes to 23,348 cells and 2,573.7
 um2 (48.00% of the same core), after the second to 23,346 cells.
 
-Since run 033 the flow has changed in three ways, and run 034 is
-rebuilding the top with them (runs/034; its figures to global route are
-there, and the top's figures in this README are still run 033's):
+`make signoff` from a clean checkout of commit 41b2726 (run 035) rebuilt
+both levels to GDS and views and ran every check: the slice SIGNOFF PASS
+(28 passed), the top SIGNOFF OPEN (27 passed; open ir, slack, electrical),
+with run 033's figures, since the rebuilt top is the same layout (its
+routed database is the same file as run 030's).
+
+Since then the flow has changed in three ways, and run 034 rebuilt the
+top with them (runs/034, on the slice of run 027). Its whole sign-off run
+ended SIGNOFF FAIL, 22 passed: setup -79.3 ps at SS (run 033: -121.5 ps),
+hold -16.2 ps at FF, 290 slew pins at SS (now including the slices'
+inputs against 150 ps), VDD drop 1.29% (passes; its ir row was stale),
+and new failures in routing, drc and lvs at one spot at slice_2's
+south-west corner (19 router markers left, 3 shorts) and in clocks (port
+skew 59.1 ps against 47.15 ps at spill/flush/read_valid[2]). Flat timing
+now reads -58.3 ps setup (run 033: -329.3 ps) and -24.9 ps hold; top to
+slice skew -132.8 ps. The pending rows now carry run 034's figures; they
+have not yet been through a whole sign-off run. The table below still
+gives run 033's figures for the top where runs/034 has no other:
 
 - The slices' timing views were written at 0 ps of input slew, so their
   scalar input checks held at any slew, and they set no limit on it. On
