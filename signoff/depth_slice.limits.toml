@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                 # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.3]
+
+# Outline fixed at RTL freeze: the core that 48% starting utilization gives
+# for the frozen netlist (158.976 x 115.290 um), with its 1.08 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 18926
