@@ -3,6 +3,7 @@
   "files": [
     "rtl/depth_pkg.sv",
     "rtl/common/reset_synchronizer.sv",
+    "rtl/common/reset_distributor.sv",
     "rtl/common/sram_64x256.sv",
     "rtl/common/sram_64x28.sv",
     "rtl/common/synchronizer.sv",

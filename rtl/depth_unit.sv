@@ -80,6 +80,24 @@ module depth_unit (
     .reset_n_out (gclk_reset_n_sync)
   );
 
+  // gclk reset copies, one for each slice and each unit of the strip, all
+  // one cycle behind the synchronizer
+  logic [7:0] slice_reset_n;
+  logic       distributor_reset_n;
+  logic       collector_reset_n;
+  logic       spill_reset_n;
+  logic       registers_reset_n;
+
+  reset_distributor #(
+    .COPIES (12)
+  ) gclk_reset_distributor (
+    .clock        (gclk),
+    .reset_n_in   (gclk_reset_n),
+    .reset_n_sync (gclk_reset_n_sync),
+    .scan_mode    (scan_mode),
+    .reset_n_out  ({registers_reset_n, spill_reset_n, collector_reset_n, distributor_reset_n, slice_reset_n})
+  );
+
   reset_synchronizer fclk_reset_synchronizer (
     .clock       (fclk),
     .reset_n_in  (fclk_reset_n),
@@ -160,7 +178,7 @@ module depth_unit (
 
   quad_distributor distributor (
     .gclk                    (gclk),
-    .gclk_reset_n            (gclk_reset_n_sync),
+    .gclk_reset_n            (distributor_reset_n),
     .quad_valid              (quad_valid),
     .quad_ready              (quad_ready),
     .quad_command            (quad_command),
@@ -200,7 +218,7 @@ module depth_unit (
   // Near row, slices 0 to 3 from the west
   depth_slice slice_0 (
     .gclk                   (gclk),
-    .gclk_reset_n           (gclk_reset_n_sync),
+    .gclk_reset_n           (slice_reset_n[0]),
     .scan_enable            (scan_enable),
     .scan_in                (scan_in[1:0]),
     .scan_out               (scan_out[1:0]),
@@ -234,7 +252,7 @@ module depth_unit (
 
   depth_slice slice_1 (
     .gclk                   (gclk),
-    .gclk_reset_n           (gclk_reset_n_sync),
+    .gclk_reset_n           (slice_reset_n[1]),
     .scan_enable            (scan_enable),
     .scan_in                (scan_in[3:2]),
     .scan_out               (scan_out[3:2]),
@@ -268,7 +286,7 @@ module depth_unit (
 
   depth_slice slice_2 (
     .gclk                   (gclk),
-    .gclk_reset_n           (gclk_reset_n_sync),
+    .gclk_reset_n           (slice_reset_n[2]),
     .scan_enable            (scan_enable),
     .scan_in                (scan_in[5:4]),
     .scan_out               (scan_out[5:4]),
@@ -302,7 +320,7 @@ module depth_unit (
 
   depth_slice slice_3 (
     .gclk                   (gclk),
-    .gclk_reset_n           (gclk_reset_n_sync),
+    .gclk_reset_n           (slice_reset_n[3]),
     .scan_enable            (scan_enable),
     .scan_in                (scan_in[7:6]),
     .scan_out               (scan_out[7:6]),
@@ -337,7 +355,7 @@ module depth_unit (
   // Far row, slices 4 to 7 from the west
   depth_slice slice_4 (
     .gclk                   (gclk),
-    .gclk_reset_n           (gclk_reset_n_sync),
+    .gclk_reset_n           (slice_reset_n[4]),
     .scan_enable            (scan_enable),
     .scan_in                (scan_in[9:8]),
     .scan_out               (scan_out[9:8]),
@@ -371,7 +389,7 @@ module depth_unit (
 
   depth_slice slice_5 (
     .gclk                   (gclk),
-    .gclk_reset_n           (gclk_reset_n_sync),
+    .gclk_reset_n           (slice_reset_n[5]),
     .scan_enable            (scan_enable),
     .scan_in                (scan_in[11:10]),
     .scan_out               (scan_out[11:10]),
@@ -405,7 +423,7 @@ module depth_unit (
 
   depth_slice slice_6 (
     .gclk                   (gclk),
-    .gclk_reset_n           (gclk_reset_n_sync),
+    .gclk_reset_n           (slice_reset_n[6]),
     .scan_enable            (scan_enable),
     .scan_in                (scan_in[13:12]),
     .scan_out               (scan_out[13:12]),
@@ -439,7 +457,7 @@ module depth_unit (
 
   depth_slice slice_7 (
     .gclk                   (gclk),
-    .gclk_reset_n           (gclk_reset_n_sync),
+    .gclk_reset_n           (slice_reset_n[7]),
     .scan_enable            (scan_enable),
     .scan_in                (scan_in[15:14]),
     .scan_out               (scan_out[15:14]),
@@ -473,7 +491,7 @@ module depth_unit (
 
   result_collector collector (
     .gclk                (gclk),
-    .gclk_reset_n        (gclk_reset_n_sync),
+    .gclk_reset_n        (collector_reset_n),
     .slice_result_valid  (slice_result_valid),
     .slice_result_mask   (slice_result_mask),
     .slice_result_tag    (slice_result_tag),
@@ -519,7 +537,7 @@ module depth_unit (
 
   spill_engine spill (
     .gclk                   (gclk),
-    .gclk_reset             (!gclk_reset_n_sync),
+    .gclk_reset             (!spill_reset_n),
     .fclk                   (fclk),
     .fclk_reset             (!fclk_reset_n_sync),
     .start_request          (start_request),
@@ -604,7 +622,7 @@ module depth_unit (
 
   register_block registers (
     .gclk               (gclk),
-    .gclk_reset_n       (gclk_reset_n_sync),
+    .gclk_reset_n       (registers_reset_n),
     .access_request     (access_request),
     .access_write       (access_write),
     .access_address     (access_address),

@@ -1067,12 +1067,14 @@ package depth_tb_pkg;
     endfunction
   endclass
 
-  // Edges on which a domain is certainly in reset. The synchronizer takes two
-  // edges each way, so the window runs from the third edge after the pin falls
-  // through the second edge after it rises. An edge closer than the guard to a
-  // fall is not counted, which can only shorten the window.
+  // Edges on which a domain is certainly in reset. With N register stages from
+  // the pin to the logic, the window runs from edge N + 1 after the pin falls
+  // through edge N after it rises, and edge N + 1 after the rise ends the first
+  // cycle out of reset. An edge closer than the guard to a fall is not
+  // counted, which can only shorten the window.
   class reset_window;
     real guard;
+    int stages;
     real fall_time = 0.0;
     bit pin_low = 1;
     int fall_edges = 0;
@@ -1080,12 +1082,15 @@ package depth_tb_pkg;
     bit active = 0;
     bit started_now = 0;
     bit last_edge = 0;
+    bit first_edge_after = 0;
     real start_time = 0.0;
     real end_time = 0.0;
     int windows = 0;
 
-    function new(real period);
+    // stages: register stages from the pin to the domain's logic
+    function new(real period, int stages);
       guard = 0.1 * period;
+      this.stages = stages;
     endfunction
 
     function void fall(real now);
@@ -1100,10 +1105,11 @@ package depth_tb_pkg;
     function void clock_edge(real now);
       started_now = 0;
       last_edge = 0;
+      first_edge_after = 0;
       if (pin_low) begin
         rise_edges = 0;
         if (now - fall_time >= guard) fall_edges++;
-        if (fall_edges >= 3 && !active) begin
+        if (fall_edges > stages && !active) begin
           active = 1;
           started_now = 1;
           start_time = now;
@@ -1111,9 +1117,10 @@ package depth_tb_pkg;
         end
       end else if (active) begin
         rise_edges++;
-        if (rise_edges == 2) last_edge = 1;
-        if (rise_edges > 2) begin
+        if (rise_edges == stages) last_edge = 1;
+        if (rise_edges > stages) begin
           active = 0;
+          first_edge_after = 1;
           fall_edges = 0;
           end_time = now;
         end

@@ -972,9 +972,9 @@ module depth_unit_tb;
     fabric_random = new(longint'(seed) * 7919 + 3);
     stimulus = new(longint'(seed) * 104729 + 11);
     traffic = new(longint'(seed) * 1299709 + 17);
-    gclk_window = new(gclk_period);
-    fclk_window = new(FCLK_PERIOD);
-    rclk_window = new(RCLK_PERIOD);
+    gclk_window = new(gclk_period, 3);
+    fclk_window = new(FCLK_PERIOD, 2);
+    rclk_window = new(RCLK_PERIOD, 2);
     $display("depth_unit_tb: test %s, seed %0d, gclk %0.4f ns", test, seed, gclk_period);
     model_self_check();
     case (test)
