@@ -548,13 +548,15 @@ module spill_engine (
     end
   end
 
-  assign invalidate_done = invalidate_finished && !gclk_reset;
+  // Status, counter and invalidate lines go only to the register block, whose
+  // own reset copy falls on the same cycle, so they are not gated here.
+  assign invalidate_done = invalidate_finished;
 
   // status and counter events
-  assign table_error = walk_error && !gclk_reset;
+  assign table_error = walk_error;
   assign read_error = load_read_error;
   assign write_error = flush_write_error;
-  assign miss_event = walk_miss && !gclk_reset;
+  assign miss_event = walk_miss;
   assign flush_event = flush_part_event;
   assign load_event = load_done_event;
 

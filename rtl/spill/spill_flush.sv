@@ -254,7 +254,9 @@ module spill_flush #(
   assign in_flight = 4'(read_valid != 8'd0) + 4'(stage_valid[1]) + 4'(stage_valid[2])
                      + 4'(stage_valid[3]) + 4'(stage_valid[4]);
 
-  assign flush_valid = read_valid & {8{!gclk_reset}};
+  // Not gated by the reset: the slices' own reset copies hold them in reset
+  // on the same edges as this side.
+  assign flush_valid = read_valid;
   assign flush_slot = read_slot;
   assign flush_address = read_address;
 
@@ -286,7 +288,7 @@ module spill_flush #(
 
   // write responses
   assign response_pop = running && link_up && response_valid;
-  assign write_error = response_pop && response_code != 2'b00 && !gclk_reset;
+  assign write_error = response_pop && response_code != 2'b00;
 
   // one event per slice part written
   always_ff @(posedge gclk) begin
@@ -297,7 +299,7 @@ module spill_flush #(
     end
   end
 
-  assign flush_event = events != 4'd0 && !gclk_reset;
+  assign flush_event = events != 4'd0;
   assign old_translation = old;
 
   // page translations of granted tiles, ahead of their flushes

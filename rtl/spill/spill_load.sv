@@ -267,7 +267,9 @@ module spill_load (
     end
   end
 
-  assign load_valid = bus_valid & {8{!gclk_reset}};
+  // Not gated by the reset: the slices' own reset copies hold them in reset
+  // on the same edges as this side.
+  assign load_valid = bus_valid;
   assign load_slot = bus_slot;
   assign load_address = bus_address;
   assign load_data = bus_data;
@@ -292,7 +294,7 @@ module spill_load (
   assign translate_page = tile[10:2];
 
   assign old_translation = old;
-  assign read_error = read_beat && beat_response != 2'b00 && !gclk_reset;
-  assign load_event = read_beat && last_word && !gclk_reset;
+  assign read_error = read_beat && beat_response != 2'b00;
+  assign load_event = read_beat && last_word;
 
 endmodule

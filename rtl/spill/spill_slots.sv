@@ -185,7 +185,9 @@ module spill_slots (
     end
   end
 
-  assign start_grant = grant && !gclk_reset;
+  // Not gated by the reset: the distributor's own reset copy holds it in
+  // reset on the same edges.
+  assign start_grant = grant;
   assign start_slot = result_slot;
 
   // Loads run in grant order. The tile of a start that was not named comes
