@@ -258,6 +258,10 @@ module depth_unit_tb;
       if (result_valid && result_ready) mismatch("result handshake while the gclk domain is in reset");
       else if (result_valid) mismatch("result_valid high while the gclk domain is in reset");
     end
+    // The distributor is empty after a reset, so the command offered in the
+    // first cycle after it is taken on that cycle's edge.
+    if (gclk_window.first_edge_after && gclk_started && quad_valid && !quad_ready)
+      mismatch("quad_ready low in the first cycle after the gclk reset");
     if (gclk_window.started_now) begin
       model.gclk_reset();
       l2_fabric.forget_order();
