@@ -86,7 +86,8 @@ scripts, and the other checks are those of ``signoff`` at each level.
        ready and acknowledge outputs alike.
      - serious
      - Every ready, valid and acknowledge output is gated by its domain's
-       synchronized reset.
+       synchronized reset (in ``gclk``, its own unit's registered copy of
+       it).
      - Testbench assertion, in each reset run, that no handshake completes
        while its domain is in reset
    * - R9

@@ -99,23 +99,26 @@ router's share.
 
 The resets are active low and may be asserted at any time. Each is
 synchronized inside the unit on both edges, so its domain enters and
-leaves reset two of its own clock cycles after the pin changes. The
-clocks must run while a reset is asserted, because the logic resets
-synchronously. At power-up all three resets are asserted together.
+leaves reset a fixed number of its own clock cycles after the pin
+changes: three for ``gclk``, whose synchronized reset reaches the slices
+and the shared logic through a registered copy each, and two for
+``fclk`` and ``rclk``. The clocks must run while a reset is asserted,
+because the logic resets synchronously. At power-up all three resets are
+asserted together.
 
-After scan the reset synchronizers hold scan data, and ``scan_mode``
-bypasses them only while it is high. The resets therefore go low before
+After scan the reset synchronizers and the ``gclk`` reset copies hold
+scan data, and ``scan_mode`` bypasses them only while it is high. The resets therefore go low before
 ``scan_mode`` does.
 
 1. Set ``scan_enable`` low.
 2. Assert all three resets, with ``scan_mode`` still high, and run every
-   clock for at least two cycles.
+   clock for at least three cycles.
 3. Set ``scan_mode`` low, and keep the resets low for at least two more
    cycles of each clock.
 4. Release the resets in any order.
 
-``quad_ready`` may stay low for some cycles after ``gclk_reset_n`` is
-released.
+``quad_ready`` is high in the first cycle after the ``gclk`` reset
+ends. A TILE_START taken then may hold it low for some cycles.
 
 Port budgets
 ------------

@@ -17,26 +17,36 @@ Clocks and resets
      - Period
      - Serves
      - Reset (active low)
+     - Reset latency (cycles)
    * - ``gclk``
      - 943 ps
      - quad input, results, all tile state, configuration
      - ``gclk_reset_n``
+     - 3
    * - ``fclk``
      - 1.25 ns
      - AXI read and write channels
      - ``fclk_reset_n``
+     - 2
    * - ``rclk``
      - 10 ns
      - register port
      - ``rclk_reset_n``
+     - 2
 
 The three clocks are asynchronous to each other. Each reset may be asserted
 at any time without regard to any clock. Inside the unit each reset is
-synchronized to its own clock on both edges, so a domain enters reset two of
-its clock cycles after its pin falls and leaves it two cycles after the pin
-rises. A reset pin must stay low for at least four cycles of its own clock,
-and that clock must run meanwhile. All three resets are asserted together at
-power-up and after scan.
+synchronized to its own clock on both edges by two flip-flops. The ``gclk``
+reset then passes one more register, which has a copy for each slice and for
+each unit of the shared logic, because one flip-flop cannot reach every
+slice within a cycle. A domain enters reset the number of its own clock
+cycles given in the table after its pin falls, and leaves it the same number
+of cycles after the pin rises, with every part of the domain on the same
+edge. For example, after ``gclk_reset_n`` rises, the third ``gclk`` edge is
+the last on which the ``gclk`` logic is reset, and a quad offered in the
+cycle after it is taken on the fourth. A reset pin must stay low for at
+least four cycles of its own clock, and that clock must run meanwhile. All
+three resets are asserted together at power-up and after scan.
 A reset of one domain alone is described under `Resets of one domain`_.
 
 Every ready, valid and acknowledge output is low while its domain is in
@@ -609,8 +619,9 @@ Resets of one domain
    has started once its ``axi_awvalid`` has been raised. A tile
    whose flush was interrupted is left in L2 with each beat either written
    or not. A register access that is pending completes after the reset, on
-   the reset configuration. ``quad_ready`` may stay low for some cycles
-   after the reset ends.
+   the reset configuration. ``quad_ready`` is high in the first cycle
+   after the reset ends. A TILE_START taken then may hold it low for some
+   cycles, until the spill engine grants the tile.
 
 ``fclk_reset_n`` alone
    The fabric is taken to be reset with ``fclk``, and every AXI transaction
@@ -638,16 +649,18 @@ Chains 0 to 15 lie in the slices (two per slice, slice k holding chains
 2k and 2k+1), chains 16 to 20 in the top's ``gclk`` logic, 21 and 22 in
 its ``fclk`` logic and 23 in its ``rclk`` logic. Each chain is clocked by
 its own domain's clock, which in shift mode runs at 10 ns. To leave scan,
-all three resets are asserted while ``scan_mode`` is still high and held
-for at least four cycles of each clock after ``scan_mode`` falls, so the
-synchronizers refill before they release the logic.
+all three resets are asserted for at least three cycles of each clock while
+``scan_mode`` is still high, so that the synchronizers and the ``gclk``
+reset copies fill with the asserted reset, and held for at least four
+cycles of each clock after ``scan_mode`` falls.
 
 Partition ports
 ---------------
 
 ``depth_slice`` is placed eight times. Its ports face the top's quad
 distributor, result collector and spill engine, all on ``gclk``, and its
-reset is the top's synchronized ``gclk`` reset (active low, synchronous).
+reset is its own registered copy of the top's synchronized ``gclk`` reset
+(active low, synchronous).
 
 .. list-table::
    :header-rows: 1

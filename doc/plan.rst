@@ -307,9 +307,17 @@ the register port.
 
 Each reset is synchronized inside its own domain on both edges by two
 flip-flops, and ``scan_mode`` bypasses the synchronizer to the pin. The
+``gclk`` reset reaches every control flip-flop of the unit, across the
+whole die, and one flip-flop cannot drive that within a cycle. It
+therefore leaves the synchronizer through twelve registered copies of
+equal latency, one for each slice, the distributor, the collector, the
+spill engine and the register block, so that each copy can be placed
+beside the logic that it resets. ``scan_mode`` bypasses each copy to the
+pin as well. The ``fclk`` and ``rclk`` resets stay within the spill
+engine's AXI side and the register port, so they have no copies. The
 logic uses synchronous resets, because ASAP7 scan flip-flops have no
-asynchronous reset. Every ready, valid and acknowledge output is gated by
-its domain's synchronized reset, so no handshake completes while the logic
+asynchronous reset. Every ready, valid and acknowledge output is gated
+by its own unit's reset, so no handshake completes while the logic
 behind it is in reset.
 
 The five AXI channels (AR, R, AW, W, B) cross in Gray-pointer FIFOs. Each
@@ -601,7 +609,7 @@ layer capacitance, with the wire's own RC added (366 ps/mm).
      - 504
    * - reset and scan input
      - ``gclk_reset_n``, ``scan_in``
-     - reset register beside the distributor to far slice 3, 515 um
+     - the slice's reset copy, or a strip scan register, to far slice 3, 515 um at most
      - 110 + 201 + 30 + 20 = 361
      - 420
      - 494
