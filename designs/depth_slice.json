@@ -29,6 +29,7 @@
     "top": "depth_unit_tb",
     "files": [
       "rtl/common/reset_synchronizer.sv",
+      "rtl/common/reset_distributor.sv",
       "rtl/common/sram_64x28.sv",
       "rtl/common/synchronizer.sv",
       "rtl/spill/async_fifo.sv",
