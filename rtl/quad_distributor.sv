@@ -1,7 +1,9 @@
 // Quad distributor. Commands enter a two-entry input buffer, so quad_ready
-// never depends on quad_valid, and leave from its head onto one broadcast bus
-// to the eight slices with a valid per slice: a QUAD to its own slice, the
-// tile and state commands to all eight. A credit counter per slice tracks the
+// never depends on quad_valid, and leave from its head onto the bus to the
+// eight slices with a valid per slice: a QUAD to its own slice, the
+// tile and state commands to all eight. The bus is registered four times, one
+// copy for each column of slices (slice k and slice k+4 read copy k), so each
+// copy can sit below its own column. A credit counter per slice tracks the
 // free entries of that slice's input queue, and a TILE_START waits for the
 // spill engine's grant, which supplies the tile's slot.
 module quad_distributor
@@ -23,17 +25,17 @@ module quad_distributor
   input  logic [7:0]   quad_stencil_reference,
   input  logic [15:0]  quad_tag,
 
-  // broadcast bus to the slices
-  output logic [7:0]   slice_valid,
-  output logic [1:0]   slice_command,
-  output logic [4:0]   slice_position,
-  output logic [15:0]  slice_coverage,
-  output logic [34:0]  slice_depth,
-  output logic [31:0]  slice_depth_dx,
-  output logic [31:0]  slice_depth_dy,
-  output logic [7:0]   slice_stencil_reference,
-  output logic [15:0]  slice_tag,
-  output logic [1:0]   slice_slot,
+  // bus to the slices, one copy per column
+  output logic [7:0]        slice_valid,
+  output logic [3:0][1:0]   slice_command,
+  output logic [3:0][4:0]   slice_position,
+  output logic [3:0][15:0]  slice_coverage,
+  output logic [3:0][34:0]  slice_depth,
+  output logic [3:0][31:0]  slice_depth_dx,
+  output logic [3:0][31:0]  slice_depth_dy,
+  output logic [3:0][7:0]   slice_stencil_reference,
+  output logic [3:0][15:0]  slice_tag,
+  output logic [3:0][1:0]   slice_slot,
   input  logic [7:0]   slice_credit,
 
   // tile starts to the spill engine
@@ -252,7 +254,7 @@ module quad_distributor
     end
   end
 
-  // Broadcast bus
+  // Slice valids
   always_ff @(posedge gclk) begin
     if (!gclk_reset_n) begin
       slice_valid <= '0;
@@ -262,18 +264,21 @@ module quad_distributor
   end
 
   // A QUAD outside a tile goes out with no coverage, so its slice returns
-  // mask 0 and changes nothing.
-  always_ff @(posedge gclk) begin
-    if (issue) begin
-      slice_command <= head.command;
-      slice_position <= head.position;
-      slice_coverage <= tile_open ? head.coverage : 16'd0;
-      slice_depth <= head.depth;
-      slice_depth_dx <= head.depth_dx;
-      slice_depth_dy <= head.depth_dy;
-      slice_stencil_reference <= head.stencil_reference;
-      slice_tag <= head.tag;
-      slice_slot <= start_granted ? granted_slot : start_slot;
+  // mask 0 and changes nothing. The four column copies are equal, and Yosys
+  // would merge them into one register, so every copy's process is kept.
+  for (genvar column = 0; column < 4; column++) begin : columns
+    (* keep *) always_ff @(posedge gclk) begin
+      if (issue) begin
+        slice_command[column] <= head.command;
+        slice_position[column] <= head.position;
+        slice_coverage[column] <= tile_open ? head.coverage : 16'd0;
+        slice_depth[column] <= head.depth;
+        slice_depth_dx[column] <= head.depth_dx;
+        slice_depth_dy[column] <= head.depth_dy;
+        slice_stencil_reference[column] <= head.stencil_reference;
+        slice_tag[column] <= head.tag;
+        slice_slot[column] <= start_granted ? granted_slot : start_slot;
+      end
     end
   end
 

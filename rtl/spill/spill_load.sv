@@ -56,11 +56,11 @@ module spill_load (
   input  logic [255:0] beat_data,
   input  logic [1:0]   beat_response,
 
-  // load bus
-  output logic [7:0]   load_valid,
-  output logic [1:0]   load_slot,
-  output logic [5:0]   load_address,
-  output logic [255:0] load_data,
+  // load bus, one copy per column of slices
+  output logic [7:0]        load_valid,
+  output logic [3:0][1:0]   load_slot,
+  output logic [3:0][5:0]   load_address,
+  output logic [3:0][255:0] load_data,
 
   output logic         old_translation,
   output logic         read_error,
@@ -100,10 +100,10 @@ module spill_load (
   logic         last_word;
   logic         finished;
 
-  logic [7:0]   bus_valid;
-  logic [1:0]   bus_slot;
-  logic [5:0]   bus_address;
-  logic [255:0] bus_data;
+  logic [7:0]        bus_valid;
+  logic [3:0][1:0]   bus_slot;
+  logic [3:0][5:0]   bus_address;
+  logic [3:0][255:0] bus_data;
 
   assign entry_take = state == LOAD_IDLE && entry_valid;
   assign decide = state == LOAD_TRANSLATE && translate_done;
@@ -245,15 +245,21 @@ module spill_load (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (fill_word || read_beat) begin
-      bus_slot <= slot;
-      bus_address <= count[5:0];
-    end
-    if (fill_word) begin
-      bus_data <= {8{clear_stencil, clear_depth}};
-    end else if (read_beat) begin
-      bus_data <= beat_data;
+  // Slot, address and data are registered once for each column of slices
+  // (slice k and slice k+4 read copy k), so each copy can sit below its own
+  // column. The copies are equal, and Yosys would merge them into one
+  // register, so every copy's process is kept.
+  for (genvar column = 0; column < 4; column++) begin : columns
+    (* keep *) always_ff @(posedge gclk) begin
+      if (fill_word || read_beat) begin
+        bus_slot[column] <= slot;
+        bus_address[column] <= count[5:0];
+      end
+      if (fill_word) begin
+        bus_data[column] <= {8{clear_stencil, clear_depth}};
+      end else if (read_beat) begin
+        bus_data[column] <= beat_data;
+      end
     end
   end
 
