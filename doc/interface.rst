@@ -679,7 +679,8 @@ reset is its own registered copy of the top's synchronized ``gclk`` reset
        ``quad_tag``
      - in
      - as at the top
-     - broadcast to all slices
+     - the same at every slice; the two slices of a column read one copy
+       of the bus
    * - ``quad_position``
      - in
      - 5

@@ -17,13 +17,18 @@ Data flow
 
 A quad is taken into the input register and passed to the quad
 distributor. The distributor picks the quad's slice from its position,
-``{quad_y[0] ^ quad_x[2], quad_x[1:0] ^ quad_y[2:1]}``, and broadcasts the
-quad on one bus to all eight slices with a valid for that slice alone.
+``{quad_y[0] ^ quad_x[2], quad_x[1:0] ^ quad_y[2:1]}``, and sends the
+quad to all eight slices with a valid for that slice alone.
 This map puts any eight consecutive quads of a row or a column into eight
 different slices. TILE_START, TILE_END and STATE go to every slice, in
 order with the quads. The distributor keeps a credit counter for each
 slice's four-entry input queue, so no ready signal has to come back from a
-far slice within the cycle.
+far slice within the cycle. The bus leaves from four equal registers, one
+for each column of slices (slice k and slice k+4 read copy k), so that
+each copy can sit in the strip below its column and drive only the two
+slices above it. The spill engine's load bus is copied the same way. One
+register driving all eight slices across the die left slice inputs over
+their slew limit.
 
 Each slice returns a pass mask and the quad's tag to the result
 collector. The collector holds four entries per slice, returns a credit
@@ -112,7 +117,7 @@ edges at 8 lanes, counted from the edge that takes it:
    * - 0
      - input register
    * - 1
-     - distributor register, broadcast to the slices
+     - distributor register, the copy for the slice's column
    * - 2
      - slice input
    * - 3
@@ -415,10 +420,11 @@ centre, beside the AXI pins. Flush data of the two slices in each column
 is combined below that column, so the strip carries four 256-bit flush
 buses rather than eight. The strip's height is set by the buses that run
 along it, not by its cell area. West of the spill engine it carries the
-flush data of the two western columns (512 wires), the load bus to them
-with its controls (268), the quad bus to the two eastern columns with
-valids and credits (156), those slices' results with credits (136), and
-58 wires of tile control, about 1,130 in all. M4 and M6 give
+flush data of the two western columns (512 wires), the load bus to their
+column registers with its controls (268), the quad bus to the column
+registers of the two eastern columns with valids and credits (156), those
+slices' results with credits (136), and 58 wires of tile control, about
+1,130 in all. M4 and M6 give
 20.8 + 15.6 = 36.5 horizontal tracks per um. At 60 um these buses take
 52% of them, at 80 um 39%, and the rest is needed for the M6 power
 straps, the strip's own routing and the pin escapes. At 50 um they would
@@ -559,7 +565,7 @@ tracking pins 82 to 109 um. All figures are at SS.
      - 110 ps, as in the read-modify-write budget
    * - repeated wire on M7 (BUFx12f every 150 um, LVT), with its 5% derate
      - 390 ps/mm
-   * - fan-out of a broadcast bus to the eight slices
+   * - fan-out of a bus to its slices
      - 30 ps
    * - skew between a strip register and the slice's mean arrival, the
        first and third shares under Clock plan
@@ -643,6 +649,13 @@ layer capacitance, with the wire's own RC added (366 ps/mm).
      - 201 + 20 + 20 = 241
      - 280
      - 634
+
+The quad bus and load bus rows are worked out as if one strip register
+drove all eight slices. Each of these buses leaves from a copy below each
+column, whose worst route is the 166 um up to the far slice above it plus
+at most a column's width, so the two rows hold with room to spare. They
+are kept as they are, because the slice's input constraints come from
+them.
 
 The slice registers every port at its boundary: the quad bus goes into
 the input queue's entries, the load and flush requests into their
