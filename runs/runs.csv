@@ -35,3 +35,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 034,depth_unit,sign-off,-79.3,-1659.4,-16.2,0,19,8623.4,58729,"ECO swaps on run 034 (7810 faster, 124 slower); SIGNOFF FAIL (22 passed; failed routing, drc, lvs on one spot at slice_2 (19 router markers, 3 shorts), clocks (port skew 59.1 ps, one clock pin 125 ps at TT), ir only on its stale row (VDD 1.29%); open slack and electrical (290 slew pins SS, limit 150 ps at slice pins)); flat setup -58.3 ps, flat hold -24.9 ps, skew -132.8 ps"
 035,both,sign-off,-121.5,-1243.0,-10.3,0,0,7539.7,51559,"make signoff in a fresh clone of 41b2726: slice SIGNOFF PASS (28 passed), top SIGNOFF OPEN (27 passed; open ir, slack, electrical); routed top identical to run 030, sign-off netlist to run 033; own checks as run 033 (skew and flat timing fail)"
 036,depth_unit,synthesis,,,,,,,35154,"cd220d3: a registered copy of the gclk reset for each slice and strip unit (12 flops kept by keep; 1 without it); flops 9057 to 9069, cells 35286 to 35154; bench, mutants (30/30, 20/20), coverage and four-state pass; not placed"
+037,depth_unit,synthesis,,,,,,,37622,"085ff03: a register copy of the quad bus (148 bits) and the load bus (264 bits) for each column of slices (kept by keep); flops 9069 to 10305, cells 35154 to 37622; bench, mutants (30/30, 20/20), coverage and four-state pass; not placed"
