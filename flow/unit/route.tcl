@@ -11,6 +11,10 @@ set ::clock_tree_built 1
 read_unit_sdc
 set_propagated_clock [all_clocks]
 set_platform_rc $min_routing_layer $max_routing_layer
+# The clock wires as the tree stage estimated them. With the platform's
+# 51 ohm/um the repair on estimates saw hold at -66.3 ps where the tree
+# stage had left -11.7 ps (run 034 reproduced).
+set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 set reports $build/reports
 file mkdir $reports
@@ -43,12 +47,16 @@ report_slack "Slew repair on estimates on M2"
 # VTSwapSpeedMove::isSwappable, and before that in setupMoveSequence with or
 # without cloning and pin swaps), so swaps and the size-down, clone and split
 # moves are left out.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer" \
-  -skip_vt_swap -skip_crit_vt_swap
-unset_dont_use $hold_cells
-set_opt_config -disable_buffer_pruning true
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-set_dont_use $dont_use
+proc repair_setup_and_hold {} {
+  global setup_margin hold_margin hold_cells dont_use
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer" \
+    -skip_vt_swap -skip_crit_vt_swap
+  unset_dont_use $hold_cells
+  set_opt_config -disable_buffer_pruning true
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use $dont_use
+}
+repair_setup_and_hold
 report_slack "Hold repair on estimates on M2"
 detailed_placement
 check_placement -verbose
@@ -62,12 +70,7 @@ report_slack "Legalized on estimates on M2"
 # took the worst slack from -14.8 ps to -139.0 ps at SS (run 034).
 # Setup repair runs with buffer pruning, as in the tree stage.
 set_opt_config -disable_buffer_pruning false
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer" \
-  -skip_vt_swap -skip_crit_vt_swap
-unset_dont_use $hold_cells
-set_opt_config -disable_buffer_pruning true
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-set_dont_use $dont_use
+repair_setup_and_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -87,24 +90,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 puts "Global route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
 # Clock arrivals on the routed wires
-proc clock_arrival {name} {
-  set vertex [lindex [[sta::find_pin $name] vertices] 0]
-  return [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "depth_slice"} {
-    puts [format "Global route clock: %s/gclk %.1f ps" [$inst getName] [clock_arrival [$inst getName]/gclk]]
-  }
-}
-set arrivals {}
-foreach pin [all_registers -clock_pins -clock gclk] {
-  if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend arrivals [clock_arrival [get_full_name $pin]]
-  }
-}
-set arrivals [lsort -real $arrivals]
-puts [format "Global route clock: strip registers %.1f to %.1f ps, mean %.1f ps" \
-  [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+source flow/unit/clock_report.tcl
+report_clock_arrivals "Global route" $reports/5_1_clock_arrivals.txt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $reports/5_1_setup_clock.rpt
 report_design_area
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_1_setup.rpt
