@@ -316,11 +316,18 @@ foreach pin [all_registers -clock_pins -clock gclk] {
   }
 }
 
+# A slice's leaf counts its registers' arrival, that is its pin's plus the
+# insertion delay of its timing view
+set branch_offsets [dict create]
 proc branch_arrivals {} {
-  global branches
+  global branches branch_offsets
   set arrivals [dict create]
   dict for {input names} $branches {
-    dict set arrivals $input [mean_arrival $names]
+    set offset 0.0
+    if {[dict exists $branch_offsets $input]} {
+      set offset [dict get $branch_offsets $input]
+    }
+    dict set arrivals $input [expr {[mean_arrival $names] + $offset}]
   }
   return $arrivals
 }
@@ -491,6 +498,97 @@ if {abs($gap) > $branch_tolerance} {
   puts [format "Clock balance: strip branches moved, slice registers %.1f ps after the strip's" $gap]
 }
 
+# Clock nets
+# Every net from the clock ports through buffers and clock gates to the
+# registers, the slices and the mapping cache
+proc clock_network {} {
+  global block
+  set nets {}
+  set queue [lmap port {gclk fclk rclk} {[$block findBTerm $port] getNet}]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || $net in $nets} continue
+    lappend nets $net
+    foreach load [input_loads $net] {
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$load getMTerm] getName]
+      if {([string match BUF* $master] && $pin eq "A") || ([string match ICG* $master] && $pin eq "CLK")} {
+        lappend queue [[pin_on $inst OUTPUT] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+create_ndr -name clock_double -spacing *2 -width *2
+proc assign_clock_rule {} {
+  global block
+  set rule [$block findNonDefaultRule clock_double]
+  if {$rule eq "NULL"} {
+    error "no non-default rule clock_double"
+  }
+  foreach net [clock_network] {
+    $net setSigType CLOCK
+    $net setNonDefaultRule $rule
+  }
+}
+
+proc report_balance {stage} {
+  global strip_registers slice_clock_names insertion reports
+  set arrivals [lsort -real [lmap name $strip_registers {clock_arrival $name}]]
+  set slices [lmap name $slice_clock_names {expr {[clock_arrival $name] + $insertion}}]
+  puts [format "%s: strip registers %.1f to %.1f ps, mean %.1f ps; slice registers %.1f to %.1f ps" $stage \
+    [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $strip_registers] \
+    [tcl::mathfunc::min {*}$slices] [tcl::mathfunc::max {*}$slices]]
+}
+
+# Balance on the routed clock
+# At the global route of run 034 the slices' clock pins came 66 to 125 ps
+# after their placement estimate, and the strip's registers spread over
+# 109 ps where the estimate gave 41 ps: the clock nets took detours round
+# the slices and through the strip's buses. So the clock nets take double
+# width and spacing, and a global route of the top measures each branch of
+# the strip and each slice's leaf. The branches' delay chains are then set
+# again on placement estimates, each corrected by what the route measured,
+# to the latest of those that have no chain. Incremental routing of the
+# changed nets left overflow (GRT-0116) and inconsistent parasitics
+# (EST-0104) here, so the route stage measures the result.
+assign_clock_rule
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+slices_as_core {
+  global_route
+}
+estimate_parasitics -global_routing
+report_balance "Routed clock"
+
+foreach entry $slice_pins {
+  set slice [lindex $entry 0]
+  set input [pin_on [$block findInst [$slice getName]_clock_leaf] INPUT]
+  dict set branches $input [list [get_full_name [sta_pin [$slice findITerm $slice_clock_pin]]]]
+  dict set branch_offsets $input $insertion
+}
+set routed_arrivals [branch_arrivals]
+estimate_parasitics -placement
+dict for {input arrival} [branch_arrivals] {
+  dict set branch_offsets $input [expr {[dict get $routed_arrivals $input] - $arrival + \
+    ([dict exists $branch_offsets $input] ? [dict get $branch_offsets $input] : 0.0)}]
+}
+set unchained [lmap input [dict keys $routed_arrivals] {
+  expr {[dict exists $chains $input] && [llength [dict get $chains $input]] ? [continue] : [dict get $routed_arrivals $input]}
+}]
+set routed_target [tcl::mathfunc::max {*}$unchained]
+puts [format "Routed clock: %d groups and slices, %.1f to %.1f ps, target %.1f ps" [dict size $routed_arrivals] \
+  [tcl::mathfunc::min {*}[dict values $routed_arrivals]] [tcl::mathfunc::max {*}[dict values $routed_arrivals]] $routed_target]
+balance_branches $routed_target
+detailed_placement
+estimate_parasitics -placement
+assign_clock_rule
+set arrivals [branch_arrivals]
+puts [format "Routed clock: groups and slices %.1f to %.1f ps on estimates corrected by the route" \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+
 # Port budgets move to the mean register arrival once the tree is built
 set ::clock_tree_built 1
 read_unit_sdc
@@ -510,6 +608,22 @@ set_dont_use $dont_use
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+set hold_buffers [llength [lmap inst [$block getInsts] {expr {[string match hold* [$inst getName]] ? $inst : [continue]}}]]
+set flops [llength [lmap inst [$block getInsts] {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+puts "Clock tree: $hold_buffers hold buffers for $flops flip-flops"
+
+# Clock cells keep their places from here on, so that the clock is routed
+# as it was balanced
+set fixed 0
+foreach net [clock_network] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    [$driver getInst] setPlacementStatus FIRM
+    incr fixed
+  }
+}
+assign_clock_rule
+puts "Clock tree: $fixed clock cells held in place, [llength [clock_network]] clock nets with the rule clock_double"
 
 # Arrivals at SS, which the flat sign-off of both levels must see balanced
 set strip_arrivals [lsort -real [lmap name $strip_registers {clock_arrival $name}]]

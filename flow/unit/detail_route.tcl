@@ -54,6 +54,8 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build/5_2_route.spef
 }
 report_slack "Detailed route"
+source flow/unit/clock_report.tcl
+report_clock_arrivals "Detailed route" $reports/5_2_clock_arrivals.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_2_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/5_2_hold.rpt
 

@@ -9,9 +9,10 @@ UNIT_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open(
 # that built the layout in the README, since it is part of each stage's stamp.
 UNIT_OPENROAD := openroad -threads 4 -no_init -exit
 # Detailed routing, the longest stage, and the ECO's route take
-# UNIT_DETAIL_THREADS threads: six, so that a sign-off run fits beside them
-UNIT_DETAIL_OPENROAD := openroad -threads 6 -no_init -exit
-export UNIT_DETAIL_THREADS ?= 6
+# UNIT_DETAIL_THREADS threads: ten, which leave room for the slice's views
+# and ECO beside them in make signoff
+UNIT_DETAIL_OPENROAD := openroad -threads 10 -no_init -exit
+export UNIT_DETAIL_THREADS ?= 10
 UNIT_STAGE := flow/common/stage.sh
 UNIT_COMMON := flow/common/platform.tcl flow/unit/settings.tcl flow/unit/views.tcl \
 	flow/unit/depth_unit.sdc flow/unit/depth_unit_scan.sdc
@@ -163,7 +164,7 @@ unit-congestion: unit-place
 # Clock trees, routing and GDS. The slice's GDS comes from its own flow;
 # UNIT_SLICE_GDS=none streams the top with empty slices.
 UNIT_SLICE_GDS ?= build/slice/6_final.gds
-UNIT_BACKEND := $(UNIT_COMMON) flow/unit/backend_settings.tcl
+UNIT_BACKEND := $(UNIT_COMMON) flow/unit/backend_settings.tcl flow/unit/clock_report.tcl
 UNIT_CORNER_VIEWS := $(UNIT_SLICE_LEF) $(foreach corner,SS FF,$(dir $(UNIT_SLICE_LEF))depth_slice_$(corner).lib)
 
 .PHONY: unit-cts unit-route unit-final
