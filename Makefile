@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 4
 
 include flow/slice/slice.mk
 include flow/unit/unit.mk
+include flow/kit/kit.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/targets.mk
