@@ -21,7 +21,9 @@ help:
 	@echo "make unit-place    depth_unit from synthesis to global placement"
 	@echo "make model         Murphi models of the spill protocol and the read-modify-write pipeline"
 	@echo "make signoff       both levels from a clean checkout to GDS, sign-off and the own checks"
-	@echo "make handoff       GDS, abstracts, timing models, netlists, SPEF and SDC of both levels"
+	@echo "make handoff       GDS, abstracts, timing models, netlists, SPEF and SDC of both levels, base and kit ECO"
+	@echo "make kit-update    the late kit update (ban list, extraction rules, layer RC) in build/kit"
+	@echo "make slice-kit-eco the kit update taken by ECO on the slice's routed database (unit-kit-eco: the top's)"
 
 # Continuous integration
 ci:
@@ -88,13 +90,17 @@ unit-views: unit-final
 	    -- $(UNIT_OPENROAD) flow/handoff/unit_timing.tcl || exit 1; \
 	done
 
-# Both levels' views in one folder each, for shader-core integration
-handoff: slice-views unit-views
+# Both levels' views in one folder each, for shader-core integration: the
+# base's and those after the kit-update ECO, with the update's ban list
+handoff: slice-views unit-views slice-kit-eco unit-kit-eco
 	rm -rf build/handoff
 	mkdir -p build/handoff
 	cp -r $(SLICE_VIEWS) build/handoff/depth_slice
 	cp -r $(UNIT_VIEWS) build/handoff/depth_unit
-	ls -l build/handoff/depth_slice build/handoff/depth_unit
+	cp -r $(SLICE_KIT_VIEWS) build/handoff/depth_slice_kit
+	cp -r $(UNIT_KIT_VIEWS) build/handoff/depth_unit_kit
+	cp $(KIT_DIR)/banned_cells.txt build/handoff/
+	ls -l build/handoff build/handoff/*
 
 # Both levels from a clean checkout to GDS, the whole sign-off of each, and
 # the project's own checks on the final views. It runs every step even when

@@ -23,21 +23,35 @@ step() {
 signoff_level() {
   local config=$1
   local out=$2
-  signoff run "$config" --out "$out" -j "${SIGNOFF_CORES:-6}" | tee "$log_dir/$(basename "$config" .toml).verdict"
+  local cores=${3:-${SIGNOFF_CORES:-6}}
+  signoff run "$config" --out "$out" -j "$cores" | tee "$log_dir/$(basename "$config" .toml).verdict"
   grep -qE '^SIGNOFF (PASS|OPEN)' "$log_dir/$(basename "$config" .toml).verdict"
 }
 
 # The top is built on the slice's clock-tree views, so that its detailed
-# route, the longest stage, runs beside the slice's. Its fill, GDS and views
-# wait for the slice's final database and views.
+# route, the longest stage, runs beside the slice's. The slice's sign-off,
+# its kit-update ECO and that ECO's sign-off follow beside the top's route.
+# The top's fill, GDS and views wait for the slice's final database and views.
 step slice-cts make --no-print-directory slice-cts
-step slice-views make --no-print-directory slice-views &
+{
+  step slice-views make --no-print-directory slice-views
+  step slice-signoff signoff_level signoff/depth_slice.toml build/slice/signoff_full
+  step slice-kit-eco make --no-print-directory slice-kit-eco
+  step slice-kit-signoff signoff_level signoff/depth_slice_kit.toml build/slice_kit_signoff 4
+} &
 slice_job=$!
 step unit-route make --no-print-directory UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE= unit-route
 wait $slice_job
-step slice-signoff signoff_level signoff/depth_slice.toml build/slice/signoff_full
 step unit-views make --no-print-directory UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE= unit-views
+
+# The top's kit-update ECO and its sign-off beside the base top's sign-off
+{
+  step unit-kit-eco make --no-print-directory UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE= unit-kit-eco
+  step unit-kit-signoff signoff_level signoff/depth_unit_kit.toml build/unit_kit_signoff 4
+} &
+unit_kit_job=$!
 step unit-signoff signoff_level signoff/depth_unit.toml build/unit/signoff_full
+wait $unit_kit_job
 step handoff make --no-print-directory UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE= handoff
 
 step scan-shift-slice make --no-print-directory scan-shift-slice SCAN_SLICE_NETLIST=build/slice/views/depth_slice.v

@@ -14,6 +14,9 @@ TARGETS_VIEWS ?= final
 TARGETS_LOGS = $(TARGETS_BUILD)/logs/$(firstword $(TARGETS_VIEWS))
 SLICE_SIGNOFF ?= build/slice/signoff_full
 UNIT_SIGNOFF ?= build/unit/signoff_full
+SLICE_KIT_SIGNOFF ?= build/slice_kit_signoff
+UNIT_KIT_SIGNOFF ?= build/unit_kit_signoff
+KIT_BAN_LIST ?= build/kit/banned_cells.txt
 
 ifeq ($(TARGETS_VIEWS),placed)
 TARGETS_SLICE_LAYOUT := build/slice/3_3_place.odb
@@ -104,22 +107,39 @@ target-channels-negative:
 	$(TARGETS_RUN) --negative 'TOP CHANNELS FAIL: [0-9]' "$@ ($(TARGETS_VIEWS))" $(TARGETS_LOGS)/$@.log $(TARGETS_RESULTS) -- \
 	  env UNIT_SLICE_LEF=$(TARGETS_SLICE_LEF) scripts/targets/channels.sh $(TARGETS_BUILD)/negative/lifted_row.odb $(TARGETS_LOGS)/$@.floorplan.log
 
-# SLVT share and banned cells of each level's netlist
+# SLVT share and banned cells of each level's netlist, and on the final
+# views the same of each level's netlist after the kit-update ECO, which may
+# hold no cell of the kit update's ban list
+TARGETS_KIT_CELLS := $(if $(filter final,$(TARGETS_VIEWS)),yes)
 target-cells: $(TARGETS_VIEW_TARGET)
 	@failed=0; \
 	$(TARGETS_RUN) "$@ depth_slice ($(TARGETS_VIEWS))" $(TARGETS_LOGS)/$@_slice.log $(TARGETS_RESULTS) -- \
 	  scripts/targets/cell_shares.sh $(TARGETS_SLICE_NETLIST) depth_slice $(TARGETS_SLICE_CELLS) || failed=1; \
 	$(TARGETS_RUN) "$@ depth_unit ($(TARGETS_VIEWS))" $(TARGETS_LOGS)/$@_unit.log $(TARGETS_RESULTS) -- \
 	  scripts/targets/cell_shares.sh $(TARGETS_UNIT_NETLIST) depth_unit $(TARGETS_UNIT_CELLS) || failed=1; \
+	if [ -n "$(TARGETS_KIT_CELLS)" ]; then \
+	  $(TARGETS_RUN) "$@ depth_slice (kit ECO)" $(TARGETS_LOGS)/$@_slice_kit.log $(TARGETS_RESULTS) -- \
+	    scripts/targets/cell_shares.sh $(SLICE_KIT_SIGNOFF)/layout/final.v depth_slice $(TARGETS_SLICE_CELLS) $(KIT_BAN_LIST) || failed=1; \
+	  $(TARGETS_RUN) "$@ depth_unit (kit ECO)" $(TARGETS_LOGS)/$@_unit_kit.log $(TARGETS_RESULTS) -- \
+	    scripts/targets/cell_shares.sh $(UNIT_KIT_SIGNOFF)/layout/final.v depth_unit $(TARGETS_UNIT_CELLS) $(KIT_BAN_LIST) || failed=1; \
+	fi; \
 	test $$failed -eq 0
 
-# Bad input: the slice netlist with every XOR and XNOR in SLVT
+# Bad inputs: the slice netlist with every XOR and XNOR in SLVT, and on the
+# final views the slice's netlist after the kit ECO with one cell in SLVT XOR
 target-cells-negative: $(TARGETS_VIEW_TARGET)
 	mkdir -p $(TARGETS_BUILD)/negative
 	sed -E 's/\b(XN?OR[0-9A-Za-z]*)_ASAP7_75t_(L|R) /\1_ASAP7_75t_SL /' $(TARGETS_SLICE_NETLIST) > $(TARGETS_BUILD)/negative/slvt_xor.v
 	$(TARGETS_RUN) --negative 'CELL SHARES FAIL depth_slice: CELL COUNT FAIL: banned' "$@ ($(TARGETS_VIEWS))" \
 	  $(TARGETS_LOGS)/$@.log $(TARGETS_RESULTS) -- \
 	  scripts/targets/cell_shares.sh $(TARGETS_BUILD)/negative/slvt_xor.v depth_slice $(TARGETS_SLICE_CELLS)
+	if [ -n "$(TARGETS_KIT_CELLS)" ]; then \
+	  sed -E '0,/\b(XN?OR2x[12])_ASAP7_75t_(L|R) /s//\1_ASAP7_75t_SL /' $(SLICE_KIT_SIGNOFF)/layout/final.v \
+	    > $(TARGETS_BUILD)/negative/one_banned.v && \
+	  $(TARGETS_RUN) --negative 'CELL SHARES FAIL depth_slice: BANNED CELLS FAIL: 1 banned' "$@ (kit ECO)" \
+	    $(TARGETS_LOGS)/$@_kit.log $(TARGETS_RESULTS) -- \
+	    scripts/targets/cell_shares.sh $(TARGETS_BUILD)/negative/one_banned.v depth_slice $(TARGETS_SLICE_CELLS) $(KIT_BAN_LIST); \
+	fi
 
 # One cycle from the slice's registered read data to the macros' write pins, at SS
 target-read-modify-write: $(TARGETS_VIEW_TARGET)
