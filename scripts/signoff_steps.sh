@@ -59,6 +59,7 @@ step scan-shift-unit make --no-print-directory scan-shift-unit SCAN_SLICE_NETLIS
   SCAN_UNIT_DATABASE=build/unit/6_final.odb
 step four-state make --no-print-directory four-state
 step targets make --no-print-directory targets
+step targets-kit make --no-print-directory targets-kit
 
 passed=$(grep -c '^PASS' "$log_dir/summary.txt" || true)
 failed=$(grep -c '^FAIL' "$log_dir/summary.txt" || true)

@@ -17,6 +17,8 @@ UNIT_SIGNOFF ?= build/unit/signoff_full
 SLICE_KIT_SIGNOFF ?= build/slice_kit_signoff
 UNIT_KIT_SIGNOFF ?= build/unit_kit_signoff
 KIT_BAN_LIST ?= build/kit/banned_cells.txt
+SLICE_FINAL_DB ?= build/slice/6_final.odb
+UNIT_FINAL_DB ?= build/unit/6_final.odb
 
 ifeq ($(TARGETS_VIEWS),placed)
 TARGETS_SLICE_LAYOUT := build/slice/3_3_place.odb
@@ -31,8 +33,8 @@ TARGETS_CLOCKS := ideal
 TARGETS_VIEW_TARGET := targets-placed-views
 TARGETS_SLICE_LEF := $(UNIT_SLICE_LEF)
 else
-TARGETS_SLICE_LAYOUT := build/slice/6_final.odb
-TARGETS_UNIT_LAYOUT := build/unit/6_final.odb
+TARGETS_SLICE_LAYOUT := $(SLICE_FINAL_DB)
+TARGETS_UNIT_LAYOUT := $(UNIT_FINAL_DB)
 TARGETS_SLICE_NETLIST := $(SLICE_SIGNOFF)/layout/final.v
 TARGETS_UNIT_NETLIST := $(UNIT_SIGNOFF)/layout/final.v
 TARGETS_SLICE_SPEF_SS := $(SLICE_SIGNOFF)/parasitics/SS.spef
@@ -48,7 +50,7 @@ endif
 TARGETS_SLICE_CELLS := $(shell echo $$(( $$(sed -nE 's/^cells *= *([0-9]+).*/\1/p' signoff/depth_slice.limits.toml) * 3 / 2 )))
 TARGETS_UNIT_CELLS := $(shell echo $$(( $$(sed -nE 's/^cells *= *([0-9]+).*/\1/p' signoff/depth_unit.limits.toml) * 3 / 2 )))
 
-.PHONY: targets targets-negative targets-placed-views \
+.PHONY: targets targets-negative targets-kit targets-placed-views \
 	target-utilization target-utilization-negative target-channels target-channels-negative \
 	target-cells target-cells-negative target-read-modify-write target-read-modify-write-negative \
 	target-skew target-skew-negative target-ir-split target-ir-split-negative \
@@ -65,6 +67,14 @@ targets targets-negative:
 	done; \
 	echo "$@: $$failed failed"; \
 	test $$failed -eq 0
+
+# The same targets on the layouts, views and sign-off runs after the
+# kit-update ECO, in a results folder of their own
+targets-kit:
+	$(MAKE) --no-print-directory targets TARGETS_VIEWS=final TARGETS_BUILD=build/targets_kit \
+	  SLICE_SIGNOFF=$(SLICE_KIT_SIGNOFF) UNIT_SIGNOFF=$(UNIT_KIT_SIGNOFF) \
+	  SLICE_FINAL_DB=build/slice_kit/6_final.odb UNIT_FINAL_DB=build/unit_kit/6_final.odb \
+	  SLICE_FINAL_VIEWS=build/slice_kit/views
 
 # Netlists and placement-estimated parasitics of the placed levels
 targets-placed-views: $(TARGETS_BUILD)/placed/slice.v $(TARGETS_BUILD)/placed/unit.v
