@@ -3,12 +3,16 @@
 include = "signoff/depth_slice.limits.toml"
 design = "designs/depth_slice.json"
 
+# The ECO's build folder; the changed-cell goal's negative test names another
+[vars]
+eco = "slice_kit"
+
 # The ECO changes no function, so the base's synthesized netlist stays the
 # reference of equivalence
 [files]
 synth = "build/slice/1_synth.v"
-odb = "build/slice_kit/6_final.odb"
-gds = "build/slice_kit/6_final.gds"
+odb = "build/$eco/6_final.odb"
+gds = "build/$eco/6_final.gds"
 
 # The kit's corners, each extracted with the updated rules (make kit-update)
 [[corner]]
@@ -29,6 +33,14 @@ rcx = "build/kit/rcx_patterns.rules"
 start = "build/slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the kit update is taken by ECO on the signed-off slice, whose abstract the top is placed and routed on"
+
+# Under 15% of the base's placed cells change: cells added, removed, resized
+# or moved, over the base's placed cells (the final count less those added,
+# plus those removed)
+[[goal]]
+figure = "changed_cells_pct"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / (placed_cells - cells_added + cells_removed)"
+max = 15
 
 [[mode]]
 name = "func"

@@ -34,8 +34,8 @@ if {[info exists ::env(KIT_EXTRACT)]} {
   exit
 }
 
-proc filler {inst} {
-  expr {[[$inst getMaster] getType] eq "CORE_SPACER"}
+proc physical {inst} {
+  expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}}
 }
 
 proc net_pins {net} {
@@ -46,11 +46,11 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Cells other than fill: name, master, place and orientation
+# Placed cells other than fill and taps: name, master, place and orientation
 proc cell_table {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[filler $inst]} continue
+    if {[physical $inst]} continue
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return $cells
@@ -75,7 +75,7 @@ proc read_cell_table {path} {
   return $cells
 }
 
-# Cells added, removed, resized and moved since the base, fill aside
+# Cells added, removed, resized and moved since the base, fill and taps aside
 proc changes {base} {
   set now [cell_table]
   set added 0
@@ -172,7 +172,9 @@ if {[info exists ::env(KIT_ROUND)]} {
 
   set added 0
   set changed_cells [dict create]
+  set moved_cells {}
   foreach inst [$block getInsts] {
+    if {[physical $inst]} continue
     set name [$inst getName]
     if {![dict exists $old_cells $name]} {
       incr added
@@ -180,12 +182,24 @@ if {[info exists ::env(KIT_ROUND)]} {
       continue
     }
     lassign [dict get $old_cells $name] master location orient
+    set moved [expr {$location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
     if {$master ne [[$inst getMaster] getName]} {
       dict set changed_cells $name $inst
-    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      if {$moved} {
+        lappend moved_cells $name
+      }
+    } elseif {$moved} {
       error "round $round moved $name"
     }
   }
+
+  # A resized cell that legalization had to move must stand under [frozen]
+  # except in the level's sign-off configuration, with its reason
+  set handle [open $build/5_4_kit_moved_$round.txt w]
+  foreach name $moved_cells {
+    puts $handle $name
+  }
+  close $handle
 
   # Nets whose pins changed, or that reach a new or resized cell, lose their
   # wires. So do the nets of pins that the router found no access to in an
@@ -218,8 +232,8 @@ if {[info exists ::env(KIT_ROUND)]} {
     }
     incr rerouted $changed
   }
-  puts "Round $round: $added cells added, [expr {[dict size $changed_cells] - $added}] resized or swapped,\
-    $rerouted nets routed again, [dict size $extra] cells' nets freed for pin access"
+  puts "Round $round: $added cells added, [expr {[dict size $changed_cells] - $added}] resized or swapped\
+    ([llength $moved_cells] of them moved), $rerouted nets routed again, [dict size $extra] cells' nets freed for pin access"
   level_incremental_route -end_incremental
 
   if {$rerouted > 0} {

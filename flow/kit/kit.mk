@@ -93,3 +93,18 @@ unit-kit-eco: unit-final slice-kit-eco
 	    flow/kit/settings.tcl flow/slice/view_inputs.tcl flow/unit/depth_unit.sdc \
 	    -- $(UNIT_KIT_ENV) KIT_CORNER=$$corner $(KIT_OPENROAD) flow/kit/timing_views.tcl || exit 1; \
 	done
+
+# The changed-cell goal of the slice's ECO configuration on a bad input: the
+# ECO's final database with every RVT cell swapped to LVT
+SLICE_KIT_NEGATIVE := build/slice_kit_negative
+.PHONY: slice-kit-goal-negative
+slice-kit-goal-negative: slice-kit-eco
+	mkdir -p $(SLICE_KIT_NEGATIVE)
+	SOURCE_DB=$(SLICE_KIT_BUILD)/6_final.odb BAD_DB=$(SLICE_KIT_NEGATIVE)/6_final.odb \
+	  $(KIT_OPENROAD) flow/kit/negative_swaps.tcl
+	signoff run signoff/depth_slice_kit.toml -D eco=slice_kit_negative --only placement,frozen,goals \
+	  --out $(SLICE_KIT_NEGATIVE)/signoff -j 2 -v > $(SLICE_KIT_NEGATIVE)/signoff.log 2>&1 || true
+	grep -E '^(PASS|FAIL|ERROR) +goals|changed_cells_pct' $(SLICE_KIT_NEGATIVE)/signoff.log
+	if grep -qE '^FAIL +goals' $(SLICE_KIT_NEGATIVE)/signoff.log; then \
+	  echo "slice-kit-goal-negative: the goal failed as it must"; \
+	else echo "slice-kit-goal-negative: the goal did not fail on a bad input"; exit 1; fi

@@ -24,11 +24,13 @@ file mkdir $build
 set kit_threads 4
 
 # Repair margins: slew and load in percent, as the base ECOs; setup and hold
-# in ps. The slice keeps 10 ps of hold for the flat timing of both levels.
+# in ps. Setup and hold are repaired only where they fail on the updated
+# extraction: with the base's 10 ps of hold margin, the slice's first run
+# added 30 hold buffers to a layout whose hold already held (+6.7 ps).
 set kit_slew_margin 10
 set kit_cap_margin 10
-set kit_setup_margin 5
-set kit_hold_margin [expr {$level eq "slice" ? 10 : 5}]
+set kit_setup_margin 0
+set kit_hold_margin 0
 
 # The resizer's threshold-voltage swap crashes on the top (see
 # flow/unit/eco.tcl), so there setup is repaired by sizing and buffers alone

@@ -3,7 +3,12 @@
 
 set level $::env(KIT_LEVEL)
 source flow/kit/settings.tcl
-read_level_lefs
+if {$level eq "slice"} {
+  read_platform_libs SS $macro_master
+} else {
+  read_unit_lefs
+  read_unit_libs SS
+}
 read_db $build/6_final.odb
 set views $build/views
 file mkdir $views
