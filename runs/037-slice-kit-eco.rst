@@ -101,8 +101,17 @@ frozen ports, pins, pin order, outline and placement, and
 also moved the wiring of neighbours. The corners check notes that every
 corner takes the project's own rules as given.
 
-The ``record`` check has no row for the new configuration until a run
-with ``--record`` writes one; see the end of this record.
+The ``record`` check has no row for a new configuration until a run with
+``--record`` writes one. That run, on the same layout and at four cores
+into build/slice_kit_signoff_record, took 26 minutes, gave every figure as
+above and wrote 16 rows to runs/signoff.csv::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS depth_slice_kit: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Later runs compare against those rows. The top's configuration reads the
+slice's verdict from build/slice_kit_signoff, which ``make signoff`` writes
+with the rows in place.
 
 Own checks
 ----------

@@ -34,4 +34,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 034,depth_unit,global route,-180.1,-151583.1,-29.2,0,,,,"839148e, 232b793, 22dfe40: slice views at 150 ps input slew with a 150 ps max_transition on each input; mapping cache grid of its own over a pair of M8 straps; second repair pass on legalized places (first try without it: -231.2 ps); figures at global route, views now as strict as flat timing at the slice pins"
 034,depth_unit,sign-off,-79.3,-1659.4,-16.2,0,19,8623.4,58729,"ECO swaps on run 034 (7810 faster, 124 slower); SIGNOFF FAIL (22 passed; failed routing, drc, lvs on one spot at slice_2 (19 router markers, 3 shorts), clocks (port skew 59.1 ps, one clock pin 125 ps at TT), ir only on its stale row (VDD 1.29%); open slack and electrical (290 slew pins SS, limit 150 ps at slice pins)); flat setup -58.3 ps, flat hold -24.9 ps, skew -132.8 ps"
 035,both,sign-off,-121.5,-1243.0,-10.3,0,0,7539.7,51559,"make signoff in a fresh clone of 41b2726: slice SIGNOFF PASS (28 passed), top SIGNOFF OPEN (27 passed; open ir, slack, electrical); routed top identical to run 030, sign-off netlist to run 033; own checks as run 033 (skew and flat timing fail)"
-037,depth_slice,sign-off,18.1,0.0,6.7,0,0,3001.8,25549,"kit-update ECO on the slice rebuilt at 46bc2af (base +39.1 ps; +17.4 ps on the updated extraction); 0 banned instances, 9 slew buffers, 15 nets routed again; every check but record passed (SIGNOFF FAIL: no runs/signoff.csv row for depth_slice_kit yet); changed cells 0.035%"
+037,depth_slice,sign-off,18.1,0.0,6.7,0,0,3001.8,25549,"kit-update ECO on the slice rebuilt at 46bc2af (base +39.1 ps; +17.4 ps on the updated extraction); 0 banned instances, 9 slew buffers, 15 nets routed again; SIGNOFF FAIL with 29 passed (record: no row yet), then with --record SIGNOFF PASS (29 passed); changed cells 0.035%"

@@ -14,6 +14,22 @@ depth_slice,setup_slack_ns,0.039136
 depth_slice,synth_cells,23346
 depth_slice,timed_endpoints,10448
 depth_slice,wire_length_um,269348
+depth_slice_kit,bench_quad_latency_cycles,9
+depth_slice_kit,bench_quads_per_cycle,1
+depth_slice_kit,bench_spill_cycles,752
+depth_slice_kit,cell_area_um2,3001.79
+depth_slice_kit,changed_cells_pct,0.0352388
+depth_slice_kit,core_area_um2,18328.3
+depth_slice_kit,die_area_um2,18925.4
+depth_slice_kit,excepted_endpoints,0
+depth_slice_kit,exceptions,2
+depth_slice_kit,hold_slack_ns,0.006739
+depth_slice_kit,period_ns,0.943
+depth_slice_kit,power_mw,25.625
+depth_slice_kit,setup_slack_ns,0.018072
+depth_slice_kit,synth_cells,23346
+depth_slice_kit,timed_endpoints,10448
+depth_slice_kit,wire_length_um,269415
 depth_unit,bench_quad_latency_cycles,9
 depth_unit,bench_quads_per_cycle,1
 depth_unit,bench_spill_cycles,752
