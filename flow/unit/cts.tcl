@@ -522,7 +522,11 @@ proc clock_network {} {
   return $nets
 }
 
-create_ndr -name clock_double -spacing *2 -width *2
+# Double width and spacing on the clock layers only. With the rule on every
+# layer, the wider wires at the registers' pins on M2 and M3 left 102,396
+# violations after the detailed route's first iteration (run 038, 28,814 in
+# run 034 without the rule), most of them spacing and rectangle-only on M2.
+create_ndr -name clock_double -spacing {M4 *2 M5 *2 M6 *2 M7 *2} -width {M4 *2 M5 *2 M6 *2 M7 *2}
 proc assign_clock_rule {} {
   global block
   set rule [$block findNonDefaultRule clock_double]
