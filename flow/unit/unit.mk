@@ -152,6 +152,13 @@ unit-check-negative: unit-place
 
 # Global route of the placed top, for its congestion, and maps of the nets
 # that it puts on M5 and M7
+# Slew at every slice input on the route stage's global route
+.PHONY: unit-slice-input-slew
+unit-slice-input-slew: unit-route
+	$(UNIT_STAGE) unit-slice-input-slew $(UNIT_BUILD) $(UNIT_BUILD)/reports/5_1_slice_input_slew.txt \
+	  $(UNIT_BUILD)/5_1_grt.odb $(UNIT_CORNER_VIEWS) flow/unit/slice_input_slew.tcl flow/slice/view_inputs.tcl $(UNIT_BACKEND) \
+	  -- $(UNIT_OPENROAD) flow/unit/slice_input_slew.tcl
+
 unit-congestion: unit-place
 	$(UNIT_STAGE) unit-congestion $(UNIT_BUILD) $(UNIT_BUILD)/3_4_route.guide \
 	  $(UNIT_BUILD)/3_3_place.odb flow/unit/congestion.tcl $(UNIT_COMMON) flow/unit/backend_settings.tcl \
