@@ -373,9 +373,35 @@ slices_as_core {
   global_route -end_incremental
 }
 
+# The router can stop with DRT-1231, a pin without an access point, on a net
+# that the repair left alone (run 031: port/access_write_data[13]/SI): a new
+# cell beside it took the access that its old wire used. Such a net loses its
+# wire too, and the route starts again.
 set_thread_count $eco_route_threads
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
-  -drc_report_iter_step 5 -droute_end_iter $eco_route_iterations -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
+      -drc_report_iter_step 5 -droute_end_iter $eco_route_iterations -verbose 1
+  } message]
+  if {!$failed} break
+  if {![string match *DRT-1231* $message] || $attempt >= $eco_route_attempts} {
+    error "ECO route, attempt $attempt: $message"
+  }
+  set freed 0
+  foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
+    set pin [$block findITerm $word]
+    if {$pin eq "NULL"} continue
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+      puts "ECO route: [$net getName] of $word without access, its wire removed"
+    }
+  }
+  if {!$freed} {
+    error "ECO route, attempt $attempt: no pin of a routed net named in: $message"
+  }
+}
 set markers 0
 if {[file exists $reports/5_3_eco_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type} [read [open $reports/5_3_eco_drc.rpt]]]

@@ -18,11 +18,10 @@ set eco_hold_rounds 6
 set eco_hold_guard 8.0
 set eco_setup_guard 40.0
 
-# Buffer repair after the swaps. It is off: on run 030's layout its detailed
-# route of the 809 changed nets stopped in its third iteration (68 minutes at six threads) with DRT-1231
-# (a pin without access point, port/access_write_data[13]/SI, on a net that
-# the repair had not touched).
-set eco_buffer_repair 0
+# Buffer repair after the swaps, with its detailed route tried again this
+# many times after DRT-1231 (flow/unit/eco.tcl)
+set eco_buffer_repair 1
+set eco_route_attempts 3
 
 # Repair after the swaps: margins in percent for slew and load, in ps for
 # setup and hold
