@@ -36,4 +36,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 035,both,sign-off,-121.5,-1243.0,-10.3,0,0,7539.7,51559,"make signoff in a fresh clone of 41b2726: slice SIGNOFF PASS (28 passed), top SIGNOFF OPEN (27 passed; open ir, slack, electrical); routed top identical to run 030, sign-off netlist to run 033; own checks as run 033 (skew and flat timing fail)"
 036,depth_unit,synthesis,,,,,,,35154,"cd220d3: a registered copy of the gclk reset for each slice and strip unit (12 flops kept by keep; 1 without it); flops 9057 to 9069, cells 35286 to 35154; bench, mutants (30/30, 20/20), coverage and four-state pass; not placed"
 037,depth_unit,synthesis,,,,,,,37622,"085ff03: a register copy of the quad bus (148 bits) and the load bus (264 bits) for each column of slices (kept by keep); flops 9069 to 10305, cells 35154 to 37622; bench, mutants (30/30, 20/20), coverage and four-state pass; not placed"
+038,depth_slice,sign-off,39.1,0.0,6.3,0,0,3000.9,25540,"slice rebuilt from an empty build folder at 46bc2af: run 027's layout; SIGNOFF PASS (29 passed) with the die-area goal (18925 of 18926 um2)"
+038,depth_unit,global route,-139.0,-31452.3,-16.3,0,,,54255,"d2a6738 with the reset copies (036), column copies (037), route stage on the tree's clock estimate and a clock rule on every layer balanced on a global route: slice registers 740.3 to 761.2 ps, strip 731.3 to 790.8 ps; 86 slew violations, 38 of 3440 slice inputs over 150 ps; cells after the tree stage"
+038,depth_unit,detailed route,,,,,102396,,,"first attempt stopped after iteration 0 (70 minutes at ten threads): 102396 violations, most on M2 where the wide clock wires reached the registers' pins (run 034: 28814)"
+038,depth_unit,global route,-168.6,-23343.5,-71.6,0,,,,"51b70da, clock rule on M4 to M7 only: strip registers 728.3 to 905.4 ps; the latest are the distributor's column copies behind one shared clock gate, and so are the worst hold endpoints; 111 slew violations"
 039,depth_slice,sign-off,18.1,0.0,6.7,0,0,3001.8,25549,"kit-update ECO on the slice rebuilt at 46bc2af (base +39.1 ps; +17.4 ps on the updated extraction); 0 banned instances, 9 slew buffers, 15 nets routed again; SIGNOFF FAIL with 29 passed (record: no row yet), then with --record SIGNOFF PASS (29 passed); changed cells 0.035%"
