@@ -111,6 +111,74 @@ if {[$cache_pin getNet] ne $gclk_net} {
 }
 $cache_pin disconnect
 
+# Clock gates by column
+# The column copies of the quad and load buses share one enable, so one
+# clock gate served the copies under all four columns, and its tree, laid
+# along the strip, put them up to 164 ps after the strip's mean at global
+# route (run 038). A gate whose registers spread over more than a column
+# gets a clone for each further column, placed among that column's
+# registers, with the same clock, enable and test enable.
+set column_centres [lsort -real -unique [lmap slice $slices {lindex [centre [$slice getBBox]] 0}]]
+proc column_of {x} {
+  global column_centres
+  set best 0
+  for {set index 1} {$index < [llength $column_centres]} {incr index} {
+    if {abs($x - [lindex $column_centres $index]) < abs($x - [lindex $column_centres $best])} {
+      set best $index
+    }
+  }
+  return $best
+}
+set gate_spread 100.0
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set groups [dict create]
+  set xs {}
+  foreach load [input_loads $output] {
+    set x [lindex [centre [[$load getInst] getBBox]] 0]
+    lappend xs $x
+    dict lappend groups [column_of $x] $load
+  }
+  if {[dict size $groups] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < $gate_spread} continue
+  set kept ""
+  dict for {column loads} $groups {
+    if {$kept eq "" || [llength $loads] > [llength [dict get $groups $kept]]} {
+      set kept $column
+    }
+  }
+  dict for {column loads} $groups {
+    if {$column == $kept} continue
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [centre [[$load getInst] getBBox]] load_x load_y
+      set x [expr {$x + $load_x / [llength $loads]}]
+      set y [expr {$y + $load_y / [llength $loads]}]
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_column$column]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [clock_net [$gate getName]_column${column}_gclk]
+    [$clone findITerm GCLK] connect $net
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "Clock gates: $clones clones for registers under further columns"
+if {$clones} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Strip trees of gclk, fclk and rclk
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
