@@ -118,6 +118,8 @@ and scan paths from the flush columns' registers), and the worst setup
 path is again ``spill/flush/stage_column[4][0]`` into the spill engine's
 data FIFO. The next attempt needs a clock gate for each column's copies.
 
-The detailed route of this second attempt started on this global route
-and was still running when this record was written; its figures belong to
-the next record.
+``make unit-slice-input-slew`` on this second global route found 21 of
+the 3,440 slice inputs over 150 ps. Its detailed route had 45,537
+violations after iteration 0 (run 034: 28,814) and was stopped in
+iteration 1, so that run 040, with a clock gate for each column, could
+be routed in its place.

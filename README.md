@@ -55,16 +55,21 @@ named, all on this machine's `signoff` and flow.
   (-132.8 ps skew; flat setup -58.3 ps, hold -24.9 ps).
 - Run 038 rebuilt the top with the changes below. With the clock rule on
   every layer, global route read -139.0 ps of setup at SS (run 034:
-  -180.1 ps), -16.3 ps of hold, 86 slew violations (138), and 38 of the
-  slices' 3,440 inputs over their 150 ps (`make unit-slice-input-slew`);
-  its detailed route left 102,396 violations after the first iteration,
-  mostly on M2 at the registers' pins, and was stopped. With the rule on
-  M4 to M7 only, global route read -168.6 ps, and hold -71.6 ps into the
-  quad distributor's new column copies: the four copies of each bit share
-  one clock gate, whose tree spans the strip (copies up to 905.4 ps,
-  against a strip mean of 741.5 ps). That attempt's detailed route was
-  still running when these figures were written. Each column's copies
-  need a clock gate of their own (runs/038).
+  -180.1 ps), -16.3 ps of hold and 86 slew violations (138); its detailed
+  route left 102,396 violations after the first iteration, mostly on M2
+  at the registers' pins, and was stopped. With the rule on M4 to M7
+  only, global route read -168.6 ps and hold -71.6 ps into the quad
+  distributor's new column copies, whose four copies of each bit shared
+  one clock gate with a tree along the whole strip (up to 905.4 ps
+  against a strip mean of 741.5 ps).
+- Run 040 gives such a gate a clone for each further column (e84d3a7).
+  At global route: setup -133.1 ps at SS, total -20,984.6 ps, hold
+  -20.6 ps, 56 slew violations, 21 of the slices' 3,440 inputs over
+  150 ps (`make unit-slice-input-slew`), the strip's registers at 731.4
+  to 772.8 ps and the slices' at 743.2 to 754.4 ps. The worst setup path
+  now feeds the load bus's four column copies from one FIFO read across
+  the strip (runs/040). Its detailed route was in its first iteration
+  when these figures were written.
 - The top's kit-update ECO (`make unit-kit-eco`) and its sign-off
   configuration are scripted but have not run, since there is no routed
   top of the current flow. `signoff/pending` has no rows for it.
@@ -100,11 +105,13 @@ And in the top's flow:
   the tree stage measures each branch of the strip and each slice's leaf
   on a global route of the top and sets the delay chains again against
   that measure, and the clock cells are held in place from then on
-  (d2a6738, 51b70da). At run 034's global route the slices' clock pins
+  (d2a6738, 51b70da, e84d3a7). At run 034's global route the slices' clock pins
   came 66 to 125 ps after their estimate and the strip's registers
-  spread over 109 ps. At run 038's first global route the slices' registers
-  lay at 740.3 to 761.2 ps and the strip's at 731.3 to 790.8 ps (mean
-  744.5 ps), against 797 to 857 ps and 733.9 to 843.3 ps in run 034.
+  spread over 109 ps. At run 040's global route the slices' registers
+  lay at 743.2 to 754.4 ps and the strip's at 731.4 to 772.8 ps (mean
+  744.4 ps), against 797 to 857 ps and 733.9 to 843.3 ps in run 034.
+  A clock gate whose registers spread over more than one column is
+  cloned for each further column.
   Hold buffers after the tree: 5,545 for 10,305 flops in the first
   attempt and 5,684 in the second (run 029: 5,593 for 9,057).
 - The route stage's two repair passes share one procedure.
@@ -151,8 +158,8 @@ will give.
 | Banned cells after the kit update (FA, HA, SLVT XOR/XNOR) | none | slice none; top not run | runs/039 (`make target-cells`) |
 | Cells changed by the kit ECO | under 15% per level | slice 9 of 25,540 (0.035%); top not run | runs/039 (goal `changed_cells_pct`) |
 | Ports, pins, outline, macros after the kit ECO | unchanged | slice: `frozen` passes; top not run | runs/039 |
-| `gclk` setup and hold, top | 0 ps at every corner | run 034 sign-off: setup -79.3 ps at SS, hold -16.2 ps at FF; run 038 at global route: -139.0 ps and -16.3 ps (first attempt), -168.6 ps and -71.6 ps (second) | runs/034 (4545827), runs/038 (d2a6738, 51b70da) |
-| Slew, top | within the limits, 150 ps at slice inputs | run 034: 290 pins over at SS; run 038 at its first global route: 86 pins, 38 of them slice inputs; second: 111 pins | runs/034, runs/038 |
+| `gclk` setup and hold, top | 0 ps at every corner | run 034 sign-off: setup -79.3 ps at SS, hold -16.2 ps at FF; run 040 at global route: -133.1 ps and -20.6 ps | runs/034 (4545827), runs/040 (e84d3a7) |
+| Slew, top | within the limits, 150 ps at slice inputs | run 034: 290 pins over at SS; run 040 at global route: 56 pins, 21 of them slice inputs | runs/034, runs/040 |
 | Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | run 034: port skew 59.1 ps against 47.15 ps, one clock pin 125 ps at TT | runs/034 |
 | Top DRC, routing, LVS | the kit's rules; no router marker; match | run 034: 19 router markers, 3 shorts, 2 M4.S.2 markers at slice_2's south-west corner | runs/034 |
 | Top IR drop | 2.0% from the feed points on M9 | VDD 1.29%, VSS within the limit | runs/034 |
@@ -177,9 +184,9 @@ Also open or noted:
   route's parasitics (run 032) stopped with GRT-0228 or did not end.
 - The tree stage's measure on a global route is taken before the route
   stage's repair, which adds and moves buffers, so the route stage's own
-  global route differs from it (run 038: slice registers 740.3 to
-  761.2 ps, where the tree stage aimed at 721 to 732 ps on its corrected
-  estimates).
+  global route differs from it (run 040: slice registers 743.2 to
+  754.4 ps and strip registers up to 772.8 ps, where the tree stage aimed
+  at 723.9 to 739.6 ps on its corrected estimates).
 - Flat timing's hold figure on run 034 was 8.7 ps worse than sign-off's
   on the views; the cause has not been looked into.
 - run 034's routing hotspot at slice_2's south-west corner (19 router
