@@ -43,7 +43,7 @@ named, all on this machine's `signoff` and flow.
   slew buffers (15 nets routed again, 0.035% of its cells) left it at
   +18.1 ps, hold +6.7 ps, with ports, pins, outline and placement frozen.
 - The bench, mutants and coverage pass on the current RTL at both levels
-  (CI dry run of d2a6738: 9 passed, 0 failed), and so does the four-state
+  (CI dry run of e84d3a7: 9 passed, 0 failed), and so does the four-state
   check (runs/037).
 
 **Open**
