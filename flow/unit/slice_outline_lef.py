@@ -8,16 +8,17 @@ import subprocess
 import tempfile
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--rtl", default="rtl/slice/depth_slice.sv")
 parser.add_argument("--width", type=float, default=160.0)
 parser.add_argument("--height", type=float, default=116.0)
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
-# Port list from the RTL
+# Port list from the RTL, read with the package, every source of the design
+# and the SRAM models
+sources = json.load(open("design.json"))["files"] + ["models/fakeram7_64x256.sv", "models/fakeram7_64x28.sv"]
 with tempfile.NamedTemporaryFile(suffix=".json") as netlist:
     subprocess.run(["yosys", "-q", "-p",
-                    f"read_slang {arguments.rtl} --top depth_slice; write_json {netlist.name}"],
+                    f"read_slang {' '.join(sources)} --top depth_slice; write_json {netlist.name}"],
                    check=True)
     ports = json.load(open(netlist.name))["modules"]["depth_slice"]["ports"]
 
