@@ -100,6 +100,13 @@ module spill_load (
   logic         last_word;
   logic         finished;
 
+  logic [7:0]        stage_valid;
+  logic              stage_write;
+  logic              stage_last;
+  logic [1:0]        stage_slot;
+  logic [5:0]        stage_address;
+  logic [255:0]      stage_data;
+
   logic [7:0]        bus_valid;
   logic [3:0][1:0]   bus_slot;
   logic [3:0][5:0]   bus_address;
@@ -232,33 +239,60 @@ module spill_load (
                                        || (state == LOAD_READ && !requested));
   assign descriptor_address = {number, tile[1:0], 9'd0};
 
+  // Central load stage beside the beat crossing. The crossing's read
+  // pointer fans out to all 256 bits of its read multiplexer, and the column
+  // copies lie across the whole strip, so the stage gives each of the two
+  // its own cycle.
+  always_ff @(posedge gclk) begin
+    if (gclk_reset) begin
+      stage_valid <= 8'd0;
+      stage_write <= 1'b0;
+      stage_last <= 1'b0;
+    end else begin
+      if (fill_word) begin
+        stage_valid <= 8'hFF;
+      end else if (read_beat) begin
+        stage_valid <= 8'd1 << count[8:6];
+      end else begin
+        stage_valid <= 8'd0;
+      end
+      stage_write <= fill_word || read_beat;
+      stage_last <= (fill_word || read_beat) && last_word;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (fill_word || read_beat) begin
+      stage_slot <= slot;
+      stage_address <= count[5:0];
+    end
+    if (fill_word) begin
+      stage_data <= {8{clear_stencil, clear_depth}};
+    end else if (read_beat) begin
+      stage_data <= beat_data;
+    end
+  end
+
   // load bus
   always_ff @(posedge gclk) begin
     if (gclk_reset) begin
       bus_valid <= 8'd0;
-    end else if (fill_word) begin
-      bus_valid <= 8'hFF;
-    end else if (read_beat) begin
-      bus_valid <= 8'd1 << count[8:6];
     end else begin
-      bus_valid <= 8'd0;
+      bus_valid <= stage_valid;
     end
   end
 
   // Slot, address and data are registered once for each column of slices
   // (slice k and slice k+4 read copy k), so each copy can sit below its own
-  // column. The copies are equal, and Yosys would merge them into one
-  // register, so every copy's process is kept.
+  // column and the word crosses the strip in a cycle of its own. The copies
+  // are equal, and Yosys would merge them into one register, so every
+  // copy's process is kept.
   for (genvar column = 0; column < 4; column++) begin : columns
     (* keep *) always_ff @(posedge gclk) begin
-      if (fill_word || read_beat) begin
-        bus_slot[column] <= slot;
-        bus_address[column] <= count[5:0];
-      end
-      if (fill_word) begin
-        bus_data[column] <= {8{clear_stencil, clear_depth}};
-      end else if (read_beat) begin
-        bus_data[column] <= beat_data;
+      if (stage_write) begin
+        bus_slot[column] <= stage_slot;
+        bus_address[column] <= stage_address;
+        bus_data[column] <= stage_data;
       end
     end
   end
@@ -269,7 +303,7 @@ module spill_load (
     if (gclk_reset) begin
       finished <= 1'b0;
     end else begin
-      finished <= (fill_word || read_beat) && last_word;
+      finished <= stage_last;
     end
   end
 
@@ -281,7 +315,8 @@ module spill_load (
   assign load_data = bus_data;
 
   // slot table
-  assign busy = state != LOAD_IDLE || finished;
+  // The last word is still in the stage when the state returns to idle.
+  assign busy = state != LOAD_IDLE || stage_last || finished;
   assign retire_hold = (state == LOAD_TRANSLATE && named && tile == render_tile)
                        || (entry_take && entry_named && entry_tile == render_tile);
   assign query_tile = tile;
@@ -300,6 +335,10 @@ module spill_load (
   assign translate_page = tile[10:2];
 
   assign old_translation = old;
+
+  // The error flag and the load event come from the beat's read, two cycles
+  // before its word is on the bus. The register block only counts and flags
+  // them.
   assign read_error = read_beat && beat_response != 2'b00;
   assign load_event = read_beat && last_word;
 
