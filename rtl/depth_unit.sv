@@ -140,6 +140,8 @@ module depth_unit (
   logic [1:0]        flush_slot;
   logic [5:0]        flush_address;
   logic              flush_far_row;
+  logic              flush_column_load;
+  logic [3:0]        flush_column_choice;
   logic [7:0][255:0] slice_flush_data;
   logic [3:0][255:0] flush_column_data;
 
@@ -502,10 +504,12 @@ module depth_unit (
     .result_tag          (result_tag)
   );
 
-  // Flush columns, one multiplexer and register below each column
+  // Flush columns, one multiplexer, register and choice below each column
   flush_column_select flush_select_0 (
     .gclk        (gclk),
     .far_row     (flush_far_row),
+    .choice_load (flush_column_load),
+    .choice      (flush_column_choice[0]),
     .near_data   (slice_flush_data[0]),
     .far_data    (slice_flush_data[4]),
     .column_data (flush_column_data[0])
@@ -514,6 +518,8 @@ module depth_unit (
   flush_column_select flush_select_1 (
     .gclk        (gclk),
     .far_row     (flush_far_row),
+    .choice_load (flush_column_load),
+    .choice      (flush_column_choice[1]),
     .near_data   (slice_flush_data[1]),
     .far_data    (slice_flush_data[5]),
     .column_data (flush_column_data[1])
@@ -522,6 +528,8 @@ module depth_unit (
   flush_column_select flush_select_2 (
     .gclk        (gclk),
     .far_row     (flush_far_row),
+    .choice_load (flush_column_load),
+    .choice      (flush_column_choice[2]),
     .near_data   (slice_flush_data[2]),
     .far_data    (slice_flush_data[6]),
     .column_data (flush_column_data[2])
@@ -530,6 +538,8 @@ module depth_unit (
   flush_column_select flush_select_3 (
     .gclk        (gclk),
     .far_row     (flush_far_row),
+    .choice_load (flush_column_load),
+    .choice      (flush_column_choice[3]),
     .near_data   (slice_flush_data[3]),
     .far_data    (slice_flush_data[7]),
     .column_data (flush_column_data[3])
@@ -559,6 +569,8 @@ module depth_unit (
     .flush_slot             (flush_slot),
     .flush_address          (flush_address),
     .flush_far_row          (flush_far_row),
+    .flush_column_load      (flush_column_load),
+    .flush_column_choice    (flush_column_choice),
     .flush_column_data      (flush_column_data),
     .clear_depth            (clear_depth),
     .clear_stencil          (clear_stencil),

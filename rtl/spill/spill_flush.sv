@@ -48,6 +48,8 @@ module spill_flush #(
   output logic [1:0]                 flush_slot,
   output logic [5:0]                 flush_address,
   output logic                       flush_far_row,
+  output logic                       flush_column_load,
+  output logic [3:0]                 flush_column_choice,
   input  logic [1023:0]              flush_column_data,
 
   // write crossings
@@ -97,7 +99,7 @@ module spill_flush #(
   logic [2:0]  read_slice;
   logic [4:1]  stage_valid;
   logic [2:0]  stage_slice [2:1];
-  logic [1:0]  stage_column [4:3];
+  logic [1:0]  stage_column;
   logic        crossing_full;
   logic        held;
 
@@ -244,10 +246,7 @@ module spill_flush #(
       stage_slice[2] <= stage_slice[1];
     end
     if (stage_valid[2]) begin
-      stage_column[3] <= stage_slice[2][1:0];
-    end
-    if (stage_valid[3]) begin
-      stage_column[4] <= stage_column[3];
+      stage_column <= stage_slice[2][1:0];
     end
   end
 
@@ -266,7 +265,14 @@ module spill_flush #(
   // word, so the word is taken here four cycles after flush_valid and no path
   // goes out to the columns and back in one cycle.
   assign flush_far_row = stage_slice[2][2];
-  assign data_word = flush_column_data[256*stage_column[4] +: 256];
+
+  // Each column registers whether it is chosen, with stage 3's valid as its
+  // enable, and sends zeros unless it is. The word is then the OR of the
+  // four columns, so no select fans out from here to all 1,024 column bits.
+  assign flush_column_load = stage_valid[3];
+  assign flush_column_choice = 4'd1 << stage_column;
+  assign data_word = flush_column_data[255:0] | flush_column_data[511:256]
+                     | flush_column_data[767:512] | flush_column_data[1023:768];
 
   // The column registers lengthen the round trip of a W entry, through the
   // reads and both pointer synchronizers, beyond what the crossing's entries
