@@ -96,3 +96,47 @@ four-state-negative:
 	  echo "four-state-negative: the run passed a control flop without reset"; exit 1; fi
 	grep -q '^FAIL four-state' $(CHECKS_BUILD)/four_state_negative/four_state.log
 	@echo "four-state-negative: the run failed as it must"
+
+# The flush word from the columns' own choice flops against the column
+# multiplexer of commit 84ae9a4, proved by k-induction in SBY on the two
+# versions of spill_flush and flush_column_select. It needs the repository's
+# history for the old modules.
+FLUSH_PROOF_BASE := 84ae9a4
+FLUSH_PROOF_DIR ?= $(CHECKS_BUILD)/flush_select_proof
+FLUSH_PROOF_COLUMN ?= rtl/flush_column_select.sv
+.PHONY: flush-select-proof flush-select-proof-negative
+
+flush-select-proof:
+	rm -rf $(FLUSH_PROOF_DIR)
+	mkdir -p $(FLUSH_PROOF_DIR)/rtl
+	git show $(FLUSH_PROOF_BASE):rtl/spill/spill_flush.sv | sed 's/^module spill_flush /module spill_flush_before /' \
+	  > $(FLUSH_PROOF_DIR)/rtl/spill_flush_before.sv
+	git show $(FLUSH_PROOF_BASE):rtl/flush_column_select.sv \
+	  | sed 's/^module flush_column_select /module flush_column_select_before /' \
+	  > $(FLUSH_PROOF_DIR)/rtl/flush_column_select_before.sv
+	grep -q '^module spill_flush_before ' $(FLUSH_PROOF_DIR)/rtl/spill_flush_before.sv \
+	  && grep -q '^module flush_column_select_before ' $(FLUSH_PROOF_DIR)/rtl/flush_column_select_before.sv \
+	  || { echo "FAIL flush-select-proof: no modules of $(FLUSH_PROOF_BASE)"; exit 1; }
+	cp rtl/spill/spill_flush.sv $(FLUSH_PROOF_DIR)/rtl/
+	cp $(FLUSH_PROOF_COLUMN) $(FLUSH_PROOF_DIR)/rtl/flush_column_select.sv
+	cp scripts/flush_select_proof/flush_select_equivalence.sv scripts/flush_select_proof/flush_select_equivalence.sby \
+	  $(FLUSH_PROOF_DIR)/
+	(cd $(FLUSH_PROOF_DIR) && timeout 1200 sby -f flush_select_equivalence.sby > sby.log 2>&1); \
+	  grep -E 'summary|DONE' $(FLUSH_PROOF_DIR)/sby.log
+	grep -q 'flush_select_equivalence_prove\] DONE (PASS' $(FLUSH_PROOF_DIR)/sby.log \
+	  && grep -q 'flush_select_equivalence_cover\] DONE (PASS' $(FLUSH_PROOF_DIR)/sby.log \
+	  || { echo "FAIL flush-select-proof (see $(FLUSH_PROOF_DIR)/sby.log)"; exit 1; }
+	@echo "PASS flush-select-proof"
+
+# The proof must fail on a column whose choice flop loads in every cycle
+FLUSH_PROOF_BAD := $(CHECKS_BUILD)/flush_select_proof_negative_rtl/flush_column_select.sv
+flush-select-proof-negative:
+	mkdir -p $(dir $(FLUSH_PROOF_BAD))
+	sed "s/if (choice_load) begin/if (1'b1) begin/" rtl/flush_column_select.sv > $(FLUSH_PROOF_BAD)
+	! cmp -s rtl/flush_column_select.sv $(FLUSH_PROOF_BAD) \
+	  || { echo "flush-select-proof-negative: the fault was not put in"; exit 1; }
+	if $(MAKE) --no-print-directory flush-select-proof FLUSH_PROOF_DIR=$(CHECKS_BUILD)/flush_select_proof_negative \
+	  FLUSH_PROOF_COLUMN=$(FLUSH_PROOF_BAD); then \
+	  echo "flush-select-proof-negative: the proof passed a wrong column choice"; exit 1; fi
+	grep -q 'flush_select_equivalence_prove\] DONE (FAIL' $(CHECKS_BUILD)/flush_select_proof_negative/sby.log
+	@echo "flush-select-proof-negative: the proof failed as it must"
