@@ -414,11 +414,14 @@ run's figures, and the README's Status section describes them:
 - top to slice register skew -132.8 ps against 30 ps, and flat timing
   across both levels (setup -58.3 ps, hold -24.9 ps)
 
-Run 034's layout predates two RTL changes at the top, the registered copies
-of the ``gclk`` reset and the register copies of the quad and load buses
-for each column. Both were synthesized (runs 036 and 037), and no run
-record yet covers a layout of them, so the top's measured figures above
-come from the RTL before them.
+Run 034's layout predates four RTL changes at the top: the registered
+copies of the ``gclk`` reset, the register copies of the quad and load
+buses for each column, the load bus's stage beside the beat crossing, and
+the flush columns' own choice flops. The first two were synthesized (runs
+036 and 037) and taken to global route (runs 038 and 040), and the last
+two have not been synthesized yet. No detailed route of any of them has
+finished, so the top's measured figures above come from the RTL before
+them.
 The top's kit ECO has not run, so ``make handoff`` has not yet run to its
 end with the ECO views.
 

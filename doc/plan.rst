@@ -26,9 +26,9 @@ slice's four-entry input queue, so no ready signal has to come back from a
 far slice within the cycle. The bus leaves from four equal registers, one
 for each column of slices (slice k and slice k+4 read copy k), so that
 each copy can sit in the strip below its column and drive only the two
-slices above it. The spill engine's load bus is copied the same way. One
-register driving all eight slices across the die left slice inputs over
-their slew limit.
+slices above it. The spill engine's load bus is copied the same way,
+from a stage beside its beat crossing (see Top). One register driving all
+eight slices across the die left slice inputs over their slew limit.
 
 Each slice returns a pass mask and the quad's tag to the result
 collector. The collector holds four entries per slice, returns a credit
@@ -430,6 +430,19 @@ slices' results with credits (136), and 58 wires of tile control, about
 straps, the strip's own routing and the pin escapes. At 50 um they would
 take 62%.
 
+Two paths along the strip were too long for one cycle, because each
+combined a wide fan-out beside the spill engine with the wire across the
+strip. Global route of the top put them 133 ps and 118 ps short at SS.
+The load word is therefore registered once beside the beat crossing, with
+its slot, address, valids and last-word flag, before the four column
+copies take it. This costs the load one cycle, and the load still counts
+as finished only in the cycle in which its last word is on the bus. On
+the flush side each column also registers whether it is chosen, on the
+same edge as its word, and sends zeros otherwise. The word
+that enters the W crossing is then the OR of the four columns, so the
+column choice never has to reach all 1,024 column bits within the cycle.
+The flush path keeps its latency.
+
 The far row's pins face the channel between the rows. Its buses rise to
 M7 there and run south over the near row, whose abstract stops at M6. A
 far slice needs 725 wires across the 160 um of a near slice, which offers
@@ -704,8 +717,9 @@ Budgets
        ``fclk`` cycles later 53, crossings about 15, in all about 763 of
        the 800
    * - Next tile's load, from the TILE_START that names it
-     - (40 + 512) x 1.25 / 0.943 = 732 cycles, crossings about 15, in all
-       about 747, hidden behind a render of at least 800 cycles
+     - (40 + 512) x 1.25 / 0.943 = 732 cycles, crossings about 15, the
+       load stage in the strip 1, in all about 748, hidden behind a render
+       of at least 800 cycles
    * - Read bursts outstanding
      - a 16-beat burst holds its place for 40 + 16 + about 8 = 64 ``fclk``
        cycles, so four in flight carry one beat per cycle, and the master
