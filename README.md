@@ -43,8 +43,10 @@ named, all on this machine's `signoff` and flow.
   slew buffers (15 nets routed again, 0.035% of its cells) left it at
   +18.1 ps, hold +6.7 ps, with ports, pins, outline and placement frozen.
 - The bench, mutants and coverage pass on the current RTL at both levels
-  (CI dry run of e84d3a7: 9 passed, 0 failed), and so does the four-state
-  check (runs/037).
+  (`signoff run --only lock,design,bench,mutants` and `--only coverage`
+  on c673296), and so does the four-state check (`make four-state` on
+  c673296). The last CI dry run (e84d3a7: 9 passed, 0 failed) predates
+  the two strip changes below.
 
 **Open**
 
@@ -70,6 +72,10 @@ named, all on this machine's `signoff` and flow.
   now feeds the load bus's four column copies from one FIFO read across
   the strip (runs/040). Its detailed route was in its first iteration
   when these figures were written.
+- Run 040's two worst setup paths are taken apart in the RTL since: the load
+  word has a stage of its own beside the beat crossing (1ef4aa7), and
+  each flush column registers whether it is chosen (c673296). Neither
+  change has been synthesized or placed yet.
 - The top's kit-update ECO (`make unit-kit-eco`) and its sign-off
   configuration are scripted but have not run, since there is no routed
   top of the current flow. `signoff/pending` has no rows for it.
@@ -79,7 +85,7 @@ named, all on this machine's `signoff` and flow.
 
 **Changes since run 034**
 
-Two RTL changes after the freeze (commit 7982a9a), each with its reason:
+Four RTL changes after the freeze (commit 7982a9a), each with its reason:
 
 - The synchronized `gclk` reset reaches each slice and each strip unit
   through a registered copy of its own, twelve flops of equal latency with
@@ -94,6 +100,21 @@ Two RTL changes after the freeze (commit 7982a9a), each with its reason:
   route all 138 slice inputs over 150 ps were on these two broadcast
   buses. The top's synthesis grows from 35,286 to 37,622 cells and from
   9,057 to 10,305 flops (runs 036, 037).
+- The load word, read from the beat FIFO or taken from the clear value,
+  is registered once beside the crossing before the four column copies
+  take it (1ef4aa7). At run 040's global route the path from the FIFO's
+  read pointer through its 256-bit read multiplexer to the column copies
+  across the strip was the worst at -133.1 ps. A load now reaches the
+  slices one cycle later and finishes one cycle later. The bench's
+  figures are unchanged.
+- Each flush column registers its own choice bit, on the same edge as the
+  old column select, and sends zeros unless chosen, so the word into the
+  W crossing is the OR of the four columns (c673296). The select had
+  fanned out to all 1,024 column bits along the strip (-118.0 ps at run
+  040's global route). `make flush-select-proof` proves the word equal to
+  the old multiplexer's in every cycle once the select has been loaded.
+  Together the two changes add 276 flops by the RTL's count. The top has
+  not been synthesized with them.
 
 And in the top's flow:
 
@@ -116,7 +137,7 @@ And in the top's flow:
   attempt and 5,684 in the second (run 029: 5,593 for 9,057).
 - The route stage's two repair passes share one procedure.
 
-RTL freeze: the RTL was frozen at commit 7982a9a. Before the two changes
+RTL freeze: the RTL was frozen at commit 7982a9a. Before the four changes
 above, two others came after it: the slice's checks wait for three cycles
 of reset (c257d14), and the slice sequencer's last-pass flags are
 constants (b628bca). The slice's RTL has not changed since.
@@ -142,12 +163,12 @@ will give.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload`, CI dry run of d2a6738 |
-| Flush and next load after a tile's last quad | at most 800 cycles | 752 | bench `+test=workload`, d2a6738 |
-| Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload`, d2a6738 |
-| Bench coverage, lines and branches | 90% | top 98.47% and 97.60%, slice 99.23% and 97.69% | `signoff run --only coverage`, 085ff03 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | runs/037, 085ff03 |
-| No unknown control output after reset (four-state) | none | none in 52,482 samples | `make four-state`, runs/037 |
+| Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload`, c673296 |
+| Flush and next load after a tile's last quad | at most 800 cycles | 752 (the load's end taken at its last AXI read beat) | bench `+test=workload`, c673296 |
+| Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload`, c673296 |
+| Bench coverage, lines and branches | 90% | top 98.49% and 97.62%, slice 99.23% and 97.69% | `signoff run --only coverage`, c673296 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | `signoff run --only mutants`, c673296 |
+| No unknown control output after reset (four-state) | none | none in 52,482 samples | `make four-state`, c673296 |
 | `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | +39.1 ps | run 038 (`signoff run`), 46bc2af |
 | `gclk` hold at FF, slice | 0 ps | +6.3 ps | run 038, 46bc2af |
 | Slew, capacitance, fanout, slice | within the limits | no violation | run 038, 46bc2af |
@@ -227,6 +248,7 @@ floorplan check with its negative test. Other targets:
 | `make handoff` | GDS, abstract, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, base and kit ECO, in `build/handoff/` with the ban list |
 | `make signoff` | both levels from a clean checkout to GDS, the top built on the slice's clock-tree views while the slice routes, both kit ECOs, `signoff run` on all four configurations, and the own checks on the final views |
 | `make scan-shift-slice`, `make scan-shift-unit`, `make four-state`, `make targets` | the project's own checks, each with a `-negative` target that must see it fail |
+| `make flush-select-proof` | the flush word from the columns' choice flops proved equal to the column multiplexer of 84ae9a4 (SBY), with a `-negative` target |
 | `make slice-check` | holds the placed slice to its floorplan and scan targets |
 | `make slice-eco-negative` | each check of the slice's ECO stage on a copy of the stage with one fault |
 | `make unit-eco`, `make unit-eco-negative` | the top's ECO on its routed database, and each check of its swap rounds on a copy of the stage with one fault |
