@@ -314,8 +314,8 @@ module spill_load (
   assign load_address = bus_address;
   assign load_data = bus_data;
 
-  // slot table
-  // The last word is still in the stage when the state returns to idle.
+  // Slot table. Busy lasts until fill_done, so it also covers the cycle in
+  // which the last word sits in the stage while the state is idle again.
   assign busy = state != LOAD_IDLE || stage_last || finished;
   assign retire_hold = (state == LOAD_TRANSLATE && named && tile == render_tile)
                        || (entry_take && entry_named && entry_tile == render_tile);
