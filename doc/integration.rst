@@ -419,9 +419,9 @@ copies of the ``gclk`` reset, the register copies of the quad and load
 buses for each column, the load bus's stage beside the beat crossing, and
 the flush columns' own choice flops. The first two were synthesized (runs
 036 and 037) and taken to global route (runs 038 and 040), and the last
-two have not been synthesized yet. No detailed route of any of them has
-finished, so the top's measured figures above come from the RTL before
-them.
+two have been synthesized but not placed. No detailed route of any of
+them has finished, so the top's measured figures above come from the RTL
+before them.
 The top's kit ECO has not run, so ``make handoff`` has not yet run to its
 end with the ECO views.
 

@@ -74,8 +74,9 @@ named, all on this machine's `signoff` and flow.
   when these figures were written.
 - Run 040's two worst setup paths are taken apart in the RTL since: the load
   word has a stage of its own beside the beat crossing (1ef4aa7), and
-  each flush column registers whether it is chosen (c673296). Neither
-  change has been synthesized or placed yet.
+  each flush column registers whether it is chosen (c673296). The top
+  has been synthesized with them (`make unit-synth` on c673296), not
+  placed.
 - The top's kit-update ECO (`make unit-kit-eco`) and its sign-off
   configuration are scripted but have not run, since there is no routed
   top of the current flow. `signoff/pending` has no rows for it.
@@ -113,8 +114,12 @@ Four RTL changes after the freeze (commit 7982a9a), each with its reason:
   fanned out to all 1,024 column bits along the strip (-118.0 ps at run
   040's global route). `make flush-select-proof` proves the word equal to
   the old multiplexer's in every cycle once the select has been loaded.
-  Together the two changes add 276 flops by the RTL's count. The top has
-  not been synthesized with them.
+  With both changes the top's synthesis (`make unit-synth` on c673296)
+  has 36,589 cells, 10,581 flops and 91 clock gates, against 37,622,
+  10,305 and 90 before (run 037's RTL). `spill_flush` falls from 2,594
+  to 860 cells, each column select grows from 1,082 to 1,114 and
+  `spill_load` from 2,795 to 3,341. SLVT is 22.0% (19.5%) and banned
+  cells 0.55%.
 
 And in the top's flow:
 
@@ -145,16 +150,17 @@ constants (b628bca). The slice's RTL has not changed since.
 | Level | Synthesized cells | Standard-cell area |
 |---|---|---|
 | `depth_slice` | 23,346 (flops 1,925, clock gates 22) | 2,573.7 um2, core 158.976 x 115.290 um at 48.00% |
-| `depth_unit`, own logic | 37,622 (flops 10,305, clock gates 90) | 5,353.3 um2 in Yosys's count, mapping cache included |
+| `depth_unit`, own logic | 36,589 (flops 10,581, clock gates 91), c673296; 37,622 (flops 10,305, clock gates 90) on run 037's RTL | 5,384.0 um2 in Yosys's count, mapping cache included (5,353.3 um2 on run 037's RTL) |
 
 The unit's placed cells: eight slices of 25,540 each in sign-off's count
 (204,320; run 038) and the top's own 54,255 after its clock tree stage
 (run 038's first attempt, 54,802 in its second; taps and fill left
 out), about 258,600 in all against the specification's estimate of
 about 184,000. The slice synthesizes to 23,346 cells against the plan's 21,000, and
-placement, its clock tree and repair add 2,194. The top synthesizes to 37,622 against the plan's 16,000:
+placement, its clock tree and repair add 2,194. The top synthesized to 37,622 against the plan's 16,000
+on run 037's RTL (36,589 now):
 its two 256-bit clock-crossing FIFOs are flip-flops, and the reset and bus
-copies add 1,248 flops. Placement's buffers then take it to 46,082 and the
+copies add 1,248 flops. Placement's buffers then took it to 46,082 and the
 tree stage's clock, delay and hold buffers to 54,255; the route stage's
 repair and the ECO add more, which the final count of the next routed run
 will give.
@@ -188,7 +194,7 @@ will give.
 | Skew between top and slice registers | at most 30 ps at SS | -132.8 ps | runs/034 (`make target-skew`) |
 | Flat timing across both levels | 0 ps | setup -58.3 ps at SS, hold -24.9 ps at FF | runs/034 (`make flat-timing`) |
 | Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,346 synthesized, 25,540 placed | run 038 |
-| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 37,622 synthesized, 46,082 placed, 54,255 after the tree stage (first attempt) | runs/037, run 038 |
+| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 36,589 synthesized; on run 037's RTL 37,622 synthesized, 46,082 placed, 54,255 after the tree stage (first attempt) | `make unit-synth` on c673296; runs/037, run 038 |
 | SLVT share | at most 35% per level | slice 3.3%, top 19.2% (final netlists) | runs/027, 034 (`make target-cells`) |
 | Slice starting utilization | 48% | 48.00% | runs/027, `make target-utilization` |
 | Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/034 (`make target-channels`) |
