@@ -45,8 +45,8 @@ named, all on this machine's `signoff` and flow.
 - The bench, mutants and coverage pass on the current RTL at both levels
   (`signoff run --only lock,design,bench,mutants` and `--only coverage`
   on c673296), and so does the four-state check (`make four-state` on
-  c673296). The last CI dry run (e84d3a7: 9 passed, 0 failed) predates
-  the two strip changes below.
+  c673296). CI dry run of 0a54fbc, which holds the two strip changes
+  below: 9 passed, 0 failed.
 
 **Open**
 
@@ -74,9 +74,13 @@ named, all on this machine's `signoff` and flow.
   when these figures were written.
 - Run 040's two worst setup paths are taken apart in the RTL since: the load
   word has a stage of its own beside the beat crossing (1ef4aa7), and
-  each flush column registers whether it is chosen (c673296). The top
-  has been synthesized with them (`make unit-synth` on c673296), not
-  placed.
+  each flush column registers whether it is chosen (c673296). Run 041
+  built the top with them at 0a54fbc. At global route: setup -89.6 ps at
+  SS, total -3,341.2 ps, hold -49.2 ps, 615 slew violations (detours in
+  the strip, whose rows are 72% used, on nets that the placement estimate
+  saw short), 22 slice inputs over 150 ps, the strip's registers at 753.2
+  to 841.9 ps (runs/041). Its detailed route was running when these
+  figures were written.
 - The top's kit-update ECO (`make unit-kit-eco`) and its sign-off
   configuration are scripted but have not run, since there is no routed
   top of the current flow. `signoff/pending` has no rows for it.
