@@ -75,7 +75,10 @@ inputs and 22 at the reset distributor's scan bypass, whose input net
 commands, then ``report_net``) shows that these nets take detours that the
 placement estimate, on which the route stage repairs, does not see: a
 load copy's input net of three pins within 76 um carries 43.3 fF of
-wire. The placer reports 72% of the strip's rows in use. The strip's
+wire. The global route's congestion report lists 118 spots of horizontal
+overflow, 77 of them between x = 300 and 450 um, at the strip's centre,
+where every column's buses meet; the router cleared them by detours
+(0 overflow at the end). The strip's
 registers also came out 22 to 69 ps later than in run 040, the latest
 being the flush columns' new choice flops and word registers
 (``flush_select_0/column_word``, 841.9 ps). The worst hold paths (-49.2 ps)

@@ -76,9 +76,9 @@ named, all on this machine's `signoff` and flow.
   word has a stage of its own beside the beat crossing (1ef4aa7), and
   each flush column registers whether it is chosen (c673296). Run 041
   built the top with them at 0a54fbc. At global route: setup -89.6 ps at
-  SS, total -3,341.2 ps, hold -49.2 ps, 615 slew violations (detours in
-  the strip, whose rows are 72% used, on nets that the placement estimate
-  saw short), 22 slice inputs over 150 ps, the strip's registers at 753.2
+  SS, total -3,341.2 ps, hold -49.2 ps, 615 slew violations (detours at
+  the strip's centre, where the columns' buses meet and the first route
+  overflowed in 118 spots, on nets that the placement estimate saw short), 22 slice inputs over 150 ps, the strip's registers at 753.2
   to 841.9 ps (runs/041). Its detailed route was running when these
   figures were written.
 - The top's kit-update ECO (`make unit-kit-eco`) and its sign-off
