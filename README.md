@@ -235,8 +235,12 @@ Also open or noted:
 - `fakeram7_64x256` and `fakeram7_64x28` ship no GDS, so their cells stay
   empty in the layouts, and their timing views are typical only, so paths
   through them are estimates.
-- `make unit-outline` fails: `flow/unit/slice_outline_lef.py` does not
-  read `depth_pkg.sv`.
+- The bench does not catch a load that reports itself finished one cycle
+  early, or a busy flag without the load stage's term: with either fault
+  in `spill_load` all 16 bench runs still pass. By reasoning over the RTL,
+  not by a test, both are harmless with the present timing, since a
+  loaded slot's first render read comes at least three cycles after the
+  cycle that its last word needs; no test holds that relation.
 
 `LANES` is 8, as planned.
 
