@@ -85,6 +85,40 @@ being the flush columns' new choice flops and word registers
 are scan paths from ``spill/load/load_data`` into
 ``flush_select_0/column_word``.
 
-Detailed route and what it left are added below when it has run. The
-ECO stage on the routed database repairs slew, load, setup and hold with
-buffers; it has not yet run on this layout.
+Detailed route
+--------------
+
+The detailed route ran at 14 threads (``UNIT_DETAIL_THREADS=14``). It
+does not converge::
+
+    [INFO DRT-0199]   Number of violations = 53116.    (iteration 0, 49 minutes)
+    [INFO DRT-0199]   Number of violations = 10456.    (iteration 1)
+    [INFO DRT-0199]   Number of violations = 8422.     (iteration 2, 59 minutes)
+
+=====================  ===========  ===========  ===========
+violations             iteration 0  iteration 1  iteration 2
+=====================  ===========  ===========  ===========
+rectangle-only, M4     3,205        2,195        2,149
+rectangle-only, M5     2,127        1,242        1,100
+shorts, all layers     12,557       963          625
+all                    53,116       10,456       8,422
+=====================  ===========  ===========  ===========
+
+Run 034, without the clock rule, went from 28,814 to 4,684 and 3,204 in
+the same iterations and ended at 19. Here the rectangle-only markers on
+M4 and M5, the layers where the clock nets carry double width, hardly
+fall and make up 39% of what is left. The kit's technology LEF allows
+only some widths on these layers (LEF58_WIDTHTABLE 0.024, 0.12, 0.216 um
+and up on M4 and M5; 0.032, 0.16 um and up on M6 and M7), and the rule's
+double width (0.048 um on M4 and M5, 0.064 um on M6 and M7) is none of
+them; every routing layer is also rectangle-only. So the clock rule as
+built cannot route clean on this kit, and run 038's first attempt (the
+rule on every layer, 102,396 markers) fits the same cause. The rule at
+the layers' own width with double spacing is legal, but run 042 showed
+that the route stage, which repairs on the tree stage's M5 estimate of
+the clock, then works against a clock about 100 ps later than the one
+that the route gives. That estimate must come from the routed clock
+before the rule's width can be dropped.
+
+The route was left running past this record, so its end and the ECO on
+it are not recorded here.

@@ -79,8 +79,17 @@ named, all on this machine's `signoff` and flow.
   SS, total -3,341.2 ps, hold -49.2 ps, 615 slew violations (detours at
   the strip's centre, where the columns' buses meet and the first route
   overflowed in 118 spots, on nets that the placement estimate saw short), 22 slice inputs over 150 ps, the strip's registers at 753.2
-  to 841.9 ps (runs/041). Its detailed route was running when these
-  figures were written.
+  to 841.9 ps (runs/041). Its detailed route does not converge: 53,116,
+  10,456 and 8,422 violations after its first three iterations, 3,249 of
+  the last rectangle-only markers on M4 and M5. The clock rule's double
+  width (0.048 um there) is not among the widths that the kit's
+  technology LEF allows on these layers (0.024, 0.12 um and up), so the
+  rule as built cannot route clean. The rule at single width with double
+  spacing is legal, but with it the route stage repairs against the tree
+  stage's estimate of the clock, about 100 ps earlier than the routed
+  clock (run 042, which also tried a strip of 80 um: setup -114.4 ps at
+  global route, the same 119 congestion spots). The route stage must take
+  the clock's delays from its routed wires before the width can go.
 - The top's kit-update ECO (`make unit-kit-eco`) and its sign-off
   configuration are scripted but have not run, since there is no routed
   top of the current flow. `signoff/pending` has no rows for it.
