@@ -150,3 +150,17 @@ slice's ECO GDS, and ``signoff/depth_unit_kit.toml``) are untested. The
 full and half adder replacement has run only on the netlist of
 tests/cases/kit_ban, never in a routed database, since neither level holds
 one. No ``make signoff`` ran with the new steps.
+
+Repeated
+--------
+
+``make slice-kit-eco`` ran again at a1acb18 on the same base database
+(the slice's files unchanged since 46bc2af), beside run 041's detailed
+route, and gave the same figures::
+
+    Round 1: 9 cells added, 0 resized or swapped (0 of them moved), 15 nets routed again, 0 cells' nets freed for pin access
+    Round 1 route: 0 DRC markers
+    Checked: worst slack 18.1 ps, total negative slack 0.0 ps, worst hold slack 6.7 ps, 0 slew and 0 load violations
+
+The stage took 71 minutes at four threads, under a lower priority than
+the route beside it. Its sign-off was not run again.
