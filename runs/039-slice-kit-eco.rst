@@ -154,7 +154,7 @@ one. No ``make signoff`` ran with the new steps.
 Repeated
 --------
 
-``make slice-kit-eco`` ran again at a1acb18 on the same base database
+``make slice-kit-eco`` ran again at 0a54fbc on the same base database
 (the slice's files unchanged since 46bc2af), beside run 041's detailed
 route, and gave the same figures::
 
