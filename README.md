@@ -78,7 +78,8 @@ named, all on this machine's `signoff` and flow.
   built the top with them at 0a54fbc. At global route: setup -89.6 ps at
   SS, total -3,341.2 ps, hold -49.2 ps, 615 slew violations (detours at
   the strip's centre, where the columns' buses meet and the first route
-  overflowed in 118 spots, on nets that the placement estimate saw short), 22 slice inputs over 150 ps, the strip's registers at 753.2
+  overflowed in 119 spots, on nets that the placement estimate saw
+  short), 22 slice inputs over 150 ps, the strip's registers at 753.2
   to 841.9 ps (runs/041). Its detailed route does not converge: 53,116,
   10,456 and 8,422 violations after its first three iterations, 3,249 of
   the last rectangle-only markers on M4 and M5. The clock rule's double
