@@ -89,25 +89,26 @@ Detailed route
 --------------
 
 The detailed route ran at 14 threads (``UNIT_DETAIL_THREADS=14``). It
-does not converge::
+leaves the rectangle-only markers::
 
     [INFO DRT-0199]   Number of violations = 53116.    (iteration 0, 49 minutes)
     [INFO DRT-0199]   Number of violations = 10456.    (iteration 1)
     [INFO DRT-0199]   Number of violations = 8422.     (iteration 2, 59 minutes)
+    [INFO DRT-0199]   Number of violations = 2952.     (iteration 3)
 
-=====================  ===========  ===========  ===========
-violations             iteration 0  iteration 1  iteration 2
-=====================  ===========  ===========  ===========
-rectangle-only, M4     3,205        2,195        2,149
-rectangle-only, M5     2,127        1,242        1,100
-shorts, all layers     12,557       963          625
-all                    53,116       10,456       8,422
-=====================  ===========  ===========  ===========
+=====================  ===========  ===========  ===========  ===========
+violations             iteration 0  iteration 1  iteration 2  iteration 3
+=====================  ===========  ===========  ===========  ===========
+rectangle-only, M4     3,205        2,195        2,149        1,435
+rectangle-only, M5     2,127        1,242        1,100        916
+shorts, all layers     12,557       963          625          55
+all                    53,116       10,456       8,422        2,952
+=====================  ===========  ===========  ===========  ===========
 
 Run 034, without the clock rule, went from 28,814 to 4,684 and 3,204 in
 the same iterations and ended at 19. Here the rectangle-only markers on
-M4 and M5, the layers where the clock nets carry double width, hardly
-fall and make up 39% of what is left. The kit's technology LEF allows
+M4 and M5, the layers where the clock nets carry double width, fall
+slowest and make up 80% of what is left after iteration 3. The kit's technology LEF allows
 only some widths on these layers (LEF58_WIDTHTABLE 0.024, 0.12, 0.216 um
 and up on M4 and M5; 0.032, 0.16 um and up on M6 and M7), and the rule's
 double width (0.048 um on M4 and M5, 0.064 um on M6 and M7) is none of

@@ -80,9 +80,9 @@ named, all on this machine's `signoff` and flow.
   the strip's centre, where the columns' buses meet and the first route
   overflowed in 119 spots, on nets that the placement estimate saw
   short), 22 slice inputs over 150 ps, the strip's registers at 753.2
-  to 841.9 ps (runs/041). Its detailed route does not converge: 53,116,
-  10,456 and 8,422 violations after its first three iterations, 3,249 of
-  the last rectangle-only markers on M4 and M5. The clock rule's double
+  to 841.9 ps (runs/041). Its detailed route does not clear the clock rule's markers: 53,116,
+  10,456, 8,422 and 2,952 violations after its first four iterations,
+  2,351 of the last rectangle-only markers on M4 and M5. The clock rule's double
   width (0.048 um there) is not among the widths that the kit's
   technology LEF allows on these layers (0.024, 0.12 um and up), so the
   rule as built cannot route clean. The rule at single width with double
