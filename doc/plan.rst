@@ -380,7 +380,7 @@ Slice
 
 The slice is a rectangle at 48% starting utilization, counted as cell
 area plus macro area over the core area. The synthesized cell area is not
-known yet, and we use the estimate of 2,700 um2 for 21,000 cells. The
+known yet, and the plan uses the estimate of 2,700 um2 for 21,000 cells. The
 four macros take 4 x 33.25 x 46.8 = 6,224 um2, so the core is
 (2,700 + 6,224) / 0.48 = 18,590 um2, for example 160 x 116 um (48.1%).
 

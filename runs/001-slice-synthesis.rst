@@ -1,7 +1,7 @@
 001 slice: first synthesis of the slice RTL
 ===========================================
 
-The slice was synthesized with OpenROAD-flow-scripts and our own Yosys
+The slice was synthesized with OpenROAD-flow-scripts and the project's own Yosys
 script at the slow corner, with every module kept, clock gates on enables
 of eight flops or more, no adder map and DFFHQx4 barred. ABC was offered
 LVT, RVT and SLVT. The cell count failed on the SLVT share::
@@ -13,7 +13,7 @@ LVT, RVT and SLVT. The cell count failed on the SLVT share::
 
 SLVT cells have the same area as the other flavours and are faster, so
 ABC's delay-driven mapping takes them wherever a path is near its target.
-We now map to LVT and RVT only. SLVT stays available to the repairs after
+The flow now maps to LVT and RVT only. SLVT stays available to the repairs after
 placement, whose share the placed netlist's count holds to the same limit.
 The second synthesis, on the same RTL, gave the same structure in the
 other flavours::

@@ -1,7 +1,7 @@
 006 unit: first synthesis of the top
 =====================================
 
-The top was synthesized with OpenROAD-flow-scripts and our own Yosys script
+The top was synthesized with OpenROAD-flow-scripts and the project's own Yosys script
 (``flow/unit/synth.tcl``) at the slow corner, with the eight slices as black
 boxes and the ``fakeram7_64x28`` mapping cache as a macro. Every module is
 kept, clock gates go on enables of eight flops or more (ICG cell, test enable

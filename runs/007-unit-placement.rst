@@ -138,7 +138,7 @@ An obstruction on M6 over the whole block takes M7 away as well, though the
 abstract has no M7 shape. Whether the detailed router loses M7 too was not
 tried. It has to be settled before routing: by an abstract whose M6
 obstruction covers only what the slice uses on M6, or by a setting of the
-global router that we have not found yet. Until then the congestion figure
+global router that has not been found yet. Until then the congestion figure
 says nothing about the strip's height or the channels.
 
 Not checked

@@ -11,7 +11,7 @@ the specification's goal on its die area, passed::
 
 The top was first built again at commit 46bc2af on the slice's clock-tree
 views, and repeated run 034 to global route exactly (-180.1 ps at SS,
-TNS -151,583.1 ps, 138 slew violations). We used that database to find
+TNS -151,583.1 ps, 138 slew violations). That database served to find
 why the clock came out so differently from the tree stage.
 
 Clock at global route

@@ -5,7 +5,7 @@ Run 041's detailed route left 53,116 violations after its first
 iteration, 5,370 of them rectangle-only on M4 and M5, the layers where
 the clock nets carry double width (run 034 had 28,814 without the rule).
 Its global route also put 615 slew violations on nets that detour at
-the strip's centre. We tried both causes at once in a folder of our own,
+the strip's centre. Both causes were tried at once in a folder of its own,
 from run 041's RTL (a1acb18), stopping at global route:
 
 - the strip 80 um high instead of 72 um (the plan allows 60 to 80 um);
