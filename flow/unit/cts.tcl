@@ -590,11 +590,15 @@ proc clock_network {} {
   return $nets
 }
 
-# Double width and spacing on the clock layers only. With the rule on every
-# layer, the wider wires at the registers' pins on M2 and M3 left 102,396
-# violations after the detailed route's first iteration (run 038, 28,814 in
-# run 034 without the rule), most of them spacing and rectangle-only on M2.
-create_ndr -name clock_double -spacing {M4 *2 M5 *2 M6 *2 M7 *2} -width {M4 *2 M5 *2 M6 *2 M7 *2}
+# Double spacing on the clock layers only, at the default width. With the
+# rule on every layer, the wider wires at the registers' pins on M2 and M3 left
+# 102,396 violations after the detailed route's first iteration (run 038,
+# 28,814 in run 034 without the rule), most of them spacing and rectangle-only
+# on M2. Double width is not a legal width on M4 to M7 either: the kit's
+# LEF58_WIDTHTABLE allows 0.024 and 0.12 um on M4 and M5 and 0.032 and 0.16 um
+# on M6 and M7, so 0.048 and 0.064 um wires left 2,351 rectangle-only markers
+# on M4 and M5 after four iterations of run 041's detailed route.
+create_ndr -name clock_double -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 proc assign_clock_rule {} {
   global block
   set rule [$block findNonDefaultRule clock_double]

@@ -37,6 +37,21 @@ proc report_slack {stage} {
 set_wire_rc -signal -layer M2
 estimate_parasitics -placement
 report_slack "Estimates on M2"
+
+# The clock as a global route builds it (flow/unit/routed_clock.tcl): every
+# estimate from here on takes the route's parasitics for the clock nets
+source flow/unit/routed_clock.tcl
+source flow/unit/clock_report.tcl
+set estimates $build/5_1_estimates
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+pin_access
+slices_as_core {
+  global_route
+}
+capture_routed_clock {SS FF} $build/5_1_clock_route
+report_clock_arrivals "Routed clock before repair" $reports/5_1_clock_arrivals_before_repair.txt
+estimate_on_routed_clock $estimates
+report_slack "Estimates on M2 with the routed clock"
 # The margin is 30%: with 10% (run 028) all but 78 pins passed at global
 # route, but 404 pins exceeded the slew limit at SS on the extracted wires,
 # the worst by 76%, nearly all of them inputs of buffers on the flush and
@@ -60,7 +75,7 @@ repair_setup_and_hold
 report_slack "Hold repair on estimates on M2"
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate_on_routed_clock $estimates
 report_slack "Legalized on estimates on M2"
 
 # A second pass on the legalized places. The slew repair puts buffers on the
@@ -73,8 +88,9 @@ set_opt_config -disable_buffer_pruning false
 repair_setup_and_hold
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate_on_routed_clock $estimates
 report_slack "Repaired on estimates on M2"
+file delete {*}[glob -nocomplain $estimates*.spef]
 
 # Global route, with the slices taken as plain obstructions (slices_as_core
 # in backend_settings.tcl). It stops on overflow.
@@ -90,7 +106,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 puts "Global route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
 # Clock arrivals on the routed wires
-source flow/unit/clock_report.tcl
 report_clock_arrivals "Global route" $reports/5_1_clock_arrivals.txt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $reports/5_1_setup_clock.rpt
 report_design_area

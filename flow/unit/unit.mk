@@ -185,7 +185,7 @@ unit-cts: unit-place
 # that a detailed route restarts from the saved global route
 unit-route: unit-cts
 	$(UNIT_STAGE) unit-route $(UNIT_BUILD) $(UNIT_BUILD)/5_1_grt.odb \
-	  $(UNIT_BUILD)/4_cts.odb $(UNIT_CORNER_VIEWS) flow/unit/route.tcl $(UNIT_BACKEND) \
+	  $(UNIT_BUILD)/4_cts.odb $(UNIT_CORNER_VIEWS) flow/unit/route.tcl flow/unit/routed_clock.tcl $(UNIT_BACKEND) \
 	  -- $(UNIT_OPENROAD) flow/unit/route.tcl
 	$(UNIT_STAGE) unit-detail $(UNIT_BUILD) $(UNIT_BUILD)/5_2_route.odb \
 	  $(UNIT_BUILD)/5_1_grt.odb $(UNIT_CORNER_VIEWS) flow/unit/detail_route.tcl $(UNIT_BACKEND) \
