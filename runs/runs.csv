@@ -45,3 +45,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 041,depth_unit,global route,-89.6,-3341.2,-49.2,0,,,58150,"0a54fbc: load stage and flush columns' choice flops; 615 slew violations (strip detours), 22 of 3440 slice inputs over 150 ps; strip registers 753.2 to 841.9 ps; detailed route not finished in this record"
 042,depth_unit,global route,-114.4,-68240.9,-53.9,0,,,57701,"strip 80 um and the clock rule at single width (both dropped): slice clock pins 602.8 to 677.5 ps, strip registers 830.1 to 924.3 ps, 479 slew violations, the same 119 congestion spots"
 041,depth_unit,detailed route,,,,0,2952,,,"0a54fbc at 14 threads: 53116, 10456, 8422, 2952 violations after iterations 0 to 3; 2351 rectangle-only on M4 and M5, where the clock rule's double width is not in the layers' width table; left running, not recorded to its end"
+043,depth_unit,global route,-100.5,-2563.7,-45.2,0,,,59791,"84b5f48: clock rule at the layers' width with double spacing; route stage repairs on the routed clock; func mode in a scratch session (flow SDC: -153.6/-48221.3/-34.0, scan_enable bound); 705 slew violations; slice clock pins 596.3 to 661.8 ps, strip registers 816.7 to 953.9 ps"

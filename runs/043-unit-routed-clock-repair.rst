@@ -1,0 +1,141 @@
+043 unit: the clock rule at legal width, and repair on the routed clock
+======================================================================
+
+Run 041's detailed route could not clear the clock rule's markers, since
+double width is not a legal width on M4 to M7 in this kit (runs/041), and
+run 042 showed that with the rule at single width the routed clock comes
+about 100 ps after the tree stage's M5 estimate, on which the route stage
+repaired. This run changes both (84b5f48), on run 041's RTL and
+placement (0a54fbc; synthesis, floorplan and placement were up to date
+in the build folder and did not run again):
+
+- The clock rule ``clock_double`` keeps double spacing on M4 to M7 and
+  takes the layers' own width (0.024 um on M4 and M5, 0.032 um on M6
+  and M7).
+- The route stage global-routes once before its repair and keeps the
+  clock nets' parasitics from that route (``flow/unit/routed_clock.tcl``).
+  Every later estimate of the signal nets is written as SPEF, the clock
+  nets' sections are replaced by the route's and the whole file is read
+  back, so that setup and hold repair work against the routed clock.
+
+Probes before the run
+---------------------
+
+On run 041's tree-stage database, in scratch sessions:
+
+- A SPEF with only the clock nets, read over the placement estimates,
+  took the clock from the route (slice_0's clock pin 555.8 ps against
+  557.1 ps on the full global route) but left every signal net without
+  wire: the worst setup path read +86.6 ps where the estimates gave
+  -120.3 ps, its enable net of 68.8 fF showing no wire delay. OpenSTA
+  drops the estimates of every net when a SPEF is read. With the whole
+  estimate written out and only the clock sections replaced, the signal
+  paths kept their estimates (-120.3 ps) and the clock pins the route's
+  figures; a hold repair on that and a new estimate after legalization
+  gave the same hold slack (+5.0 ps), so the resizer's own updates of
+  the nets that it changes sit on top of the read file.
+- Two global routes in one session run; the second took the resizer's
+  changes.
+- Restricting the clock nets to M6 and M7 (``set_routing_layers -clock
+  M6-M7``, where the wire resistance is 11.9 and 12.5 ohm/um against
+  19 to 20 on M4 and M5) overflowed: the router was still in its 25th
+  extra iteration after 30 minutes and was stopped. Not pursued.
+
+Cells
+-----
+
+=============================  ======================  ======================
+stage                          run 041                 run 043
+=============================  ======================  ======================
+placed                         45,533                  45,533 (same database)
+after the tree stage           54,548                  54,676
+after the route stage          58,150                  59,791
+hold buffers after the tree    5,685                   5,989
+=============================  ======================  ======================
+
+The counts are the detailed placer's, taps left out. The route stage's
+repair inserted 5,681 buffers for slew, and 16 and 8 hold buffers in its
+two passes.
+
+Tree stage
+----------
+
+The tree stage's own global route put the strip's registers at 788.7 to
+883.5 ps and the slices' at 839.2 to 874.6 ps, where its M5 estimate
+gave the strip 721.7 to 799.9 ps (mean 761.4 ps) and the slices' clock
+pins 492.9 to 528.5 ps.
+
+Route stage
+-----------
+
+Its first global route, before any repair::
+
+    Routed clock before repair clock: slice_0/gclk 674.1 ps
+    ...
+    Routed clock before repair clock: slice_1/gclk 634.3 ps
+    Routed clock before repair clock: strip registers 810.7 to 916.5 ps, mean 873.3 ps
+    Estimates on M2 with the routed clock: worst slack -120.4 ps, total negative slack -53559.2 ps, worst hold slack -58.4 ps
+    Hold repair on estimates on M2: worst slack -20.7 ps, total negative slack -37.5 ps, worst hold slack 1.4 ps
+    Repaired on estimates on M2: worst slack -71.9 ps, total negative slack -175.1 ps, worst hold slack 5.0 ps
+
+At its final global route, at SS, with the flow's constraints::
+
+    Global route: worst slack -153.6 ps, total negative slack -48221.3 ps, worst hold slack -34.0 ps
+    Global route: 705 slew and 0 capacitance violations
+    Global route clock: strip registers 816.7 to 953.9 ps, mean 871.3 ps
+
+The slices' clock pins lay at 596.3 to 661.8 ps. Overflow was 0 after
+the router's extra iterations; its congestion report lists 116 spots.
+
+The flow's constraints bound ``scan_enable`` from its pin (a tenth of
+the period for the tester, flow/unit/depth_unit_scan.sdc), and the gclk
+group's twenty worst paths all start there; sign-off holds the pin
+constant in every mode. The same global route timed in functional mode
+(``SIGNOFF_MODE=func``, a scratch session that routed the saved database
+again) reads::
+
+    func GRT: ws -100.5 tns -2563.7 hold -45.2
+
+=============================  ======================  ======================
+figure, global route at SS     run 041 (flow SDC)      run 043 (func mode)
+=============================  ======================  ======================
+worst setup                    -89.6 ps                -100.5 ps
+total negative slack           -3,341.2 ps             -2,563.7 ps
+worst hold                     -49.2 ps                -45.2 ps
+slew violations                615                     705 (flow SDC)
+slice clock pins (late)        543.3 to 560.6 ps       596.3 to 661.8 ps
+strip registers (late)         753.2 to 841.9 ps       816.7 to 953.9 ps
+=============================  ======================  ======================
+
+The functional setup misses, worst first: the enable of the clock gate
+clone ``distributor/_3434__column1`` from ``distributor/head[152]``
+(-100.5 ps, as in run 041); the ``result_ready`` input into the
+collector's read pointer and credits (-94.0 ps); the collector's count
+into ``result_tag`` (-83.8 ps); the quad bus into ``slice_7`` and
+``slice_4`` (-63.7, -49.7 ps); the beat FIFO's pointer into
+``registers/read_error_flag`` (-40.5 ps); the mapping cache's read into
+``registers/miss_count`` (-35.4 ps). The worst hold paths (-45.2 ps) go
+from ``spill/load/stage_data`` into ``spill/flush``.
+
+What the routed clock did not fix: the clock moves between global
+routes. From the route stage's first route to its last, in the same
+session, with only the repair's buffers placed between them, each gclk
+register's arrival moved by -52.3 to +61.2 ps (standard deviation
+14.7 ps, 7,922 registers), and the strip's spread grew from 105.8 ps to
+137.2 ps. So a repair on any one route's clock leaves hold and skew
+misses on the next; the clock nets would have to keep their routes (or
+carry much less resistance) for the balance to hold.
+
+Detailed route
+--------------
+
+At 14 threads (``UNIT_DETAIL_THREADS=14``)::
+
+    [INFO DRT-0199]   Number of violations = 39391.    (iteration 0, about 62 minutes)
+    [INFO DRT-0199]   Number of violations = 4844.     (iteration 1, about 78 minutes)
+
+After iteration 1 no marker is rectangle-only (run 041: 3,437 on M4 and
+M5); the rest are end-of-line keep-out (1,909), spacing (1,064), shorts
+(593) and cut spacing (236), on M2 (1,762), M3 (1,667) and M4 (997).
+Run 034, without the clock rule, had 28,814 and 4,684 after the same
+iterations and ended at 19.
