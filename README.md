@@ -89,8 +89,18 @@ named, all on this machine's `signoff` and flow.
   spacing is legal, but with it the route stage repairs against the tree
   stage's estimate of the clock, about 100 ps earlier than the routed
   clock (run 042, which also tried a strip of 80 um: setup -114.4 ps at
-  global route, the same 119 congestion spots). The route stage must take
-  the clock's delays from its routed wires before the width can go.
+  global route, the same 119 congestion spots).
+- Run 043 (84b5f48) takes both steps: the clock rule keeps double
+  spacing at the layers' own width, and the route stage repairs on the
+  clock nets' parasitics from a global route of its own
+  (`flow/unit/routed_clock.tcl`). Its global route in functional mode:
+  setup -100.5 ps at SS, total -2,563.7 ps, hold -45.2 ps, 705 slew
+  violations (flow constraints), no overflow. The routed clock still
+  moves between global routes (each register by -52 to +61 ps from the
+  route stage's first route to its last), so the strip's registers
+  spread over 137 ps. Its detailed route has no rectangle-only marker:
+  39,391 and 4,844 violations after its first two iterations (runs/043),
+  where run 034 had 28,814 and 4,684.
 - The top's kit-update ECO (`make unit-kit-eco`) and its sign-off
   configuration are scripted but have not run, since there is no routed
   top of the current flow. `signoff/pending` has no rows for it.
@@ -141,7 +151,8 @@ And in the top's flow:
   during its repair, where the tree stage used M5's 19 ohm/um, so the
   repair saw hold at -66.3 ps where the tree had left -11.7 ps; it now
   uses the tree's estimate (6729f0a).
-- Every clock net takes a rule of double width and spacing on M4 to M7,
+- Every clock net takes a rule of double spacing on M4 to M7 (double
+  width until 84b5f48, which the kit's width table does not allow there),
   the tree stage measures each branch of the strip and each slice's leaf
   on a global route of the top and sets the delay chains again against
   that measure, and the clock cells are held in place from then on
@@ -155,6 +166,10 @@ And in the top's flow:
   Hold buffers after the tree: 5,545 for 10,305 flops in the first
   attempt and 5,684 in the second (run 029: 5,593 for 9,057).
 - The route stage's two repair passes share one procedure.
+- The route stage repairs against the clock nets' parasitics from a
+  global route of its own, with the placement's estimates on every other
+  net (84b5f48). Run 043's first route put the slices' clock pins 118 to
+  153 ps after the tree stage's estimate.
 
 RTL freeze: the RTL was frozen at commit 7982a9a. Before the four changes
 above, two others came after it: the slice's checks wait for three cycles
