@@ -100,7 +100,15 @@ named, all on this machine's `signoff` and flow.
   route stage's first route to its last), so the strip's registers
   spread over 137 ps. Its detailed route has no rectangle-only marker:
   39,391 and 4,844 violations after its first two iterations (runs/043),
-  where run 034 had 28,814 and 4,684.
+  where run 034 had 28,814 and 4,684. Its markers lie at the strip's
+  centre (2,807 of 3,576 after the third iteration between x = 300 and
+  450 um), where the top's logic stands at 70 to 78% of the area while
+  the strip's sides, below y = 48 um, are empty. A lower placement
+  density (0.40, 0.30) did not move the cells sideways and cost 40 to
+  90 ps at placement (run 044, dropped): the crowding comes from where
+  the spill engine's pins and mapping cache stand, which is the next
+  attempt's lever. Run 043's detailed route, ECO and sign-off are not
+  finished in this commit's records.
 - The top's kit-update ECO (`make unit-kit-eco`) and its sign-off
   configuration are scripted but have not run, since there is no routed
   top of the current flow. `signoff/pending` has no rows for it.
