@@ -134,8 +134,63 @@ At 14 threads (``UNIT_DETAIL_THREADS=14``)::
     [INFO DRT-0199]   Number of violations = 39391.    (iteration 0, about 62 minutes)
     [INFO DRT-0199]   Number of violations = 4844.     (iteration 1, about 78 minutes)
 
+    [INFO DRT-0199]   Number of violations = 3576.     (iteration 2, about 55 minutes)
+    [INFO DRT-0199]   Number of violations = 146.      (iteration 3)
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 8.        (iteration 7, the last)
+    Detailed route: 8 DRC markers
+    unit-detail: done in 15732 s
+
 After iteration 1 no marker is rectangle-only (run 041: 3,437 on M4 and
 M5); the rest are end-of-line keep-out (1,909), spacing (1,064), shorts
 (593) and cut spacing (236), on M2 (1,762), M3 (1,667) and M4 (997).
-Run 034, without the clock rule, had 28,814 and 4,684 after the same
-iterations and ended at 19.
+Of the 3,576 after iteration 2, 2,807 lie between x = 300 and 450 um
+and 3,284 between y = 20 and 80 um: the strip's centre (runs/044).
+Run 034, without the clock rule, had 28,814 and 4,684 after the first
+two iterations and ended at 19. The route took 4 hours 22 minutes at
+14 threads, a CI dry run and the placement probes of run 044 beside it
+for part of that time.
+
+On the detailed route's own extraction (OpenRCX, the kit's rules), with
+the flow's constraints::
+
+    Detailed route: worst slack -180.8 ps, total negative slack -221520.8 ps, worst hold slack -23.2 ps
+    Detailed route clock: slice_0/gclk 555.8 ps
+    Detailed route clock: slice_7/gclk 502.7 ps
+    Detailed route clock: strip registers 745.0 to 874.2 ps, mean 791.9 ps
+
+The slices' clock pins lay at 502.7 to 555.8 ps: 50 to 120 ps earlier
+than at global route, and near the tree stage's own estimate. In
+functional mode (a scratch session on the same database and SPEF,
+``SIGNOFF_MODE=func``)::
+
+    func DR: ws -133.1 tns -13346.8 hold -23.2 slew 1480
+
+=============================  ======================  ======================
+figure, SS, functional mode    global route            detailed route
+=============================  ======================  ======================
+worst setup                    -100.5 ps               -133.1 ps
+total negative slack           -2,563.7 ps             -13,346.8 ps
+worst hold (FF)                -45.2 ps                -23.2 ps
+slew violations                705 (flow SDC)          1,480
+slice clock pins (late)        596.3 to 661.8 ps       502.7 to 555.8 ps
+strip registers (late)         816.7 to 953.9 ps       745.0 to 874.2 ps
+router markers                                         8
+=============================  ======================  ======================
+
+Worst setup paths after detailed route: the quad bus into the far row,
+``distributor/slice_coverage[63]`` into ``slice_7`` (-133.1 ps) and
+``spill/load/load_valid[7]`` into ``slice_7`` (-123.1 ps), into
+``slice_4`` (-100.0 ps); ``flush_select_1/chosen`` into the W crossing's
+``spill/data_fifo`` (-94.7 ps). The far row's pins now take their clock
+50 to 120 ps earlier than the global route said, which the route stage's
+repair, done on the global route's clock, did not see. Worst hold paths:
+``registers/write_data`` into ``registers/table_base_low`` (-23.2 ps),
+``spill/load/stage_valid[4]`` into ``load_valid[4]`` (-19.6 ps), the
+``axi_bresp`` inputs (-17.7 ps).
+
+The ECO stage (``make unit-eco``) was started on this database at the end
+of the session and is not recorded here; fill, GDS, views and sign-off
+have not run on it.
