@@ -161,7 +161,7 @@ the flow's constraints::
     Detailed route clock: slice_7/gclk 502.7 ps
     Detailed route clock: strip registers 745.0 to 874.2 ps, mean 791.9 ps
 
-The slices' clock pins lay at 502.7 to 555.8 ps: 50 to 120 ps earlier
+The slices' clock pins lay at 502.7 to 555.8 ps: 88 to 113 ps earlier
 than at global route, and near the tree stage's own estimate. In
 functional mode (a scratch session on the same database and SPEF,
 ``SIGNOFF_MODE=func``)::
@@ -184,8 +184,8 @@ Worst setup paths after detailed route: the quad bus into the far row,
 ``distributor/slice_coverage[63]`` into ``slice_7`` (-133.1 ps) and
 ``spill/load/load_valid[7]`` into ``slice_7`` (-123.1 ps), into
 ``slice_4`` (-100.0 ps); ``flush_select_1/chosen`` into the W crossing's
-``spill/data_fifo`` (-94.7 ps). The far row's pins now take their clock
-50 to 120 ps earlier than the global route said, which the route stage's
+``spill/data_fifo`` (-94.7 ps). The slices' pins now take their clock
+88 to 113 ps earlier than the global route said, which the route stage's
 repair, done on the global route's clock, did not see. Worst hold paths:
 ``registers/write_data`` into ``registers/table_base_low`` (-23.2 ps),
 ``spill/load/stage_valid[4]`` into ``load_valid[4]`` (-19.6 ps), the

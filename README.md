@@ -108,8 +108,16 @@ named, all on this machine's `signoff` and flow.
   density (0.40, 0.30) did not move the cells sideways and cost 40 to
   90 ps at placement (run 044, dropped): the crowding comes from where
   the spill engine's pins and mapping cache stand, which is the next
-  attempt's lever. Run 043's detailed route, ECO and sign-off are not
-  finished in this commit's records.
+  attempt's lever. Run 043's detailed route ended at 8 router markers
+  after its 8 iterations (4 h 22 min at 14 threads). On its extraction,
+  in functional mode at SS: setup -133.1 ps, total -13,346.8 ps, hold
+  -23.2 ps at FF, 1,480 slew violations; the worst paths are the quad and
+  load buses into the far row (`slice_7`, `slice_4`) and the flush
+  column's choice flop into the W crossing. The slices' clock pins came
+  88 to 113 ps earlier than at global route, which the route stage's
+  repair did not see. Its ECO, fill, GDS, views and sign-off have not
+  run; `make unit-eco` was started on it at the end of the session and
+  is not recorded.
 - The top's kit-update ECO (`make unit-kit-eco`) and its sign-off
   configuration are scripted but have not run, since there is no routed
   top of the current flow. `signoff/pending` has no rows for it.
