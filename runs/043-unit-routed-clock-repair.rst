@@ -191,6 +191,22 @@ repair, done on the global route's clock, did not see. Worst hold paths:
 ``spill/load/stage_valid[4]`` into ``load_valid[4]`` (-19.6 ps), the
 ``axi_bresp`` inputs (-17.7 ps).
 
-The ECO stage (``make unit-eco``) was started on this database at the end
-of the session and is not recorded here; fill, GDS, views and sign-off
-have not run on it.
+ECO
+---
+
+The ECO stage (``make unit-eco``, its route at 12 threads) was started on
+this database at the end of the session. Its figures up to its detailed
+route, with the flow's constraints on the detailed route's extraction
+and the resizer's estimates for the nets that it changed::
+
+    Before setup round 1: worst slack -180.8 ps, total negative slack -222754.3 ps, worst hold slack -23.2 ps, 1495 slew and 0 load violations
+    ECO: 1829 cells swapped faster for setup, 153 slower for hold, in 11 sessions
+    Swapped: worst slack -67.2 ps, total negative slack -3282.1 ps, worst hold slack -13.0 ps, 1464 slew and 0 load violations
+    Slew repair: worst slack -67.2 ps, total negative slack -2929.5 ps, worst hold slack -13.0 ps, 372 slew and 0 load violations
+    Setup repair: worst slack -42.3 ps, total negative slack -1669.8 ps, worst hold slack -13.0 ps, 372 slew and 0 load violations
+    Hold repair: worst slack -42.3 ps, total negative slack -1669.8 ps, worst hold slack 5.0 ps, 372 slew and 0 load violations
+    Repair: 644 buffers added, 165 cells resized, 1615 nets routed again
+
+Its detailed route of the changed nets was running when this record was
+written; the ECO's extracted figures, fill, GDS, views and sign-off are
+not recorded. These figures are not sign-off's and not final.

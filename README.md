@@ -115,9 +115,11 @@ named, all on this machine's `signoff` and flow.
   load buses into the far row (`slice_7`, `slice_4`) and the flush
   column's choice flop into the W crossing. The slices' clock pins came
   88 to 113 ps earlier than at global route, which the route stage's
-  repair did not see. Its ECO, fill, GDS, views and sign-off have not
-  run; `make unit-eco` was started on it at the end of the session and
-  is not recorded.
+  repair did not see. Its ECO (`make unit-eco`) reached -42.3 ps of
+  setup and +5.0 ps of hold before its own detailed route, on the
+  resizer's figures with the flow's constraints (1,829 cells swapped
+  faster, 153 slower, 644 buffers, 372 slew violations left); its route,
+  extraction, fill, GDS, views and sign-off are not recorded.
 - The top's kit-update ECO (`make unit-kit-eco`) and its sign-off
   configuration are scripted but have not run, since there is no routed
   top of the current flow. `signoff/pending` has no rows for it.
