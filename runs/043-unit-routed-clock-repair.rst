@@ -207,6 +207,102 @@ and the resizer's estimates for the nets that it changed::
     Hold repair: worst slack -42.3 ps, total negative slack -1669.8 ps, worst hold slack 5.0 ps, 372 slew and 0 load violations
     Repair: 644 buffers added, 165 cells resized, 1615 nets routed again
 
-Its detailed route of the changed nets was running when this record was
-written; the ECO's extracted figures, fill, GDS, views and sign-off are
-not recorded. These figures are not sign-off's and not final.
+The session stopped during that first ECO route, and ``make unit-eco`` was
+run again from the same database in the next session (the same command,
+its route at 12 threads). Its figures up to the route repeated to the
+digit. Its detailed route of the changed nets, with 19 iterations::
+
+    [INFO DRT-0199]   Number of violations = 19877.   (iteration 0, about 52 minutes)
+    [INFO DRT-0199]   Number of violations = 787.
+    [INFO DRT-0199]   Number of violations = 495.
+    [INFO DRT-0199]   Number of violations = 27.
+    ... 9, 9, 8, 8, 8, 8, then 6 in the last nine iterations
+    ECO route: 6 DRC markers
+    ECO, extracted: worst slack -76.8 ps, total negative slack -1495.1 ps, worst hold slack -23.6 ps, 531 slew and 0 load violations
+    unit-eco: done in 12185 s
+
+The stage took 3 hours 23 minutes, most of it in the route, whose first
+iteration reworked the whole top as a detailed route from scratch does.
+On its own extraction the setup that the resizer put at -42.3 ps came out
+at -76.8 ps and hold at -23.6 ps (the resizer: +5.0 ps), with 531 slew
+violations (372): the repaired nets' routed wires are longer than their
+estimates, and the hold figure is back at the detailed route's -23.2 ps.
+
+The six markers lie at two slices' west edges, 1.07 to 1.26 um inside the
+slices' outlines (from ``build/unit/reports/5_3_eco_drc.rpt``)::
+
+    Metal Spacing  (177.323, 95.454) - (177.336, 95.472) on M2     slice_1, west edge at 176.256
+    Metal Spacing  (348.395, 91.332) - (348.408, 91.350) on M2     slice_2, west edge at 347.328
+    Metal Spacing  (348.395, 129.856) - (348.408, 129.888) on M6
+    Short          (348.408, 127.872) - (348.587, 127.904) on M6   (twice)
+    Lef58SpacingEndOfLine (348.395, 129.856) - (348.408, 129.888) on M6
+
+The slice's abstract (``build/slice/views/depth_slice.lef``) obstructs M1
+to M6 only from x = 1.08 um, its core's edge, and its M6 supply pins start
+there too; the 1.08 um between the outline and the core is free, and the
+top's router runs wires in it, against the obstruction's and the pins' west
+ends. The short at y = 127.87 um is slice_2's VDD strap at its local
+y = 55.83 to 56.12 um. Run 034's 19 markers at slice_2's south-west corner
+(348.2 to 348.5 um) lay in the same margin. This is a cause that the next
+routed top can remove by blocking M1 to M6 over each slice's whole
+outline in the top's floorplan; it was found on this database and has not
+been tried.
+
+Fill and GDS (``make unit-final``) took under a minute. Sign-off of this
+layout is recorded below.
+
+Sign-off
+--------
+
+``signoff run signoff/depth_unit.toml --out build/unit/signoff_full -j 12
+--record`` on this layout (with ``signoff/pending`` still holding run
+034's rows) took 72 minutes::
+
+    SIGNOFF FAIL depth_unit (not signed off): 22 passed; failed: drc, levels;
+      open: routing, lvs, slack, clocks, electrical
+
+    fail setup/func/SS: -0.076779 ns, distributor/slice_depth_dy[107]$_DFFE_PP_/QN to slice_7/quad_depth_dy[11];
+      78 of 24713 endpoints miss, by 1.495 ns in all
+    fail hold/func/FF: -0.02363 ns, flush_select_1/column_word[130]$_DFF_P_/QN to flush_select_1/column_word[82]$_DFF_P_/SI;
+      3 of 24603 endpoints miss   (TT -19.8 ps on 2, SS -15.0 ps on 2; the same in shift)
+    fail slew/func/SS: 531 pins over; worst flush_select_1/_1052_/A 0.5909 ns (at most 0.32)   (TT 254, FF 204)
+    fail slew/func/TT (clocks): 121.98 ps (at most 60), registers/flush_count[12]$_SDFFE_PN0P_/CLK; 30 of 10581 pins over
+    fail shorts: 1 shorts: VDD to net41997 on V6 at 348.560 127.888 um
+    fail rules/...: the six router markers above
+    fail pending/*: nothing fails under the pending row depth_unit:drc: remove the row
+    fail depth_slice (levels): build/slice/signoff_full/report.json says PASS, but changed since:
+      rtl/spill/spill_flush.sv, rtl/spill/spill_load.sv, rtl/flush_column_select.sv, rtl/spill_engine.sv, rtl/depth_unit.sv
+    PASS ir, grid, power, macros, placement, constrained, exceptions, sdc, corners, parasitics, equiv, bench,
+      coverage, gatesim, crossings, mutants, rtl, size, structure, design, lock, goals
+
+Port skew passes (run 034: 59.1 ps against 47.15 ps) and so does DRC
+(run 034: 2 markers of M4.S.2). The figures it recorded: 36,589
+synthesized cells, cell area 9,406.1 um2, wire length 1,458,600 um,
+224.8 mW. ``signoff/pending`` now holds this run's rows, and the drc row
+is gone.
+
+``levels`` fails because the slice's report is from before the top's RTL
+changes (runs 036, 037 and the strip changes), whose files the slice's
+report also lists; the slice's layout has not changed. Its sign-off was
+started again on these sources at the end of the session.
+
+The project's own checks on this run's sign-off netlists and parasitics
+(``make target-skew``, ``make flat-timing``)::
+
+    FAIL top to slice skew func SS: 82.7 ps (at most 30) over 5792 slice pins,
+      slice_5/memory/flush_data[234]$_DFFE_PP_ to flush_select_1/column_word[234]$_DFF_P_
+    FAIL flat setup func SS: -107.7 ps, distributor/slice_depth_dy[107]$_DFFE_PP_/QN to slice_7/queue/entries[1][37]$_DFFE_PP_/D
+    FAIL flat hold func FF: -23.6 ps, flush_select_1/column_word[130]$_DFF_P_/QN to flush_select_1/column_word[82]$_DFF_P_/SI
+    PASS flat setup shift SS: 4177.6 ps, reg_request to port/_399_/ENA
+    FAIL flat hold shift FF: -23.6 ps, the same path
+
+Against run 034: sign-off's setup -79.3 to -76.8 ps, hold -16.2 to
+-23.6 ps, slew pins 290 to 531 at SS, shorts 3 to 1, router markers 19
+to 6, skew 132.8 to 82.7 ps, flat setup -58.3 to -107.7 ps. Flat hold
+now equals sign-off's (run 034: 8.7 ps worse); flat setup is 30.9 ps
+worse than sign-off's on the same far-row path, which ends inside
+``slice_7`` in flat timing and at its pin in sign-off. The worst setup
+path is still the far row's quad bus from a column copy that placement
+put below the wrong column (run 045 tried to move it). The worst hold
+endpoints are scan links between neighbouring flops of
+``flush_select_1``, which the ECO's route lengthened after its hold repair.

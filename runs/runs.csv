@@ -48,3 +48,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 043,depth_unit,global route,-100.5,-2563.7,-45.2,0,,,59791,"84b5f48: clock rule at the layers' width with double spacing; route stage repairs on the routed clock; func mode in a scratch session (flow SDC: -153.6/-48221.3/-34.0, scan_enable bound); 705 slew violations; slice clock pins 596.3 to 661.8 ps, strip registers 816.7 to 953.9 ps"
 044,depth_unit,placement,-47.1,-8316.4,13.0,0,,,,"da511fe with place_density 0.40 (0.30: -98.9/-24062.1); run 043 placement -6.8/-135.8; strip cells stay at x 300 to 475 um; dropped"
 043,depth_unit,detailed route,-133.1,-13346.8,-23.2,0,8,,,"84b5f48 at 14 threads, 4 h 22 min: 39391, 4844, 3576, 146, 14, 10, 10, 8 violations; func mode on its extraction (flow SDC: -180.8/-221520.8/-23.2); 1480 slew violations; slice clock pins 502.7 to 555.8 ps, strip registers 745.0 to 874.2 ps"
+043,depth_unit,sign-off,-76.8,-1495.1,-23.6,0,6,9406.1,,"ECO of 7d75ad3's flow on run 043 (1829 faster, 153 slower, 644 buffers, 1615 nets rerouted; route 6 markers, 3 h 23 min); SIGNOFF FAIL (22 passed; failed drc (stale pending row), levels (slice report older than the top's RTL); open routing, lvs, slack, clocks, electrical); port skew and DRC pass; target-skew 82.7 ps; flat setup -107.7 ps, hold -23.6 ps"
+045,depth_unit,placement,-105.1,-35979.9,23.2,45,,,,"column bands for the registers that drive each column (runs/045-unit-column-bands.patch on 7d75ad3): copies below their columns; congestion route 45 overflow (043: 17), wire length +5.6%; route stage's first global route unfinished after 1 h 40 min; not kept"

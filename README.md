@@ -17,11 +17,11 @@ wiring coloured by layer, M2 to M6.*
 
 ![depth_unit routed](doc/images/depth_unit_routed.png)
 
-*`depth_unit` routed (run 034): the top's own wiring coloured by layer,
-with the slices and the mapping cache left undrawn. The strip with the
-shared logic lies along the south edge, the far row's buses run on M7 over
-the near row down to it, and the spine comes down the central channel from
-the north edge.*
+*`depth_unit` routed (run 043, after its ECO): the top's own wiring
+coloured by layer, with the slices and the mapping cache left undrawn.
+The strip with the shared logic lies along the south edge, the far row's
+buses run on M7 over the near row down to it, and the spine comes down the
+central channel from the north edge.*
 
 ## Status
 
@@ -51,11 +51,36 @@ named, all on this machine's `signoff` and flow.
 
 **Open**
 
-- `depth_unit` is not signed off. Its last whole sign-off run is run 034's
-  (SIGNOFF FAIL, 22 passed), on a layout that the changes below replace.
-  The rows in `signoff/pending` still carry run 034's figures. The top's
-  own checks `target-skew` and `flat-timing` failed on run 034
-  (-132.8 ps skew; flat setup -58.3 ps, hold -24.9 ps).
+- `depth_unit` is not signed off. Its last whole sign-off run is run
+  043's, on the layout of commit 7d75ad3's flow after its ECO
+  (`signoff run signoff/depth_unit.toml`, SIGNOFF FAIL; runs/043): DRC,
+  IR drop, port skew and every function check pass; open are setup
+  -76.8 ps at SS (78 endpoints, the quad bus's column-3 copy, placed below
+  column 2, into `slice_7`), hold -23.6 ps at FF (3 endpoints, one scan
+  link), slew on 531 pins at SS, clock pin slew 122.0 ps at TT on 30
+  pins, 1 short and the router's 6 markers at two slices' west edges.
+  The project's `target-skew` reads 82.7 ps against 30 ps (run 034:
+  132.8 ps) and `flat-timing` setup -107.7 ps at SS and hold -23.6 ps at
+  FF, the same hold as sign-off's. `signoff/pending` holds these rows.
+- In the same run, sign-off's `levels` check failed: the slice's own
+  sign-off report (run 038) predates the top's RTL changes (the column
+  copies, load stage and flush columns), so it no longer stands for the
+  current sources although the slice's layout is unchanged. The slice's
+  sign-off was started again on the current sources at the end of the
+  session; its result is in runs/043 if it finished before the record.
+- The six router markers and the short lie 1.07 to 1.26 um inside the
+  west edges of `slice_1` and `slice_2`: the slice's abstract obstructs
+  M1 to M6 only from its core's edge at 1.08 um, and the top's router
+  runs wires in that margin against the slice's VDD strap (runs/043).
+  Run 034's 19 markers lay in the same margin. Blocking M1 to M6 over
+  each slice's whole outline in the top's floorplan has not been tried.
+- Run 045 held each column's copies below their column in bands along
+  the strip's north edge (`runs/045-unit-column-bands.patch`, not in
+  the flow): placed in the right columns, but the congestion route of the
+  placed top overflowed in 45 spots (run 043's placement: 17), 28 of
+  them where column 2's band meets the strip's centre, and the route
+  stage's first global route did not finish in 1 hour 40 minutes. Not
+  kept.
 - Run 038 rebuilt the top with the changes below. With the clock rule on
   every layer, global route read -139.0 ps of setup at SS (run 034:
   -180.1 ps), -16.3 ps of hold and 86 slew violations (138); its detailed
@@ -115,16 +140,18 @@ named, all on this machine's `signoff` and flow.
   load buses into the far row (`slice_7`, `slice_4`) and the flush
   column's choice flop into the W crossing. The slices' clock pins came
   88 to 113 ps earlier than at global route, which the route stage's
-  repair did not see. Its ECO (`make unit-eco`) reached -42.3 ps of
-  setup and +5.0 ps of hold before its own detailed route, on the
-  resizer's figures with the flow's constraints (1,829 cells swapped
-  faster, 153 slower, 644 buffers, 372 slew violations left); its route,
-  extraction, fill, GDS, views and sign-off are not recorded.
+  repair did not see. Its ECO (`make unit-eco`, 3 hours 23 minutes, most in its route)
+  swapped 1,829 cells faster and 153 slower, added 644 buffers and routed
+  1,615 nets again; the resizer's -42.3 ps and +5.0 ps came out at
+  -76.8 ps and -23.6 ps on the ECO's own extraction, and its route left 6
+  markers.
 - The top's kit-update ECO (`make unit-kit-eco`) and its sign-off
-  configuration are scripted but have not run, since there is no routed
-  top of the current flow. `signoff/pending` has no rows for it.
+  configuration are scripted but have not run: on run 043's layout its
+  route would take about as long as the base ECO's (3 hours), which did
+  not fit in the session beside the base's sign-off. `signoff/pending`
+  has no rows for it.
 - The ECO stage's buffer repair is on again, with its route tried again
-  after DRT-1231; it has not yet run on a routed top.
+  after DRT-1231; on run 043 its route ran without DRT-1231.
 - `make signoff` with the kit steps has not run from a clean checkout.
 
 **Changes since run 034**
@@ -233,14 +260,14 @@ will give.
 | Banned cells after the kit update (FA, HA, SLVT XOR/XNOR) | none | slice none; top not run | runs/039 (`make target-cells`) |
 | Cells changed by the kit ECO | under 15% per level | slice 9 of 25,540 (0.035%); top not run | runs/039 (goal `changed_cells_pct`) |
 | Ports, pins, outline, macros after the kit ECO | unchanged | slice: `frozen` passes; top not run | runs/039 |
-| `gclk` setup and hold, top | 0 ps at every corner | run 034 sign-off: setup -79.3 ps at SS, hold -16.2 ps at FF; run 040 at global route: -133.1 ps and -20.6 ps | runs/034 (4545827), runs/040 (e84d3a7) |
-| Slew, top | within the limits, 150 ps at slice inputs | run 034: 290 pins over at SS; run 040 at global route: 56 pins, 21 of them slice inputs | runs/034, runs/040 |
-| Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | run 034: port skew 59.1 ps against 47.15 ps, one clock pin 125 ps at TT | runs/034 |
-| Top DRC, routing, LVS | the kit's rules; no router marker; match | run 034: 19 router markers, 3 shorts, 2 M4.S.2 markers at slice_2's south-west corner | runs/034 |
-| Top IR drop | 2.0% from the feed points on M9 | VDD 1.29%, VSS within the limit | runs/034 |
+| `gclk` setup and hold, top | 0 ps at every corner | run 043 sign-off: setup -76.8 ps at SS (78 endpoints), hold -23.6 ps at FF (3 endpoints); TT and FF setup met | runs/043 (`signoff run`), layout of 7d75ad3's flow |
+| Slew, top | within the limits, 150 ps at slice inputs | run 043: 531 pins over at SS, 254 at TT, 204 at FF | runs/043 |
+| Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | run 043: port skew within the limit; clock pin slew 122.0 ps at TT on 30 of 10,581 pins | runs/043 |
+| Top DRC, routing, LVS | the kit's rules; no router marker; match | run 043: DRC passes; 6 router markers and 1 short at the west edges of slice_1 and slice_2 | runs/043 |
+| Top IR drop | 2.0% from the feed points on M9 | passes (run 043); VDD 1.29% in run 034 | runs/043, runs/034 |
 | IR drop summed over both levels | under 3% per rail | VDD 1.636%, VSS 1.677% | runs/034 (`make target-ir-split`) |
-| Skew between top and slice registers | at most 30 ps at SS | -132.8 ps | runs/034 (`make target-skew`) |
-| Flat timing across both levels | 0 ps | setup -58.3 ps at SS, hold -24.9 ps at FF | runs/034 (`make flat-timing`) |
+| Skew between top and slice registers | at most 30 ps at SS | 82.7 ps (run 034: 132.8 ps) | runs/043 (`make target-skew`) |
+| Flat timing across both levels | 0 ps | setup -107.7 ps at SS, hold -23.6 ps at FF | runs/043 (`make flat-timing`) |
 | Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,346 synthesized, 25,540 placed | run 038 |
 | Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 36,589 synthesized; on run 037's RTL 37,622 synthesized, 46,082 placed, 54,255 after the tree stage (first attempt) | `make unit-synth` on c673296; runs/037, run 038 |
 | SLVT share | at most 35% per level | slice 3.3%, top 19.2% (final netlists) | runs/027, 034 (`make target-cells`) |
