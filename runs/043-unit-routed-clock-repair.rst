@@ -283,8 +283,19 @@ is gone.
 
 ``levels`` fails because the slice's report is from before the top's RTL
 changes (runs 036, 037 and the strip changes), whose files the slice's
-report also lists; the slice's layout has not changed. Its sign-off was
-started again on these sources at the end of the session.
+report also lists; the slice's layout has not changed. The slice's
+sign-off run again on these sources (``signoff run signoff/depth_slice.toml
+--out build/slice/signoff_full -j 12``, 11 minutes)::
+
+    SIGNOFF PASS depth_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    setup_slack_ns=0.039136 hold_slack_ns=0.00634 die_area_um2=18925 synth_cells=23346
+
+and ``signoff run signoff/depth_unit.toml --only levels`` then passes. The
+top's whole sign-off was not run again after it.
+
+The IR drop of the top is VDD 1.29% at ``slice_4`` and VSS 1.32% at
+``slice_6``, as in run 034, and ``make target-ir-split`` passes on the two
+reports: VDD 0.344% + 1.292% = 1.636%, VSS 0.357% + 1.320% = 1.677%.
 
 The project's own checks on this run's sign-off netlists and parasitics
 (``make target-skew``, ``make flat-timing``)::

@@ -63,11 +63,12 @@ named, all on this machine's `signoff` and flow.
   132.8 ps) and `flat-timing` setup -107.7 ps at SS and hold -23.6 ps at
   FF, the same hold as sign-off's. `signoff/pending` holds these rows.
 - In the same run, sign-off's `levels` check failed: the slice's own
-  sign-off report (run 038) predates the top's RTL changes (the column
-  copies, load stage and flush columns), so it no longer stands for the
-  current sources although the slice's layout is unchanged. The slice's
-  sign-off was started again on the current sources at the end of the
-  session; its result is in runs/043 if it finished before the record.
+  sign-off report (run 038) predated the top's RTL changes (the column
+  copies, load stage and flush columns), which it also lists. The
+  slice's sign-off run again on the current sources says SIGNOFF PASS,
+  29 passed, with run 038's figures (+39.1 ps, +6.3 ps), and
+  `signoff run signoff/depth_unit.toml --only levels` then passes; the
+  top's whole sign-off has not been run again since.
 - The six router markers and the short lie 1.07 to 1.26 um inside the
   west edges of `slice_1` and `slice_2`: the slice's abstract obstructs
   M1 to M6 only from its core's edge at 1.08 um, and the top's router
@@ -264,8 +265,8 @@ will give.
 | Slew, top | within the limits, 150 ps at slice inputs | run 043: 531 pins over at SS, 254 at TT, 204 at FF | runs/043 |
 | Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | run 043: port skew within the limit; clock pin slew 122.0 ps at TT on 30 of 10,581 pins | runs/043 |
 | Top DRC, routing, LVS | the kit's rules; no router marker; match | run 043: DRC passes; 6 router markers and 1 short at the west edges of slice_1 and slice_2 | runs/043 |
-| Top IR drop | 2.0% from the feed points on M9 | passes (run 043); VDD 1.29% in run 034 | runs/043, runs/034 |
-| IR drop summed over both levels | under 3% per rail | VDD 1.636%, VSS 1.677% | runs/034 (`make target-ir-split`) |
+| Top IR drop | 2.0% from the feed points on M9 | VDD 1.29% at slice_4, VSS 1.32% at slice_6 | runs/043 |
+| IR drop summed over both levels | under 3% per rail | VDD 1.636%, VSS 1.677% | runs/043 (`make target-ir-split`) |
 | Skew between top and slice registers | at most 30 ps at SS | 82.7 ps (run 034: 132.8 ps) | runs/043 (`make target-skew`) |
 | Flat timing across both levels | 0 ps | setup -107.7 ps at SS, hold -23.6 ps at FF | runs/043 (`make flat-timing`) |
 | Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,346 synthesized, 25,540 placed | run 038 |
