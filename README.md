@@ -45,9 +45,8 @@ named, all on this machine's `signoff` and flow.
 - The bench, mutants and coverage pass on the current RTL at both levels
   (`signoff run --only lock,design,bench,mutants` and `--only coverage`
   on c673296), and so does the four-state check (`make four-state` on
-  c673296). CI dry run of da511fe, which holds the strip changes and
-  run 043's flow below: 9 passed, 0 failed (beside run 043's detailed
-  route).
+  c673296). CI dry run of 8a44c62 (run 043's sign-off records): 9
+  passed, 0 failed.
 
 **Open**
 
