@@ -236,6 +236,13 @@ if {[info exists ::env(KIT_ROUND)]} {
     ([llength $moved_cells] of them moved), $rerouted nets routed again, [dict size $extra] cells' nets freed for pin access"
   level_incremental_route -end_incremental
 
+  # The ECO may leave no router marker beyond those that the base's own last
+  # route left (sign-off lists those against the base as well)
+  set base_drc $base_build/reports/5_3_eco_drc.rpt
+  if {![file exists $base_drc]} {
+    error "the base's route report $base_drc is missing"
+  }
+  set base_markers [regexp -all -line {^\s*violation type} [read [open $base_drc]]]
   if {$rerouted > 0} {
     set_thread_count $kit_threads
     set failed [catch {
@@ -258,8 +265,8 @@ if {[info exists ::env(KIT_ROUND)]} {
     if {[file exists $reports/5_4_kit_drc_$round.rpt]} {
       set markers [regexp -all -line {^\s*violation type} [read [open $reports/5_4_kit_drc_$round.rpt]]]
     }
-    puts "Round $round route: $markers DRC markers"
-    if {$markers > 0} {
+    puts "Round $round route: $markers DRC markers (the base's own route left $base_markers)"
+    if {$markers > $base_markers} {
       write_db $build/5_4_kit_failed.odb
       error "round $round's route left $markers DRC markers"
     }

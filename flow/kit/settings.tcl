@@ -21,7 +21,8 @@ set build ${base_build}_kit
 set kit_dir build/kit
 file mkdir $build
 
-set kit_threads 4
+# Threads of each session. The top's detailed route takes hours at four.
+set kit_threads [expr {$level eq "unit" ? 8 : 4}]
 
 # Repair margins: slew and load in percent, as the base ECOs; setup and hold
 # in ps. Setup and hold are repaired only where they fail on the updated
