@@ -81,6 +81,62 @@ foreach slice $slices {
   puts [format "%s at (%.3f, %.3f)" [$slice getName] $x $y]
 }
 
+# Each slice's outline beyond its abstract's obstruction (1.08 um at its
+# west and east edges and along its north edge) is blocked on the layers
+# that the abstract obstructs. The slice's own straps and rings lie there
+# but its abstract does not show them, and in runs 034 and 043 the top's
+# router ran wires into that margin: all 6 markers of run 043 and its short
+# to VDD lay in it (runs/043, runs/046).
+set slice_obstruction [dict create]
+foreach box [$slice_master getObstructions] {
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+  dict set slice_obstruction [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {![dict size $slice_obstruction]} {
+  error "the slice's abstract obstructs no routing layer"
+}
+# A margin that holds one of the slice's signal pins (the south edge, in the
+# planned outline's abstract) stays open for pin access
+set slice_pin_boxes {}
+foreach mterm [$slice_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend slice_pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+proc overlaps_pin {x0 y0 x1 y1} {
+  foreach box $::slice_pin_boxes {
+    lassign $box px0 py0 px1 py1
+    if {$px0 < $x1 && $x0 < $px1 && $py0 < $y1 && $y0 < $py1} {
+      return 1
+    }
+  }
+  return 0
+}
+set margin_blockages 0
+foreach slice $slices {
+  set origin_x [lindex [$slice getLocation] 0]
+  set origin_y [lindex [$slice getLocation] 1]
+  set width [$slice_master getWidth]
+  set height [$slice_master getHeight]
+  dict for {layer_name box} $slice_obstruction {
+    lassign $box x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach margin [list [list 0 0 $x0 $height] [list $x1 0 $width $height] \
+                         [list $x0 $y1 $x1 $height] [list $x0 0 $x1 $y0]] {
+      lassign $margin mx0 my0 mx1 my1
+      if {$mx1 <= $mx0 || $my1 <= $my0 || [overlaps_pin $mx0 $my0 $mx1 $my1]} continue
+      odb::dbObstruction_create $block $layer [expr {$origin_x + $mx0}] [expr {$origin_y + $my0}] \
+        [expr {$origin_x + $mx1}] [expr {$origin_y + $my1}]
+      incr margin_blockages
+    }
+  }
+}
+puts "slice margins: $margin_blockages routing blockages on [lsort [dict keys $slice_obstruction]]"
+
 # Pins
 # South: quad, result, AXI read and AXI write from west to east, each bus
 # bit-ascending. The quad and result pins end at the middle of the edge,
@@ -123,12 +179,15 @@ proc port_bits {name} {
 }
 
 set placed_pins {}
-proc place_row {names x y} {
+proc place_row {names x y {pitch {}}} {
   global pin_pitch pin_layer placed_pins
+  if {$pitch eq {}} {
+    set pitch $pin_pitch
+  }
   foreach name $names {
     place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size {0.024 0.24} -placed_status
     lappend placed_pins $name
-    set x [expr {$x + $pin_pitch}]
+    set x [expr {$x + $pitch}]
   }
   return $x
 }
@@ -140,9 +199,16 @@ foreach port [concat {*}[lrange $south_groups 0 1]] {
   incr west_count [llength [port_bits $port]]
 }
 set x [expr {[snap [expr {$centre - $west_count * $pin_pitch - $pin_group_gap}] 0.048] + $track_origin}]
+# The AXI data buses stand at a wider pitch, so that the FIFOs and the
+# datapath behind them, which follow their bits, spread along the strip
+# instead of packing into the middle of it (runs/044, runs/046).
 foreach group $south_groups {
-  set names [concat {*}[lmap port $group {port_bits $port}]]
-  set x [expr {[place_row $names $x 0.12] - $pin_pitch + $pin_group_gap}]
+  set pitch $pin_pitch
+  foreach port $group {
+    set pitch [expr {$port in $data_pin_ports ? $data_pin_pitch : $pin_pitch}]
+    set x [place_row [port_bits $port] $x 0.12 $pitch]
+  }
+  set x [expr {$x - $pitch + $pin_group_gap}]
   if {[lindex $group 0] eq "result_valid"} {
     set south_middle $x
   }
@@ -234,6 +300,23 @@ puts [format "%s at (%.3f, %.3f), pin edge %.2f um from the nearest M7 column pa
 # Rows stop 2 um short of every macro. Taps every 25 um keep each cell within
 # the kit's 30 um of one, also in the 6 um rows left in the channels.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# The 2 um of rows between the die's west and east edges and the slices
+# beside them take no cells. Repair put repeaters of the far row's buses
+# there, which reach their wires over the near row only along that narrow
+# channel: run 046's second global route overflowed in 33 spots beside
+# slice_0 (runs/046).
+set west_edge [dbu [lindex $column_x 0]]
+set east_edge [expr {[dbu [lindex $column_x end]] + [$slice_master getWidth]}]
+set near_bottom [dbu [lindex $row_y 0]]
+set side_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $near_bottom && ([$box xMax] <= $west_edge || [$box xMin] >= $east_edge)} {
+    odb::dbRow_destroy $row
+    incr side_rows
+  }
+}
+puts "side channels: $side_rows rows removed"
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -248,14 +331,128 @@ global_connect
 # holds every cell of the synthesized netlist there; the channels and the
 # north margin stay free for repeaters on the far row's buses and the
 # buffers of the north pins, which join no group.
+#
+# The registers that drive one outer column's slices (the quad bus's and the
+# load bus's column copies, and each slice's valid flags) go into a band of
+# their own along the strip's north edge below that column, with the
+# inverters between them and the slices' pins (column_bands in
+# flow/unit/settings.tcl). Without it, global placement pulled each
+# copy towards the logic that feeds it: in run 043 column 3's copies stood
+# at x = 368 to 442 um, below column 2, and their wires to slice_7 took
+# 498 ps of the 365 ps that the slice's input left (runs/045).
+proc is_flop {inst} {
+  return [[$inst getMaster] isSequential]
+}
+proc is_repeater {inst} {
+  return [regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]
+}
+proc signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+# Column of each slice pin's driving flop, through inverters and buffers
+set slice_column [dict create]
+foreach slice $slices {
+  regexp {(\d+)$} [$slice getName] -> index
+  dict set slice_column [$slice getName] [expr {$index % 4}]
+}
+set flop_columns [dict create]
+set flop_chains [dict create]
+foreach slice $slices {
+  set column [dict get $slice_column [$slice getName]]
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} continue
+    set chain {}
+    for {set step 0} {$step < 4} {incr step} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![is_repeater $driver]} break
+      lappend chain $driver
+      set input [signal_input $driver]
+      if {$input eq "NULL"} {
+        set driver NULL
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$driver eq "NULL" || ![is_flop $driver] || [[$driver getMaster] isBlock]} continue
+    set name [$driver getName]
+    dict set flop_columns $name $column 1
+    dict lappend flop_chains $name {*}$chain
+  }
+}
 set core [$block getCoreArea]
+set strip_top [dbu [expr {[lindex $row_y 0] - $macro_halo}]]
+set band_bottom [expr {$strip_top - [dbu $column_band_height]}]
+# The strip's region is the strip less the bands. It is made first:
+# timing-driven placement puts the buffers of its repair into the first
+# region, and with a band first its 9,886 buffers crowded that band and
+# spread over the die (runs/045).
 set strip [odb::dbRegion_create $block strip]
 $strip setRegionType INCLUSIVE
-odb::dbBox_create $strip [$core xMin] [$core yMin] [$core xMax] [dbu [expr {[lindex $row_y 0] - $macro_halo}]]
+odb::dbBox_create $strip [$core xMin] [$core yMin] [$core xMax] $band_bottom
+set west [$core xMin]
+foreach column $column_bands {
+  set x0 [dbu [lindex $column_x $column]]
+  if {$x0 > $west} {
+    odb::dbBox_create $strip $west $band_bottom $x0 $strip_top
+  }
+  set west [expr {$x0 + [$slice_master getWidth]}]
+}
+if {[$core xMax] > $west} {
+  odb::dbBox_create $strip $west $band_bottom [$core xMax] $strip_top
+}
 set strip_logic [odb::dbGroup_create $strip strip_logic]
+set bands [dict create]
+foreach column $column_bands {
+  set region [odb::dbRegion_create $block column_band_$column]
+  $region setRegionType INCLUSIVE
+  set x0 [dbu [lindex $column_x $column]]
+  odb::dbBox_create $region $x0 $band_bottom [expr {$x0 + [$slice_master getWidth]}] $strip_top
+  dict set bands $column [odb::dbGroup_create $region column_band_$column]
+}
+set banded 0
+set shared 0
+set unbanded 0
+dict for {name columns} $flop_columns {
+  if {[dict size $columns] != 1} {
+    incr shared
+    continue
+  }
+  set column [lindex [dict keys $columns] 0]
+  if {![dict exists $bands $column]} {
+    incr unbanded
+    continue
+  }
+  set group [dict get $bands $column]
+  set members [concat [list [$block findInst $name]] [lsort -unique [dict get $flop_chains $name]]]
+  foreach inst $members {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+  incr banded
+}
+set band_counts [lmap group [dict values $bands] {llength [$group getInsts]}]
+puts "column bands for columns $column_bands: $banded flip-flops in them, $unbanded drive one other column's\
+  slices, $shared drive several; cells per band $band_counts"
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP" && [$inst getGroup] eq "NULL"} {
     $strip_logic addInst $inst
   }
 }

@@ -12,6 +12,13 @@ set column_channel 10.0
 set row_channel 12.0
 set strip_height 72.0
 set north_margin 10.0
+# Band along the strip's north edge below each column for the registers that
+# drive that column's slices
+set column_band_height 6.48
+# Columns that have a band. Columns 1 and 2 stand over the strip's centre,
+# where placement already puts their copies, and their bands crowded it:
+# column 2's band met the spill engine's cluster (runs/045, runs/046).
+set column_bands {0 3}
 set core_margin 1.08
 set macro_halo 2.0
 
@@ -30,6 +37,9 @@ set m8_straps {width 1.6 spacing 1.6 pitch 10.0 offset 2.0}
 set pin_layer M5
 set pin_pitch 0.192
 set pin_group_gap 1.92
+# The AXI data buses every eighth track
+set data_pin_ports {axi_rdata axi_wdata axi_wstrb}
+set data_pin_pitch 0.384
 
 # Routing layers of the top, power pins of the slices on M6
 set min_routing_layer M2
