@@ -50,3 +50,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 043,depth_unit,detailed route,-133.1,-13346.8,-23.2,0,8,,,"84b5f48 at 14 threads, 4 h 22 min: 39391, 4844, 3576, 146, 14, 10, 10, 8 violations; func mode on its extraction (flow SDC: -180.8/-221520.8/-23.2); 1480 slew violations; slice clock pins 502.7 to 555.8 ps, strip registers 745.0 to 874.2 ps"
 043,depth_unit,sign-off,-76.8,-1495.1,-23.6,0,6,9406.1,,"ECO of 7d75ad3's flow on run 043 (1829 faster, 153 slower, 644 buffers, 1615 nets rerouted; route 6 markers, 3 h 23 min); SIGNOFF FAIL (22 passed; failed drc (stale pending row), levels (slice report older than the top's RTL); open routing, lvs, slack, clocks, electrical); port skew and DRC pass; target-skew 82.7 ps; flat setup -107.7 ps, hold -23.6 ps"
 045,depth_unit,placement,-105.1,-35979.9,23.2,45,,,,"column bands for the registers that drive each column (runs/045-unit-column-bands.patch on 7d75ad3): copies below their columns; congestion route 45 overflow (043: 17), wire length +5.6%; route stage's first global route unfinished after 1 h 40 min; not kept"
+046a,depth_unit,placement,-39.7,,20.9,42,,,,"margins blocked, AXI data pins every eighth track, bands for all four columns: congestion route 42 overflow (2 in the strip below column 2's band), wire length 1515697 um; the tree stage's global route of the clock ran over an hour and was stopped"
+046b,depth_unit,global route,-184.3,-13350.0,-93.2,0,,,,"as 046a without bands: column 3's copies below column 2 again; 1077 slew violations; slices' clock pins 657.2 to 705.0 ps; not kept"
+046c,depth_unit,global route,,,,34,,,,"as 046a with bands for columns 0 and 3 (every copy below its column): route stage repaired -35.0/+5.0 on estimates; final global route GRT-0116, 33 of 34 overflow on M6 beside slice_0's west edge, from repeaters in the 2 um rows there"
+046d,depth_unit,global route,-157.0,-10328.7,-56.6,0,,,,"3dee64d's floorplan (046c and no rows beside the slices at the die's edges): 652 slew violations; slices' clock pins 626.4 to 649.3 ps, strip registers 775.6 to 912.6 ps; 7124 hold buffers; worst setup the strip's own skew (130 ps) in the collector; detailed route not run"
+047,depth_unit,kit ECO before route,-33.2,-155.4,2.5,,,,,"on run 043's 6_final.odb: base -77.5/-1537.2/-23.6 (platform rules), -96.8/-4723.7/-24.8 (updated); 200 banned SLVT XOR and XNOR replaced; 526 cells added, 485 resized, 2066 nets routed again; resizer figures before the route"

@@ -72,8 +72,10 @@ named, all on this machine's `signoff` and flow.
   west edges of `slice_1` and `slice_2`: the slice's abstract obstructs
   M1 to M6 only from its core's edge at 1.08 um, and the top's router
   runs wires in that margin against the slice's VDD strap (runs/043).
-  Run 034's 19 markers lay in the same margin. Blocking M1 to M6 over
-  each slice's whole outline in the top's floorplan has not been tried.
+  Run 034's 19 markers lay in the same margin. The top's floorplan now
+  blocks M1 to M6 over each slice's margin (3dee64d, run 046); no
+  detailed route has run on it yet, so whether the markers and the short
+  go is not measured.
 - Run 045 held each column's copies below their column in bands along
   the strip's north edge (`runs/045-unit-column-bands.patch`, not in
   the flow): placed in the right columns, but the congestion route of the
@@ -81,6 +83,21 @@ named, all on this machine's `signoff` and flow.
   them where column 2's band meets the strip's centre, and the route
   stage's first global route did not finish in 1 hour 40 minutes. Not
   kept.
+- Run 046 (3dee64d) relieves the strip's centre and keeps the copies in
+  their columns: the AXI data pins stand every eighth track, so the two
+  256-bit FIFOs behind them spread along the strip, bands hold only the
+  outer columns' copies (columns 0 and 3), the slices' margins are
+  blocked, and the 2 um of rows beside the slices at the die's west and
+  east edges are removed, where the route stage's repair had put far-row
+  repeaters that overflowed the second global route (33 spots beside
+  `slice_0`). At its global route, with the flow's constraints: no
+  overflow, setup -157.0 ps at SS (run 043: -153.6 ps) with a fifth of
+  run 043's total negative slack (-10,328.7 ps), hold -56.6 ps at FF
+  (-34.0 ps), 652 slew violations (705), the slices' clock pins within
+  22.9 ps of each other (65.5 ps), every copy below its own column. The
+  worst setup and hold paths are now the strip's own clock skew (130 ps
+  between two collector flops). Its detailed route has not run
+  (runs/046).
 - Run 038 rebuilt the top with the changes below. With the clock rule on
   every layer, global route read -139.0 ps of setup at SS (run 034:
   -180.1 ps), -16.3 ps of hold and 86 slew violations (138); its detailed
@@ -145,11 +162,16 @@ named, all on this machine's `signoff` and flow.
   1,615 nets again; the resizer's -42.3 ps and +5.0 ps came out at
   -76.8 ps and -23.6 ps on the ECO's own extraction, and its route left 6
   markers.
-- The top's kit-update ECO (`make unit-kit-eco`) and its sign-off
-  configuration are scripted but have not run: on run 043's layout its
-  route would take about as long as the base ECO's (3 hours), which did
-  not fit in the session beside the base's sign-off. `signoff/pending`
-  has no rows for it.
+- The top's kit-update ECO (`make unit-kit-eco`) runs on run 043's
+  routed top, the best routed database, which is not signed off
+  (runs/047). Before its route: 200 banned instances (all SLVT XOR and
+  XNOR) replaced, setup -77.5 ps on the platform's extraction and
+  -96.8 ps on the updated one, -33.2 ps and hold +2.5 ps after its
+  repair (the resizer's figures), 526 cells added and 485 resized
+  (1.6% of the base's 62,739). Its route of 2,066 nets was still
+  running when this was written (27,047 violations after its first
+  iteration); its fill, GDS, views and sign-off have not run, and
+  `signoff/pending` has no rows for it.
 - The ECO stage's buffer repair is on again, with its route tried again
   after DRT-1231; on run 043 its route ran without DRT-1231.
 - `make signoff` with the kit steps has not run from a clean checkout.
