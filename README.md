@@ -45,8 +45,8 @@ named, all on this machine's `signoff` and flow.
 - The bench, mutants and coverage pass on the current RTL at both levels
   (`signoff run --only lock,design,bench,mutants` and `--only coverage`
   on c673296), and so does the four-state check (`make four-state` on
-  c673296). CI dry run of 8a44c62 (run 043's sign-off records): 9
-  passed, 0 failed.
+  c673296). CI dry run of 60660ae (runs 046 and 047's records): 9
+  passed, 0 failed, in about 13 minutes.
 
 **Open**
 
