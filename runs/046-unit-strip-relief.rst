@@ -176,3 +176,36 @@ it writes the same floorplan database, byte for byte.
 
 The runs used about 5 hours of cores at four threads each, beside run
 047.
+
+046e: delay chains of up to eight buffers
+-----------------------------------------
+
+The tree stage's correction by the routed clock left 046d's groups
+spread over 770.0 to 904.7 ps, since a branch's delay chain stopped at
+four buffers and the early groups already had four. ``flow/unit/cts.tcl``
+now allows eight (``branch_chain_length``). On 046d's placement, in a
+folder of its own, run at the end of the session:
+
+=====================================  ===============  ===============
+SS and FF, the flow's constraints      046d             046e
+=====================================  ===============  ===============
+groups after the routed correction     770.0-904.7 ps   860.1-877.8 ps
+tree stage, hold buffers               5,741            6,325
+route stage's first route, strip       755.6-967.1 ps   828.1-915.8 ps
+registers
+repaired, on estimates                 -35.0 ps, +5.0   -52.1 ps, +5.0
+global route overflow                  0                0
+global route, setup                    -157.0 ps        -98.6 ps
+its total negative slack               -10,328.7 ps     -3,452.8 ps
+global route, hold                     -56.6 ps         -38.2 ps
+slew violations                        652              408
+slices' clock pins                     626.4-649.3 ps   624.9-653.2 ps
+strip registers                        775.6-912.6 ps   839.6-931.2 ps
+hold buffers                           7,124            7,559
+wire length                            1,685,423 um     1,636,288 um
+stage time (tree, route)               1,416 s, 2,253   1,396 s, 1,851
+=====================================  ===============  ===============
+
+The change is kept, and 046e's route-stage database replaces 046d's as
+the next detailed route's start. Its worst paths and its detailed route
+were not looked at in this session.

@@ -409,15 +409,18 @@ proc chain_delay {cells} {
   return $total
 }
 
-# Shortest chain of at most four delay buffers whose delay is nearest to
-# the one wanted
+# Shortest chain of at most branch_chain_length delay buffers whose delay
+# is nearest to the one wanted. With four at most, run 046's groups stayed
+# spread over 770.0 to 904.7 ps after the correction by the routed clock:
+# the early groups already had four buffers and could not be made later.
+set branch_chain_length 8
 proc branch_chain {wanted} {
-  global branch_delays
+  global branch_delays branch_chain_length
   set names [dict keys $branch_delays]
   set chains {{}}
   set best {}
   set best_error [expr {abs($wanted)}]
-  for {set length 1} {$length <= 4} {incr length} {
+  for {set length 1} {$length <= $branch_chain_length} {incr length} {
     set longer {}
     foreach chain $chains {
       set first [expr {$chain eq "" ? 0 : [lsearch $names [lindex $chain end]]}]
