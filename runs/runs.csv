@@ -55,3 +55,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 046c,depth_unit,global route,,,,34,,,,"as 046a with bands for columns 0 and 3 (every copy below its column): route stage repaired -35.0/+5.0 on estimates; final global route GRT-0116, 33 of 34 overflow on M6 beside slice_0's west edge, from repeaters in the 2 um rows there"
 046d,depth_unit,global route,-157.0,-10328.7,-56.6,0,,,,"3dee64d's floorplan (046c and no rows beside the slices at the die's edges): 652 slew violations; slices' clock pins 626.4 to 649.3 ps, strip registers 775.6 to 912.6 ps; 7124 hold buffers; worst setup the strip's own skew (130 ps) in the collector; detailed route not run"
 047,depth_unit,kit ECO before route,-33.2,-155.4,2.5,,,,,"on run 043's 6_final.odb: base -77.5/-1537.2/-23.6 (platform rules), -96.8/-4723.7/-24.8 (updated); 200 banned SLVT XOR and XNOR replaced; 526 cells added, 485 resized, 2066 nets routed again; resizer figures before the route"
+046e,depth_unit,global route,-98.6,-3452.8,-38.2,0,,,,"4d00e2d (046d and delay chains of up to eight buffers): groups after the routed correction 860.1 to 877.8 ps; 408 slew violations; strip registers 839.6 to 931.2 ps; 7559 hold buffers; detailed route not run"

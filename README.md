@@ -96,8 +96,11 @@ named, all on this machine's `signoff` and flow.
   (-34.0 ps), 652 slew violations (705), the slices' clock pins within
   22.9 ps of each other (65.5 ps), every copy below its own column. The
   worst setup and hold paths are now the strip's own clock skew (130 ps
-  between two collector flops). Its detailed route has not run
-  (runs/046).
+  between two collector flops). With delay chains of up to eight buffers
+  in the tree stage (4d00e2d, run 046e) the strip's registers lie within
+  91.6 ps and global route reads setup -98.6 ps, total -3,452.8 ps, hold
+  -38.2 ps and 408 slew violations, with no overflow. No detailed route
+  has run on either (runs/046).
 - Run 038 rebuilt the top with the changes below. With the clock rule on
   every layer, global route read -139.0 ps of setup at SS (run 034:
   -180.1 ps), -16.3 ps of hold and 86 slew violations (138); its detailed
