@@ -9,7 +9,7 @@ depth_slice,excepted_endpoints,0
 depth_slice,exceptions,2
 depth_slice,hold_slack_ns,0.00634
 depth_slice,period_ns,0.943
-depth_slice,power_mw,25.6015
+depth_slice,power_mw,25.5945
 depth_slice,setup_slack_ns,0.039136
 depth_slice,synth_cells,23346
 depth_slice,timed_endpoints,10448
@@ -25,7 +25,7 @@ depth_slice_kit,excepted_endpoints,0
 depth_slice_kit,exceptions,2
 depth_slice_kit,hold_slack_ns,0.006739
 depth_slice_kit,period_ns,0.943
-depth_slice_kit,power_mw,25.625
+depth_slice_kit,power_mw,25.6179
 depth_slice_kit,setup_slack_ns,0.018072
 depth_slice_kit,synth_cells,23346
 depth_slice_kit,timed_endpoints,10448

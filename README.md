@@ -36,9 +36,14 @@ named, all on this machine's `signoff` and flow.
   specification's 18,926), on the slice rebuilt from a clean build folder
   at commit 46bc2af (run 038). Its layout and figures equal run 027's:
   setup +39.1 ps at SS, hold +6.3 ps at FF, no DRC marker.
+  Run 048 built it again from an empty build folder at b3319b7 and
+  sign-off said SIGNOFF PASS again (28 passed, `record` not applicable
+  as the run wrote its figures), with the same setup, hold, die area and
+  endpoints; only power moved, by 0.007 mW (25.5945 mW).
 - `depth_slice` after the kit update: its ECO on the routed database
   (`make slice-kit-eco`) and `signoff run signoff/depth_slice_kit.toml`
-  say SIGNOFF PASS, 29 passed (run 039). No banned cell was in the slice;
+  say SIGNOFF PASS, 29 passed (run 039, repeated from an empty build
+  folder in run 048 with the same figures). No banned cell was in the slice;
   setup fell from +39.1 ps to +17.4 ps on the updated extraction, and 9
   slew buffers (15 nets routed again, 0.035% of its cells) left it at
   +18.1 ps, hold +6.7 ps, with ports, pins, outline and placement frozen.
@@ -101,6 +106,11 @@ named, all on this machine's `signoff` and flow.
   91.6 ps and global route reads setup -98.6 ps, total -3,452.8 ps, hold
   -38.2 ps and 408 slew violations, with no overflow. No detailed route
   has run on either (runs/046).
+- Run 048 built both levels again from an empty build folder at b3319b7.
+  The top's figures up to global route equal run 046e's line for line;
+  its detailed route at 14 threads had 41,555, 5,696 and 4,517
+  violations after its first three iterations (run 043: 39,391, 4,844
+  and 3,576) and was still running when this was written (runs/048).
 - Run 038 rebuilt the top with the changes below. With the clock rule on
   every layer, global route read -139.0 ps of setup at SS (run 034:
   -180.1 ps), -16.3 ps of hold and 86 slew violations (138); its detailed
@@ -172,12 +182,19 @@ named, all on this machine's `signoff` and flow.
   -96.8 ps on the updated one, -33.2 ps and hold +2.5 ps after its
   repair (the resizer's figures), 526 cells added and 485 resized
   (1.6% of the base's 62,739). Its route of 2,066 nets was still
-  running when this was written (27,047 violations after its first
-  iteration); its fill, GDS, views and sign-off have not run, and
-  `signoff/pending` has no rows for it.
+  running when its record was written (27,047 violations after its
+  first iteration, 499 after its third), and its build folder was gone
+  before its end could be read; its fill, GDS, views and sign-off have
+  not run, and `signoff/pending` has no rows for it. Run 043's routed
+  databases, its base, have to be built again for any further kit ECO
+  on them.
 - The ECO stage's buffer repair is on again, with its route tried again
   after DRT-1231; on run 043 its route ran without DRT-1231.
 - `make signoff` with the kit steps has not run from a clean checkout.
+- `make signoff` cannot finish within one working session from an empty
+  build folder: the top's detailed route alone took 4 h 22 min at 14
+  threads in run 043 and was longer in run 048, and the ECO stage's
+  route about 3 hours more (run 043), with sign-off after them.
 
 **Changes since run 034**
 
