@@ -92,11 +92,103 @@ The top: detailed route
 -----------------------
 
 At 14 threads (``UNIT_DETAIL_THREADS=14``), with the slice's sign-off
-runs beside it under nice 10 for its first 3 hours 40 minutes::
+runs beside it under nice 10 for its first 3 hours 40 minutes, and a CI
+dry run (also under nice 10) for 35 minutes of its fourth iteration::
 
     [INFO DRT-0199]   Number of violations = 41555.    (iteration 0, about 55 minutes)
     [INFO DRT-0199]   Number of violations = 5696.     (iteration 1, about 87 minutes)
     [INFO DRT-0199]   Number of violations = 4517.     (iteration 2, about 45 minutes)
+    [INFO DRT-0199]   Number of violations = 221.
+    [INFO DRT-0199]   Number of violations = 55.
+    [INFO DRT-0199]   Number of violations = 27.
+    [INFO DRT-0199]   Number of violations = 21.
+    [INFO DRT-0199]   Number of violations = 16.
+    [INFO DRT-0199]   Number of violations = 16.       (the ninth and last)
+    Total wire length = 1513783 um.
+    Detailed route: 16 DRC markers
+    Design area 161310 um^2 72% utilization.
+    Detailed route: worst slack -121.0 ps, total negative slack -12487.1 ps, worst hold slack -28.5 ps
+    Detailed route clock: slice_0/gclk 543.1 ps ... slice_7/gclk 552.5 ps (538.0 to 571.6 ps)
+    Detailed route clock: strip registers 777.3 to 859.2 ps, mean 813.6 ps
+    Detailed route: 7559 hold buffers
+    unit-detail: done in 18468 s
 
-Run 043 had 39,391, 4,844 and 3,576 after the same iterations. The route
-was in its fourth iteration when this part of the record was written.
+Run 043 had 39,391, 4,844, 3,576 and 146 after the first four
+iterations and ended at 8 markers in 4 h 22 min. This route took 5 h 8
+min, with the other runs beside it.
+
+In functional mode, on the route's own extraction and the flow's
+constraints (a scratch session on ``5_2_route.odb`` and
+``5_2_route.spef``, at two threads)::
+
+    DR func: ws -121.0 tns -12487.1 hold -28.5 slew 752 cap 0
+    DR slice inputs over 150 ps: 79, worst 350.2 at slice_4/load_data[242]
+
+=============================  ======================  ======================
+figure, SS, functional mode    run 043, detailed       run 048, detailed
+                               route                   route
+=============================  ======================  ======================
+worst setup                    -133.1 ps               -121.0 ps
+total negative slack           -13,346.8 ps            -12,487.1 ps
+worst hold (FF)                -23.2 ps                -28.5 ps
+slew violations                1,480                   752
+slice clock pins (late)        502.7 to 555.8 ps       538.0 to 571.6 ps
+strip registers (late)         745.0 to 874.2 ps       777.3 to 859.2 ps
+router markers                 8                       16
+wire length                    not recorded            1,513,783 um
+=============================  ======================  ======================
+
+Each slice's clock pin came 81.6 to 96.0 ps earlier than at global route
+(624.9 to 653.2 ps there), and the strip's earliest, latest and mean
+arrivals 62.3, 72.0 and 65.4 ps earlier (839.6 to 931.2 ps, mean 879.0
+ps): the routed clock is again faster than the global
+route's estimate on which the route stage repaired, as in run 043. The
+strip's registers now lie within 81.9 ps (run 043: 129.2 ps) and the
+slices' pins within 33.6 ps (53.1 ps).
+
+Worst setup paths at SS: the collector's result registers,
+``collector/result_tag[2]`` (-121.0 ps), ``result_mask[8]`` (-102.0 ps),
+``result_tag[11]`` (-100.9 ps), the paths that the strip's own skew
+limited at 046d's global route; then the quad bus into the far row,
+``slice_7/quad_stencil_reference[3]`` (-99.9 ps). Worst hold paths at FF:
+the mapping cache's write data ``spill/translate/cache/macro/wd_in[19]``
+(-28.5 ps), scan links into ``spill/data_fifo`` (-27.3 to -25.6 ps) and
+``spill/load/load_data[656]`` (-25.5 ps).
+
+Router markers
+--------------
+
+From ``build/unit/reports/5_2_route_drc.rpt``:
+
+- 8 shorts on M6 and one V6 cut-spacing marker along slice_2's west edge
+  (x = 347.328 um, y = 129.7 to 184.5 um), 0.04 to 0.17 um inside the
+  slice's outline, in the margin that run 046 blocks on M1 to M6. Five
+  shorts and the cut marker belong to one net, ``net38812``, from a
+  repeater in the channel west of slice_2 (``wire38857`` at 344.6,
+  135.3 um) to ``wire28870`` north of slice_2 (389.3, 192.5 um); the
+  others to ``net41177``, ``net41180`` and ``net41575``. The margin is
+  blocked on M1 to M6 but not on V6 and M7, and the cut marker sits at
+  x = 347.36 um, inside it: the router took an M7 track over the margin
+  and came down to M6 there, so the via's M6 landing lies in the
+  blockage. Blocking V6 (or M7) over the west and east margins as well is
+  the next floorplan's step; it is not tried here.
+- 4 metal spacing markers at slice edges: M2 at slice_2's west edge
+  (347.315 to 347.328 um at y = 72.3 and 132.2 um), M2 and M4 at
+  slice_3's west edge (518.4 um, y = 72.4 to 72.6 um), each a single net
+  against the edge.
+- 3 M3 spacing markers between the strip's VDD or VSS straps and signal
+  nets of ``flush_select_0`` and ``spill/load`` (x = 93.4 to 109.4 um,
+  y = 63.4 to 64.8 um).
+
+None lies in the strip's centre, where run 043's crowding was.
+
+What is next
+------------
+
+This database is the base of the top's ECO stage (``make unit-eco``),
+which has not run on it. Run 043's ECO took 3 h 23 min on its own, so the
+ECO, the top's final stages and sign-off (72 minutes in run 043) need a
+session of their own after the detailed route. From an empty build folder
+the top takes about 55 minutes to global route and 5 hours to detailed
+route here, so ``make signoff`` from a clean checkout does not fit in one
+session.

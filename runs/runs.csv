@@ -56,3 +56,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 046d,depth_unit,global route,-157.0,-10328.7,-56.6,0,,,,"3dee64d's floorplan (046c and no rows beside the slices at the die's edges): 652 slew violations; slices' clock pins 626.4 to 649.3 ps, strip registers 775.6 to 912.6 ps; 7124 hold buffers; worst setup the strip's own skew (130 ps) in the collector; detailed route not run"
 047,depth_unit,kit ECO before route,-33.2,-155.4,2.5,,,,,"on run 043's 6_final.odb: base -77.5/-1537.2/-23.6 (platform rules), -96.8/-4723.7/-24.8 (updated); 200 banned SLVT XOR and XNOR replaced; 526 cells added, 485 resized, 2066 nets routed again; resizer figures before the route"
 046e,depth_unit,global route,-98.6,-3452.8,-38.2,0,,,,"4d00e2d (046d and delay chains of up to eight buffers): groups after the routed correction 860.1 to 877.8 ps; 408 slew violations; strip registers 839.6 to 931.2 ps; 7559 hold buffers; detailed route not run"
+048,depth_slice,sign-off,39.1,0.0,6.3,0,0,3000.9,,"slice rebuilt from an empty build folder at b3319b7: SIGNOFF PASS (28 passed, record not applicable), run 038's figures but power 25.5945 mW (25.6015); its kit ECO repeats run 039 (9 buffers, 15 nets) and its sign-off says SIGNOFF PASS, 29 passed"
+048,depth_unit,detailed route,-121.0,-12487.1,-28.5,,16,,,"b3319b7 from an empty build folder (repeats 046e to global route); 9 iterations at 14 threads, 5 h 8 min: 41555, 5696, 4517, 221 ... 16 markers (9 at slice_2's west margin, an M7 track dropping to M6 inside the M1-M6 blockage); 752 slew violations, 79 slice inputs over 150 ps; slices' clock pins 538.0 to 571.6 ps, strip 777.3 to 859.2 ps; functional mode, flow SDC"

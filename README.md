@@ -50,8 +50,9 @@ named, all on this machine's `signoff` and flow.
 - The bench, mutants and coverage pass on the current RTL at both levels
   (`signoff run --only lock,design,bench,mutants` and `--only coverage`
   on c673296), and so does the four-state check (`make four-state` on
-  c673296). CI dry run of 60660ae (runs 046 and 047's records): 9
-  passed, 0 failed, in about 13 minutes.
+  c673296). CI dry run of f27c490 (run 048's first
+  record, the same sources as b3319b7): 9 passed, 0 failed, in about 35
+  minutes beside the top's detailed route.
 
 **Open**
 
@@ -108,9 +109,20 @@ named, all on this machine's `signoff` and flow.
   has run on either (runs/046).
 - Run 048 built both levels again from an empty build folder at b3319b7.
   The top's figures up to global route equal run 046e's line for line;
-  its detailed route at 14 threads had 41,555, 5,696 and 4,517
-  violations after its first three iterations (run 043: 39,391, 4,844
-  and 3,576) and was still running when this was written (runs/048).
+  its detailed route at 14 threads (5 h 8 min, other runs beside it)
+  ended at 16 router markers (run 043: 8). On its extraction, functional
+  mode, flow constraints: setup -121.0 ps at SS (run 043's detailed
+  route: -133.1 ps), total -12,487.1 ps, hold -28.5 ps at FF (-23.2 ps),
+  752 slew violations (1,480), 79 slice inputs over 150 ps, the slices'
+  clock pins within 33.6 ps and the strip's registers within 81.9 ps
+  (53.1 and 129.2 ps). The routed clock again came 62 to 96 ps earlier
+  than the global route said. The worst setup paths are the collector's
+  result registers (-121.0 ps), then the quad bus into `slice_7`; the
+  worst hold path is the mapping cache's write data. Nine markers lie in
+  `slice_2`'s west margin, where an M7 track over the margin comes down
+  to M6 inside the margin's M1-M6 blockage; four are spacing at slice
+  edges and three at strip power straps. The top's ECO has not run on
+  this database (runs/048).
 - Run 038 rebuilt the top with the changes below. With the clock rule on
   every layer, global route read -139.0 ps of setup at SS (run 034:
   -180.1 ps), -16.3 ps of hold and 86 slew violations (138); its detailed
@@ -193,7 +205,7 @@ named, all on this machine's `signoff` and flow.
 - `make signoff` with the kit steps has not run from a clean checkout.
 - `make signoff` cannot finish within one working session from an empty
   build folder: the top's detailed route alone took 4 h 22 min at 14
-  threads in run 043 and was longer in run 048, and the ECO stage's
+  threads in run 043 and 5 h 8 min in run 048, and the ECO stage's
   route about 3 hours more (run 043), with sign-off after them.
 
 **Changes since run 034**
