@@ -163,7 +163,9 @@ Quad input
 A command is taken on a rising ``gclk`` edge on which ``quad_valid`` and
 ``quad_ready`` are both high. The producer holds every ``quad_*`` input
 stable while ``quad_valid`` is high and ``quad_ready`` is low, and may not
-withdraw a command that it has offered. ``quad_ready`` may depend on the
+withdraw a command that it has offered. Once the ``gclk`` domain is in
+reset, an offered command may be withdrawn and is lost, and one that is
+kept offered is taken after the reset. ``quad_ready`` may depend on the
 unit's state only, never combinationally on ``quad_valid``.
 
 A quad covers pixels ``(2*quad_x + px, 2*quad_y + py)`` of the tile for
@@ -353,10 +355,10 @@ stays high, and the stream spreads over the slices at least as evenly as a
 row or a column of quads does (any eight consecutive quads along a row or a
 column of a tile lie in eight different slices). The rate counts every
 command, since TILE_START, TILE_END and STATE take an input cycle like a
-quad. Under the same conditions a tile's flush and the next tile's load
-have both finished (the flush's last write response received, the load's
-last word written) within 800 ``gclk`` cycles of the edge that took the
-tile's last quad.
+quad. Under the same conditions a tile's flush and the load that the
+following TILE_START starts (of the tile that it names) have both finished
+(the flush's last write response received, the load's last word written)
+within 800 ``gclk`` cycles of the edge that took the tile's last quad.
 
 Tiles, slots and memory
 -----------------------
@@ -388,11 +390,12 @@ renders. The last tile of a render pass names no next tile.
 
 If the previous TILE_START named a next tile, this TILE_START must carry the
 same tile index and source. The unit renders the named tile, and a mismatch
-sets ``STATUS.SEQUENCE_ERROR``. If no next tile was named (the first tile of
-a pass, and the first tile after a ``gclk`` reset), the tile's load starts at
-its own TILE_START. The unit takes no command after a TILE_START until the
-tile's load has finished, which with a named next tile has normally already
-happened.
+sets ``STATUS.SEQUENCE_ERROR``. The mismatching TILE_START's own next-tile
+fields still name the next tile. If no next tile was named (the first tile
+of a pass, and the first tile after a ``gclk`` reset), the tile's load
+starts at its own TILE_START. The unit takes no command after a TILE_START
+until the tile's load has finished, which with a named next tile has
+normally already happened.
 
 Outcome of a tile sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,6 +438,11 @@ sequential outcome:
    * - A tile that starts from the clear value, whatever is in flight
      - It is filled with the clear value and every slice is touched.
 
+When software changes a page-table entry during a pass, a load or flush
+that has issued no AXI burst when ``CONTROL.INVALIDATE`` is written (a keep,
+a reuse and a clear fill never issue one) follows the new entry, and one
+whose walk is in flight at that time may follow either entry.
+
 Page table and mapping cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -458,14 +466,18 @@ Software that changes a page-table entry that the unit may hold must write
 ``CONTROL.INVALIDATE`` afterwards and wait for its acknowledge. The write
 clears every cache entry at once, and drops the translations already taken
 for flushes and loads that have not issued their first AXI burst, which are
-then walked again. A page walk that is in flight at that time still serves
-its own request but does not fill the cache. The acknowledge comes once
-every such walk has finished, and every transfer that had issued a burst
-before the invalidate or that a stale walk served has finished too, so after
-it no transfer uses an old translation. An invalidate that is pending
-over a ``gclk`` reset is taken again after it, and is then acknowledged only
-once every AXI response outstanding from before the reset has been
-discarded. Two pages that map to the same physical page are not
+then walked again. A load that was settled without a burst (kept, reused or
+filled with the clear value) and whose tile has not started rendering is
+walked and settled again as well. A page walk that is in flight at that time
+still serves its own request but does not fill the cache. The acknowledge
+comes once every such walk has finished, and every transfer that had issued
+a burst before the invalidate or that a stale walk served has finished too,
+so after it no transfer uses an old translation. An invalidate that is
+pending over a ``gclk`` reset is taken again after it, and is then
+acknowledged only once every AXI response outstanding from before the reset
+has been discarded. A write to ``TABLE_BASE_LOW`` or ``TABLE_BASE_HIGH``
+leaves the cache as it is, so software writes ``CONTROL.INVALIDATE`` after
+moving the table. Two pages that map to the same physical page are not
 supported.
 
 AXI master
@@ -542,7 +554,10 @@ an access repeated after a ``gclk`` reset is harmless.
        4 SEQUENCE_ERROR (W1C)
      - R, W1C
      - 0
-     - BUSY is high while any tile is in flight
+     - BUSY is high while any tile is in flight. An error in the same
+       ``gclk`` cycle as the clear of its bit leaves the bit set, and an AXI
+       error response that arrives while the clear crosses may fall on
+       either side of it.
    * - 0x10
      - CLEAR_DEPTH
      - 23:0
@@ -601,10 +616,11 @@ an access repeated after a ``gclk`` reset is harmless.
 A tile is in flight from the TILE_START that starts or names it until its
 flush has completed (its last write response, or the decision to drop it).
 A write to a register marked "held" is acknowledged only once no tile is in
-flight and no command waits inside the unit, so the clear value and the
-page-table base never change under a tile. Software must therefore end a
-render pass (its last TILE_START names no next tile) and wait for that
-acknowledge before the next pass's first TILE_START. Reads are never held.
+flight and no command waits inside the unit (results waiting to be taken
+do not count), so the clear value and the page-table base never change
+under a tile. Software must therefore end a render pass (its last
+TILE_START names no next tile) and wait for that acknowledge before the
+next pass's first TILE_START. Reads are never held.
 
 Resets of one domain
 --------------------
@@ -612,24 +628,27 @@ Resets of one domain
 ``gclk_reset_n`` alone
    Every tile, command and result in the unit is abandoned; no result is
    returned for a quad taken before the reset. Configuration, state,
-   counters and status return to their reset values and the mapping cache
-   is emptied. On AXI, a write burst that has started is finished with
-   ``wstrb`` zero, every outstanding response is awaited and discarded, and
-   nothing new is issued until the ``gclk`` domain is out of reset. A burst
-   has started once its ``axi_awvalid`` has been raised. A tile
-   whose flush was interrupted is left in L2 with each beat either written
-   or not. A register access that is pending completes after the reset, on
-   the reset configuration. ``quad_ready`` is high in the first cycle
-   after the reset ends. A TILE_START taken then may hold it low for some
-   cycles, until the spill engine grants the tile.
+   counters and status return to their reset values and the mapping cache is
+   emptied. On AXI, a write burst that has started is finished with
+   ``wstrb`` zero, and every outstanding response is awaited and discarded.
+   A burst has started once its ``axi_awvalid`` has been raised. A read or
+   write address can still be issued up to one ``gclk`` cycle and four
+   ``fclk`` cycles after the domain enters reset (at the rated clocks,
+   within 8.8 ns of the fall of ``gclk_reset_n``), and none after that until
+   the ``gclk`` domain is out of reset. A tile whose flush was interrupted
+   is left in L2 with each beat either written or not. A register access
+   that is pending completes after the reset, on the reset configuration.
+   ``quad_ready`` is high in the first cycle after the reset ends. A
+   TILE_START taken then may hold it low for some cycles, until the spill
+   engine grants the tile.
 
 ``fclk_reset_n`` alone
    The fabric is taken to be reset with ``fclk``, and every AXI transaction
    in flight is abandoned. The AXI outputs are idle during the reset. Once
    it ends, the unit repeats every interrupted flush, load and page walk
    from its start. Results and the final L2 image are those without the
-   reset, and quads are taken throughout unless a load is needed. The
-   counters include the repeated transfers.
+   reset, and quads are taken throughout unless a load is needed. A
+   transfer that the reset repeats is counted once.
 
 ``rclk_reset_n`` alone
    Only the register port's handshake and ``reg_read_data`` (to 0) are
@@ -705,7 +724,8 @@ reset is its own registered copy of the top's synchronized ``gclk`` reset
      - in
      - 1, 2, 6, 256
      - write ``load_data`` to word ``load_address`` of the slot; never the
-       slice's render slot
+       slot of a tile that the slice renders, from the TILE_START that gives
+       the slot until that tile's ``tile_done``
    * - ``flush_valid``, ``flush_slot``, ``flush_address``
      - in
      - 1, 2, 6

@@ -102,9 +102,12 @@ read, read, write, write, so a slice takes one quad every four cycles and
 the eight slices together peak at two quads per cycle. ``LANES`` sample
 lanes interpolate the depth of each sample from the quad's plane and test
 depth and stencil. At the planned 8 lanes a word's eight samples are
-tested in one cycle. At 4 lanes a word takes two cycles and the peak falls
-to one quad per cycle, which only meets the target if the stream is spread
-evenly.
+tested in one cycle. At 4 lanes each word passes the lanes twice, in
+consecutive cycles, and is written after its second pass. A quad's four
+passes then fit the four cycles of its two reads and two writes on the
+port, so the slice still takes one quad every four cycles (3.97 cycles
+measured at its ports on a stream of full quads) and the peak stays at two
+quads per cycle.
 
 An uncontended quad (empty slice queue, collector free) passes these
 edges at 8 lanes, counted from the edge that takes it:
@@ -128,13 +131,20 @@ edges at 8 lanes, counted from the edge that takes it:
    * - 5
      - first word compared and written, second word's data registered
    * - 6
-     - second word compared and written, pass mask complete
+     - second word compared and written, slice result register
    * - 7
-     - slice result register
+     - collector entry
    * - 8
-     - collector register, result offered
+     - collector result register, result offered
+   * - 9
+     - first edge on which ``result_valid`` is high
 
-At 4 lanes each word's compare takes two cycles, which adds two edges.
+The specification counts its latency up to edge 9, so an uncontended quad
+takes 9 edges at 8 lanes. At 4 lanes a full quad's second word ends its
+second pass two cycles later, which adds two edges and gives 11. Measured
+at the slice's own ports, from the edge that takes a quad to the first edge
+on which its result is valid, the slice takes 4 to 5 edges at 8 lanes and
+4 to 7 at 4 lanes, and the top adds 4.
 
 The read data of the render macro passes a 4:1 slot multiplexer into the
 read register. From that register, through depth compare, stencil
@@ -700,8 +710,9 @@ Budgets
    * - Budget
      - Figure
    * - Quad to result
-     - 8 edges at 8 lanes (see Pipeline), 10 at 4 lanes, against the
-       specification's cap of 10, without contention
+     - 9 edges at 8 lanes, counted as the specification counts (see
+       Pipeline), against its cap of 10, without contention. At 4 lanes a
+       full quad takes 11, over the cap
    * - Read-modify-write loop at SS
      - clock to output of the scan flip-flop 110 ps, forwarding 25, 24-bit
        depth compare 320 (stencil in parallel), pass fan-out, merge and
@@ -729,8 +740,8 @@ Budgets
      - a tile's flush ends about 763 cycles after its last quad, before
        the next 800-quad tile ends, so four slots keep one spare
    * - Sustained rate
-     - 1 quad per cycle, against a peak of 8 / 4 = 2 at 8 lanes and 1 at
-       4 lanes
+     - 1 quad per cycle, against a peak of 8 / 4 = 2 at both 8 and 4
+       lanes
    * - Clock skew at SS
      - 30 ps, shared out under Clock plan
    * - Static IR drop, under 3% per rail
