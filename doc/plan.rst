@@ -105,9 +105,8 @@ depth and stencil. At the planned 8 lanes a word's eight samples are
 tested in one cycle. At 4 lanes each word passes the lanes twice, in
 consecutive cycles, and is written after its second pass. A quad's four
 passes then fit the four cycles of its two reads and two writes on the
-port, so the slice still takes one quad every four cycles (3.97 cycles
-measured at its ports on a stream of full quads) and the peak stays at two
-quads per cycle.
+port, so the slice still takes one quad every four cycles on a stream of
+full quads and the peak stays at two quads per cycle.
 
 An uncontended quad (empty slice queue, collector free) passes these
 edges at 8 lanes, counted from the edge that takes it:
@@ -141,10 +140,10 @@ edges at 8 lanes, counted from the edge that takes it:
 
 The specification counts its latency up to edge 9, so an uncontended quad
 takes 9 edges at 8 lanes. At 4 lanes a full quad's second word ends its
-second pass two cycles later, which adds two edges and gives 11. Measured
-at the slice's own ports, from the edge that takes a quad to the first edge
-on which its result is valid, the slice takes 4 to 5 edges at 8 lanes and
-4 to 7 at 4 lanes, and the top adds 4.
+second pass two cycles later, which adds two edges and gives 11. At the
+slice's own ports, from the edge that takes a quad to the first edge on
+which its result is valid, the slice takes 4 to 5 edges at 8 lanes and 4
+to 7 at 4 lanes, and the top adds 4.
 
 The read data of the render macro passes a 4:1 slot multiplexer into the
 read register. From that register, through depth compare, stencil
