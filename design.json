@@ -89,7 +89,8 @@
       "+test=reset_rclk",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=invalidate_decisions"
     ]
   },
   "spec": "doc/interface.rst",

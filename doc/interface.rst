@@ -637,7 +637,11 @@ Resets of one domain
    within 8.8 ns of the fall of ``gclk_reset_n``), and none after that until
    the ``gclk`` domain is out of reset. A tile whose flush was interrupted
    is left in L2 with each beat either written or not. A register access
-   that is pending completes after the reset, on the reset configuration.
+   that the ``gclk`` domain has not yet served when it enters reset
+   completes after the reset, on the reset configuration. One that it has
+   served is acknowledged once, even when the acknowledge comes after the
+   reset, and the reset undoes a write among them like the rest of the
+   configuration.
    ``quad_ready`` is high in the first cycle after the reset ends. A
    TILE_START taken then may hold it low for some cycles, until the spill
    engine grants the tile.

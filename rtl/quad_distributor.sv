@@ -291,7 +291,7 @@ module quad_distributor
     end else begin
       sequence_error <= command_error;
       quad_event <= accept && quad_command == COMMAND_QUAD;
-      tile_event <= accept && quad_command == COMMAND_TILE_END;
+      tile_event <= issue_tile_end;
     end
   end
 

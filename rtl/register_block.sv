@@ -102,11 +102,13 @@ module register_block
 
   // Handshake and invalidate
   // An access whose request falls before it completes has been abandoned by
-  // an rclk reset, and is dropped.
+  // an rclk reset, and is dropped. A gclk reset keeps an acknowledge until
+  // its request falls, so the access is neither ended early on the rclk
+  // side nor captured and served a second time.
   always_ff @(posedge gclk) begin
     if (!gclk_reset_n) begin
       access_active <= 1'b0;
-      access_acknowledge <= 1'b0;
+      access_acknowledge <= access_acknowledge && request_synchronized;
       invalidate_request <= 1'b0;
       invalidate_issued <= 1'b0;
     end else begin

@@ -141,6 +141,13 @@ module spill_engine (
   logic         retire_hold;
   logic [10:0]  query_tile;
   logic [10:0]  render_tile;
+  logic         render_live;
+  logic         settled_free;
+  logic         settled_stale;
+  logic         reserve_request;
+  logic         redo;
+  logic         reserve_again;
+  logic [1:0]   reserve_again_slot;
   logic [3:0]   parked;
   logic         free_found;
   logic [1:0]   free_slot;
@@ -364,6 +371,7 @@ module spill_engine (
     .retire_hold            (retire_hold),
     .query_tile             (query_tile),
     .render_tile            (render_tile),
+    .render_live            (render_live),
     .parked                 (parked),
     .free_found             (free_found),
     .free_slot              (free_slot),
@@ -378,6 +386,12 @@ module spill_engine (
     .allocate_page_number   (allocate_page_number),
     .fill_done              (fill_done),
     .fill_slot              (fill_slot),
+    .settled_free           (settled_free),
+    .settled_stale          (settled_stale),
+    .reserve_request        (reserve_request),
+    .redo                   (redo),
+    .reserve_again          (reserve_again),
+    .reserve_again_slot     (reserve_again_slot),
     .flush_head_valid       (flush_head_valid),
     .flush_head_slot        (flush_head_slot),
     .flush_head_quarter     (flush_head_quarter),
@@ -419,6 +433,7 @@ module spill_engine (
     .retire_hold           (retire_hold),
     .query_tile            (query_tile),
     .render_tile           (render_tile),
+    .render_live           (render_live),
     .parked                (parked),
     .free_found            (free_found),
     .free_slot             (free_slot),
@@ -433,6 +448,12 @@ module spill_engine (
     .allocate_page_number  (allocate_page_number),
     .fill_done             (fill_done),
     .fill_slot             (fill_slot),
+    .settled_free          (settled_free),
+    .settled_stale         (settled_stale),
+    .reserve_request       (reserve_request),
+    .redo                  (redo),
+    .reserve_again         (reserve_again),
+    .reserve_again_slot    (reserve_again_slot),
     .translate_valid       (translate_valid[1]),
     .translate_page        (translate_page[17:9]),
     .translate_done        (translate_done[1]),

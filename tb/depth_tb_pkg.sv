@@ -787,19 +787,55 @@ package depth_tb_pkg;
         next_from_memory = c.depth_dy[11];
         next_translation = translate(next_tile);
         if (next_from_memory) lookup(next_tile);
-        next_reads = 0;
-        next_gate_valid = 0;
-        if (next_from_memory && next_translation.present && next_tile != t) begin
-          next_reads = load_reads(next_tile, next_translation);
-          next_gate_valid = load_gate_valid;
-          next_gate_region = load_gate_region;
-          next_gate_count = load_gate_count;
-          next_gate_event = load_gate_event;
-        end else if (next_from_memory && next_translation.present) begin
-          load_requests[tile_base(next_translation.ppn, next_tile) >> 14].push_back(core_cycle * 4 + 3);
-        end else begin
-          fill_writes += 512;
-        end
+        prepare_next(t);
+      end
+    endfunction
+
+    // Load, reuse, keep or clear fill of the named tile, against the rendering tile t
+    function void prepare_next(int t);
+      next_reads = 0;
+      next_gate_valid = 0;
+      if (next_from_memory && next_translation.present && next_tile != t) begin
+        next_reads = load_reads(next_tile, next_translation);
+        next_gate_valid = load_gate_valid;
+        next_gate_region = load_gate_region;
+        next_gate_count = load_gate_count;
+        next_gate_event = load_gate_event;
+      end else if (next_from_memory && next_translation.present) begin
+        load_requests[tile_base(next_translation.ppn, next_tile) >> 14].push_back(core_cycle * 4 + 3);
+      end else begin
+        fill_writes += 512;
+      end
+    endfunction
+
+    function bit same_translation(translation_t a, translation_t b);
+      return a.present == b.present && (!a.present || a.ppn == b.ppn);
+    endfunction
+
+    // An invalidate drops the translations that no AXI burst has used, and
+    // they are walked again. The model applies it at the acknowledge, so a
+    // test that changes an entry holds its commands until then. It changes
+    // the rendering tile's flush and a named tile that needed no read (a clear
+    // fill, a kept slot or a reused flush). A walk in flight at the invalidate
+    // serves the old entry, but the acknowledge then waits for that tile's
+    // flush, so the tile has ended by now.
+    function void retranslate();
+      translation_t fresh;
+      if (in_tile) begin
+        lookup(tile);
+        fresh = translate(tile);
+        flush_translation = fresh;
+      end
+      if (!next_valid || !next_from_memory) return;
+      lookup(next_tile);
+      fresh = translate(next_tile);
+      if (same_translation(fresh, next_translation)) return;
+      if (in_tile && next_reads == 0) begin
+        next_translation = fresh;
+        prepare_next(tile);
+      end else begin
+        note($sformatf("bench: page of tile %0d changed under a load that may have read, or after its tile ended; the model keeps the old translation",
+                       next_tile));
       end
     endfunction
 
@@ -1050,6 +1086,7 @@ package depth_tb_pkg;
           // burst are dropped and walked again, so later flushes may remain.
           if (data[0]) begin
             invalidate_cache();
+            retranslate();
             foreach (events[i])
               if (!event_complete(events[i]) && burst_before(events[i], issue_cycle))
                 mismatch($sformatf("invalidate requested at cycle %0d acknowledged before the flush of tile %0d (bursts from before it) completed",

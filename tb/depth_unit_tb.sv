@@ -372,6 +372,8 @@ module depth_unit_tb;
   bit register_probe = 0;
   int probes_served = 0;
   bit register_done[int];
+  real register_done_time[int];
+  int acknowledges_seen = 0;
   bit register_abandoned[int];
   logic [31:0] register_result[int];
   int next_access_id = 0;
@@ -412,6 +414,7 @@ module depth_unit_tb;
     if (rclk_edges >= read_data_check_from && !(handshake && !reg_write) && reg_read_data !== held_read_data)
       mismatch($sformatf("reg_read_data changed from %08h to %08h without a read", held_read_data, reg_read_data));
     previous_acknowledge = reg_acknowledge;
+    if (reg_acknowledge && !rclk_window.active && rclk_started) acknowledges_seen++;
 
     if (handshake) begin
       if (current_access.write) model.register_write(current_access.address, current_access.data, access_issue_cycle);
@@ -419,6 +422,7 @@ module depth_unit_tb;
       if (current_access.id >= 0) begin
         register_result[current_access.id] = reg_read_data;
         register_done[current_access.id] = 1;
+        register_done_time[current_access.id] = $realtime;
       end else begin
         probes_served++;
         if (reg_read_data !== IDENTITY_VALUE)
@@ -992,6 +996,7 @@ module depth_unit_tb;
       "reset_rclk": test_reset_rclk();
       "random": test_random();
       "counterexamples": test_counterexamples();
+      "invalidate_decisions": test_invalidate_decisions();
       default: mismatch($sformatf("unknown test %s", test));
     endcase
     finish_run();

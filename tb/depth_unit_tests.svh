@@ -138,6 +138,21 @@
     power_up();
     configure(24'h40_0000, 8'h80, base);
 
+    // stray TILE_END, dropped and not counted
+    tile_end();
+    wait_quiet();
+    register_expect(ADDRESS_TILE_COUNT, 32'd0, '1, "TILE_COUNT after a TILE_END outside a tile");
+    check_status(model.status_expected());
+    register_write(ADDRESS_STATUS, 32'h10);
+
+    // one tile, counted once
+    tile_start(12'h3F0, 1'b0);
+    void'(quad(4, 4, 16'hFFFF, flat(24'h20_0000)));
+    void'(quad(5, 4, 16'hF0F0, flat(24'h50_0000)));
+    tile_end();
+    wait_quiet();
+    register_expect(ADDRESS_TILE_COUNT, 32'd1, '1, "TILE_COUNT after one tile");
+
     // interpolation at the extremes and the clamp
     extremes = '{
       '{64'sh3_FFFF_FFFF, 64'sh7FFF_FFFF, 64'sh7FFF_FFFF},
@@ -347,6 +362,7 @@
     tile_end();
     final_checks(0, 1'b1, 1'b0);
     register_expect(ADDRESS_QUAD_COUNT, model.quad_count, '1, "QUAD_COUNT");
+    register_expect(ADDRESS_TILE_COUNT, model.tile_count, '1, "TILE_COUNT");
     register_expect(ADDRESS_MISS_COUNT, fabric.table_reads_since_reset, '1, "MISS_COUNT");
     register_expect(ADDRESS_FLUSH_COUNT, fabric.write_bursts_since_reset / 4, '1, "FLUSH_COUNT");
     register_expect(ADDRESS_LOAD_COUNT, fabric.load_bursts_since_reset / 32, '1, "LOAD_COUNT");
@@ -815,6 +831,108 @@
     final_checks(1, 1'b0, 1'b0);
     register_expect(ADDRESS_QUAD_COUNT, model.quad_count, '1, "QUAD_COUNT since the reset");
     register_expect(ADDRESS_TILE_COUNT, model.tile_count, '1, "TILE_COUNT since the reset");
+    register_reset_sweep();
+  endtask
+
+  // All three resets together, as at power-up
+  task automatic unit_reset();
+    @(posedge rclk);
+    #(0.45 * RCLK_PERIOD);
+    gclk_reset_n = 1'b0;
+    gclk_window.fall($realtime);
+    fclk_reset_n = 1'b0;
+    fclk_window.fall($realtime);
+    rclk_reset_n = 1'b0;
+    rclk_window.fall($realtime);
+    @(posedge rclk);
+    power_up();
+  endtask
+
+  function automatic int queue_access(bit write, logic [15:0] address, logic [31:0] data);
+    int id;
+    id = next_access_id++;
+    register_queue.push_back('{write: write, address: address, data: data, id: id});
+    return id;
+  endfunction
+
+  task automatic wait_access(int id, string what);
+    int n;
+    n = 0;
+    while (!register_done.exists(id)) begin
+      @(posedge rclk);
+      n++;
+      if (n > 200) fatal($sformatf("%s not acknowledged within 200 rclk cycles", what));
+    end
+  endtask
+
+  // A write with a read held on behind it, and a gclk reset of 8 cycles that
+  // starts at each gclk cycle from 10 to 40 after the write's request rose.
+  // A write that the gclk side served before its domain entered reset is
+  // undone by the reset, and one still pending then completes after it. The
+  // ports show which only at the ends: acknowledged before the reset means
+  // served, and a reset that began before the request could pass the two
+  // synchronizer flops means pending. In between either value is legal.
+  task automatic register_reset_sweep();
+    int undone;
+    int kept;
+    real request_time;
+    bit either;
+    undone = 0;
+    kept = 0;
+    for (int start = 10; start <= 40; start++) begin
+      int first_acknowledge;
+      int load_id;
+      int write_id;
+      int identity_id;
+      int readback_id;
+      logic [31:0] expected;
+      string trial;
+      trial = $sformatf("gclk reset %0d cycles after the write's request", start);
+      unit_reset();
+      first_acknowledge = acknowledges_seen;
+
+      // read data at 0 before the pair
+      load_id = queue_access(1'b0, ADDRESS_LOAD_COUNT, 32'h0);
+      wait_access(load_id, {trial, ": LOAD_COUNT read"});
+      if (register_result[load_id] !== 32'h0)
+        mismatch($sformatf("%s: LOAD_COUNT reads %08h on an idle unit", trial, register_result[load_id]));
+
+      // the pair, with reg_request kept high from the write into the read
+      write_id = queue_access(1'b1, ADDRESS_TABLE_BASE_HIGH, 32'h5);
+      identity_id = queue_access(1'b0, ADDRESS_IDENTITY, 32'h0);
+      wait (reg_request === 1'b1 && reg_write === 1'b1 && reg_address === ADDRESS_TABLE_BASE_HIGH);
+      request_time = $realtime;
+      repeat (start - 1) @(posedge gclk);
+      gclk_reset_pulse(8);
+      wait_access(write_id, {trial, ": TABLE_BASE_HIGH write"});
+      wait_access(identity_id, {trial, ": IDENTITY read"});
+      if (register_result[identity_id] !== IDENTITY_VALUE)
+        mismatch($sformatf("%s: IDENTITY reads %08h, expected %08h", trial, register_result[identity_id], IDENTITY_VALUE));
+
+      // idle port, then the write read back
+      repeat (6) @(posedge rclk);
+      either = 1'b1;
+      expected = 32'h0;
+      if (register_done_time[write_id] < gclk_window.start_time) begin
+        either = 1'b0;
+      end else if (gclk_window.start_time < request_time + 2.0 * gclk_period) begin
+        either = 1'b0;
+        expected = 32'h5;
+      end
+      readback_id = queue_access(1'b0, ADDRESS_TABLE_BASE_HIGH, 32'h0);
+      wait_access(readback_id, {trial, ": TABLE_BASE_HIGH read"});
+      if (register_result[readback_id] === 32'h0) undone++;
+      if (register_result[readback_id] === 32'h5) kept++;
+      if (either ? register_result[readback_id] !== 32'h0 && register_result[readback_id] !== 32'h5
+                 : register_result[readback_id] !== expected)
+        mismatch($sformatf("%s: TABLE_BASE_HIGH reads %08h, expected %08h%s (write acknowledged at %0.3f ns, gclk reset from %0.3f ns)",
+                           trial, register_result[readback_id], expected, either ? " or 00000005" : "",
+                           register_done_time[write_id],
+                           gclk_window.start_time));
+      if (acknowledges_seen - first_acknowledge != 4)
+        mismatch($sformatf("%s: %0d acknowledges for 4 accesses", trial, acknowledges_seen - first_acknowledge));
+    end
+    note($sformatf("register pair across a gclk reset at 31 starts: %0d writes undone by the reset, %0d kept", undone, kept));
   endtask
 
   // fclk resets: the last responses of an A,B,A flush, a load, a page walk
@@ -1374,4 +1492,184 @@
     final_checks(0, 1'b0, 1'b0);
     register_expect(ADDRESS_QUAD_COUNT, model.quad_count, '1, "QUAD_COUNT since the reset");
     register_expect(ADDRESS_TILE_COUNT, model.tile_count, '1, "TILE_COUNT since the reset");
+  endtask
+
+  // Fabric idle for a number of consecutive cycles
+  task automatic wait_settled(int cycles);
+    int idle;
+    int n;
+    idle = 0;
+    n = 0;
+    while (idle < cycles) begin
+      @(posedge gclk);
+      idle = fabric.idle() ? idle + 1 : 0;
+      n++;
+      if (n > 20000) fatal("the fabric was never idle for long while a tile was prepared");
+    end
+  endtask
+
+  // Known data in L2 for one tile, in the fabric and the model
+  function automatic void fill_l2_tile(logic [23:0] ppn, int tile, logic [23:0] depth);
+    longint unsigned first;
+    first = tile_address(ppn, tile) >> 5;
+    for (int b = 0; b < 512; b++) begin
+      logic [255:0] beat;
+      for (int j = 0; j < 8; j++) beat[32*j +: 32] = {8'h3C, depth + 24'(b)};
+      fabric_memory.write(first + longint'(b), beat, '1);
+      model_memory.write(first + longint'(b), beat, '1);
+    end
+  endfunction
+
+  // Writing quads at random positions in rows 0 to 3, so that row 0 is written
+  function automatic void scattered_quads(int count);
+    for (int n = 0; n < count; n++)
+      void'(quad(stimulus.below(16), stimulus.below(4), 16'hFFFF, flat(stimulus.between(24'h10_0000, 24'hE0_0000)),
+                 stimulus.between(-2000, 2000), stimulus.between(-2000, 2000)));
+  endfunction
+
+  function automatic void row_quads(logic [23:0] depth, ref int tags[$]);
+    for (int x = 0; x < 16; x++) tags.push_back(quad(x, 0, 16'hFFFF, flat(depth)));
+  endfunction
+
+  // Invalidates that must settle a named tile again: a clear fill, a kept
+  // slot and a reused flush, each with its page unmapped or mapped in between
+  task automatic test_invalidate_decisions();
+    logic [39:0] base;
+    int tile;
+    int named;
+    int other;
+    int tags[$];
+    int loads_before;
+    int writes_before;
+    longint unsigned place;
+    base = 40'h00_2200_0000;
+    clear_table(base);
+    set_entry(base, 12'h0C4 >> 2, 24'h23_0031, 1'b1);
+    set_entry(base, 12'h146 >> 2, 24'h23_0051, 1'b1);
+    set_entry(base, 12'h1A3 >> 2, 24'h23_0068, 1'b1);
+    set_entry(base, 12'h1B0 >> 2, 24'h23_006C, 1'b1);
+    set_entry(base, 12'h2E1 >> 2, 24'h23_00B8, 1'b1);
+    power_up();
+    configure(24'hFF_FFFF, 8'h00, base);
+
+    // clear fill for a page that is not present, which then becomes present
+    tile = 12'h0C4;
+    named = 12'h0D5;
+    place = tile_address(24'h23_1035, named);
+    fill_l2_tile(24'h23_1035, named, 24'h30_0000);
+    tile_start(tile, 1'b0, named, 1'b1);
+    wait_taken();
+    wait_settled(200);
+    set_entry(base, named >> 2, 24'h23_1035, 1'b1);
+    register_write(ADDRESS_CONTROL, 32'h1);
+    loads_before = tile_loads(place);
+    writes_before = tile_write_bursts(place);
+    tile_end();
+    tile_start(named, 1'b1);
+    tile_end();
+    wait_quiet();
+    if (tile_loads(place) != loads_before + 32)
+      mismatch($sformatf("clear fill: tile %03h read %0d bursts from its page at %010h after the invalidate, expected 32",
+                         named, tile_loads(place) - loads_before, place));
+    if (tile_write_bursts(place) != writes_before)
+      mismatch($sformatf("clear fill: tile %03h, loaded and untouched, wrote %0d bursts over its page at %010h",
+                         named, tile_write_bursts(place) - writes_before, place));
+
+    // kept slot (A, A) whose page goes away while the first A renders
+    tile = 12'h146;
+    place = tile_address(24'h23_0051, tile);
+    tile_start(tile, 1'b1, tile, 1'b1);
+    set_state(ALWAYS, 1'b1);
+    scattered_quads(40);
+    wait_results();
+    wait_settled(100);
+    set_entry(base, tile >> 2, 24'h23_0051, 1'b0);
+    register_write(ADDRESS_CONTROL, 32'h1);
+    writes_before = tile_write_bursts(place);
+    tile_end();
+    tile_start(tile, 1'b1);
+    set_state(LESS, 1'b1);
+    row_quads(24'hFF_FFF0, tags);
+    tile_end();
+    wait_quiet();
+    expect_full_masks(tags, "kept slot: the second A against the clear depth");
+    if (tile_write_bursts(place) != writes_before)
+      mismatch($sformatf("kept slot: %0d write bursts to the old page at %010h after the invalidate",
+                         tile_write_bursts(place) - writes_before, place));
+    tags.delete();
+
+    // reused flush (A, B, A) whose page goes away after A's flush while B renders
+    tile = 12'h1A3;
+    other = 12'h1B0;
+    place = tile_address(24'h23_0068, tile);
+    tile_start(tile, 1'b1, other, 1'b1);
+    set_state(ALWAYS, 1'b1);
+    scattered_quads(40);
+    tile_end();
+    tile_start(other, 1'b1, tile, 1'b1);
+    wait_taken();
+    wait_fabric_idle();
+    wait_settled(100);
+    set_entry(base, tile >> 2, 24'h23_0068, 1'b0);
+    register_write(ADDRESS_CONTROL, 32'h1);
+    writes_before = tile_write_bursts(place);
+    tile_end();
+    tile_start(tile, 1'b1);
+    set_state(LESS, 1'b1);
+    row_quads(24'hFF_FFF0, tags);
+    tile_end();
+    wait_quiet();
+    expect_full_masks(tags, "reused flush: the third A against the clear depth");
+    if (tile_write_bursts(place) != writes_before)
+      mismatch($sformatf("reused flush: %0d write bursts to the old page at %010h after the invalidate",
+                         tile_write_bursts(place) - writes_before, place));
+    tags.delete();
+
+    // Kept slot decided while the page was not present, then mapped. The
+    // first A now ends on a present page, so the second A sees its image.
+    tile = 12'h227;
+    place = tile_address(24'h23_1089, tile);
+    fill_l2_tile(24'h23_1089, tile, 24'h40_0000);
+    tile_start(tile, 1'b1, tile, 1'b1);
+    set_state(ALWAYS, 1'b1);
+    scattered_quads(40);
+    wait_results();
+    wait_settled(200);
+    set_entry(base, tile >> 2, 24'h23_1089, 1'b1);
+    register_write(ADDRESS_CONTROL, 32'h1);
+    tile_end();
+    tile_start(tile, 1'b1);
+    set_state(LESS, 1'b1);
+    row_quads(24'hFF_FFF0, tags);
+    tile_end();
+    wait_quiet();
+    if (tile_write_bursts(place) == 0)
+      mismatch($sformatf("kept slot, page mapped: nothing flushed to the new page at %010h", place));
+    tags.delete();
+
+    // reused flush decided while the page was not present, then mapped with data
+    tile = 12'h2C8;
+    other = 12'h2E1;
+    place = tile_address(24'h23_10B2, tile);
+    fill_l2_tile(24'h23_10B2, tile, 24'h50_0000);
+    tile_start(tile, 1'b1, other, 1'b1);
+    set_state(ALWAYS, 1'b1);
+    scattered_quads(40);
+    tile_end();
+    tile_start(other, 1'b1, tile, 1'b1);
+    wait_taken();
+    wait_settled(300);
+    set_entry(base, tile >> 2, 24'h23_10B2, 1'b1);
+    register_write(ADDRESS_CONTROL, 32'h1);
+    loads_before = tile_loads(place);
+    tile_end();
+    tile_start(tile, 1'b1);
+    set_state(LESS, 1'b1);
+    row_quads(24'hFF_FFF0, tags);
+    tile_end();
+    wait_quiet();
+    if (tile_loads(place) != loads_before + 32)
+      mismatch($sformatf("reused flush, page mapped: tile %03h read %0d bursts from its new page at %010h, expected 32",
+                         tile, tile_loads(place) - loads_before, place));
+    final_checks(0, 1'b1, 1'b1);
   endtask

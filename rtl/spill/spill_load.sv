@@ -4,6 +4,8 @@
 // the clear value at one word per cycle to all eight slices, or read over AXI
 // into a free slot with each beat written to its slice and word as it
 // arrives. An AXI load cut off by an fclk reset is repeated from its start.
+// A load settled without a burst (kept, reused or cleared for an absent page)
+// is walked and settled again when an invalidate comes before its grant.
 module spill_load (
   input  logic         gclk,
   input  logic         gclk_reset,
@@ -25,6 +27,7 @@ module spill_load (
   output logic         retire_hold,
   output logic [10:0]  query_tile,
   input  logic [10:0]  render_tile,
+  input  logic         render_live,
   input  logic [3:0]   parked,
   input  logic         free_found,
   input  logic [1:0]   free_slot,
@@ -39,6 +42,12 @@ module spill_load (
   output logic [23:0]  allocate_page_number,
   output logic         fill_done,
   output logic [1:0]   fill_slot,
+  output logic         settled_free,
+  output logic         settled_stale,
+  output logic         reserve_request,
+  input  logic         redo,
+  input  logic         reserve_again,
+  input  logic [1:0]   reserve_again_slot,
 
   // translation
   output logic         translate_valid,
@@ -90,6 +99,12 @@ module spill_load (
   logic [8:0]   count;
   logic         requested;
   logic         old;
+  logic         burst_free;
+  logic         stale_settle;
+  logic         released;
+  logic         keep_outcome;
+  logic         reuse_outcome;
+  logic         recheck;
   logic         decide;
   logic         decide_keep;
   logic         decide_reuse;
@@ -113,11 +128,19 @@ module spill_load (
   logic [3:0][255:0] bus_data;
 
   assign entry_take = state == LOAD_IDLE && entry_valid;
-  assign decide = state == LOAD_TRANSLATE && translate_done;
-  assign decide_keep = decide && translate_present && named && tile == render_tile;
-  assign decide_reuse = decide && translate_present && !decide_keep && reserved;
+  assign keep_outcome = translate_present && named && tile == render_tile && render_live;
+  assign reuse_outcome = translate_present && !keep_outcome && reserved;
+
+  // A stale answer is used only by an AXI load, which holds the invalidate
+  // until it has finished. Any other outcome asks for the page again.
+  assign recheck = state == LOAD_TRANSLATE && translate_done && translate_stale
+                   && (keep_outcome || reuse_outcome || !translate_present);
+  assign decide = state == LOAD_TRANSLATE && translate_done && !recheck;
+  assign decide_keep = decide && keep_outcome;
+  assign decide_reuse = decide && reuse_outcome;
   assign release_slot = decide && !translate_present && reserved;
-  assign retranslate = state == LOAD_ALLOCATE && translated && invalidate;
+  assign retranslate = translated && invalidate
+                       && (state == LOAD_ALLOCATE || (state == LOAD_REUSE && !parked[reserved_slot]));
   assign allocate = state == LOAD_ALLOCATE && !retranslate && free_found
                     && (clear_mode || descriptor_ready);
   assign fill_word = state == LOAD_FILL;
@@ -131,7 +154,9 @@ module spill_load (
     end else begin
       unique case (state)
         LOAD_IDLE: begin
-          if (entry_take && entry_from_memory) begin
+          if (redo) begin
+            state <= LOAD_TRANSLATE;
+          end else if (entry_take && entry_from_memory) begin
             state <= LOAD_TRANSLATE;
           end else if (entry_take) begin
             state <= LOAD_ALLOCATE;
@@ -166,7 +191,9 @@ module spill_load (
           end
         end
         LOAD_REUSE: begin
-          if (parked[reserved_slot]) begin
+          if (retranslate) begin
+            state <= LOAD_TRANSLATE;
+          end else if (parked[reserved_slot]) begin
             state <= LOAD_IDLE;
           end
         end
@@ -193,10 +220,49 @@ module spill_load (
       present <= translate_present;
       number <= translate_number;
     end
+    if (release_slot) begin
+      reserved <= 1'b0;
+    end
+    if ((redo || retranslate) && reserve_again) begin
+      reserved <= 1'b1;
+      reserved_slot <= reserve_again_slot;
+    end
     if (allocate) begin
       slot <= free_slot;
     end
   end
+
+  // Settled without a burst, and met by an invalidate before the grant. The
+  // slot table then undoes the settlement and the load is walked again. A
+  // reuse released for an absent page asks for its slot back when it is
+  // walked again, since that slot's flush may still be pending.
+  always_ff @(posedge gclk) begin
+    if (gclk_reset) begin
+      burst_free <= 1'b0;
+      stale_settle <= 1'b0;
+      released <= 1'b0;
+    end else if (entry_take || redo) begin
+      burst_free <= 1'b0;
+      stale_settle <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      if (decide) begin
+        burst_free <= decide_keep || decide_reuse || !translate_present;
+      end
+      if (release_slot) begin
+        released <= 1'b1;
+      end else if (retranslate && reserve_again) begin
+        released <= 1'b0;
+      end
+      if (invalidate && burst_free && (state == LOAD_IDLE || state == LOAD_FILL || reuse_take)) begin
+        stale_settle <= 1'b1;
+      end
+    end
+  end
+
+  assign settled_free = burst_free;
+  assign settled_stale = stale_settle;
+  assign reserve_request = (redo || retranslate) && released;
 
   // A translation taken before an invalidate keeps the invalidate waiting
   // until the AXI load that uses it has finished.

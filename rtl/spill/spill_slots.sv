@@ -4,7 +4,8 @@
 // Granted tiles queue in render order, and the oldest retires once all eight
 // slices have sent tile_done for it, to be flushed or kept for an equal next
 // tile. The start handshake, the load entries, and the touched bits and page
-// translations of the slots are kept here too.
+// translations of the slots are kept here too. An invalidate before the grant
+// undoes a loaded tile that no burst brought in, so its load is settled again.
 module spill_slots (
   input  logic         gclk,
   input  logic         gclk_reset,
@@ -38,6 +39,7 @@ module spill_slots (
   input  logic         retire_hold,
   input  logic [10:0]  query_tile,
   output logic [10:0]  render_tile,
+  output logic         render_live,
   output logic [3:0]   parked,
   output logic         free_found,
   output logic [1:0]   free_slot,
@@ -52,6 +54,12 @@ module spill_slots (
   input  logic [23:0]  allocate_page_number,
   input  logic         fill_done,
   input  logic [1:0]   fill_slot,
+  input  logic         settled_free,
+  input  logic         settled_stale,
+  input  logic         reserve_request,
+  output logic         redo,
+  output logic         reserve_again,
+  output logic [1:0]   reserve_again_slot,
 
   // flush direction
   output logic         flush_head_valid,
@@ -114,6 +122,7 @@ module spill_slots (
   logic [1:0]  next_reserved_slot;
   logic        result_valid;
   logic [1:0]  result_slot;
+  logic [1:0]  result_kind;
   logic [1:0]  render_slot;
 
   // render order and tile_done counts
@@ -133,6 +142,9 @@ module spill_slots (
   logic [2:0]  flush_count;
 
   logic [3:0]  pending;
+  logic [3:0]  flush_owed;
+  logic        redo_flush;
+  logic        rereserve;
   logic        first_reuse;
   logic [1:0]  first_reuse_slot;
   logic        next_reuse;
@@ -142,7 +154,8 @@ module spill_slots (
   // A start whose tile is loaded already is granted in the cycle of its
   // request, so a named next tile costs the distributor no cycle.
   assign accept = start_request && !accepted && !first_valid && !next_valid;
-  assign grant = (accept || accepted) && result_valid && order_count != 3'd4;
+  assign grant = (accept || accepted) && result_valid && order_count != 3'd4
+                 && !settled_stale && !(invalidate && settled_free);
 
   always_ff @(posedge gclk) begin
     if (gclk_reset) begin
@@ -226,12 +239,16 @@ module spill_slots (
   end
 
   // loaded tile waiting for its grant
+  localparam logic [1:0] RESULT_KEEP  = 2'd0;
+  localparam logic [1:0] RESULT_FILL  = 2'd1;
+  localparam logic [1:0] RESULT_REUSE = 2'd2;
+
   always_ff @(posedge gclk) begin
     if (gclk_reset) begin
       result_valid <= 1'b0;
     end else if (keep || fill_done || reuse_take) begin
       result_valid <= 1'b1;
-    end else if (grant) begin
+    end else if (grant || redo) begin
       result_valid <= 1'b0;
     end
   end
@@ -239,12 +256,32 @@ module spill_slots (
   always_ff @(posedge gclk) begin
     if (keep) begin
       result_slot <= render_slot;
+      result_kind <= RESULT_KEEP;
     end else if (fill_done) begin
       result_slot <= fill_slot;
+      result_kind <= RESULT_FILL;
     end else if (reuse_take) begin
       result_slot <= reuse_slot;
+      result_kind <= RESULT_REUSE;
     end
   end
+
+  // Undoing a stale settlement. A keep whose tile has not retired yet is
+  // taken back from the count; once that tile has retired as kept, its slot
+  // holds the only copy of the image and is flushed, with the load reserving
+  // it as for a reuse. A reused slot is reserved again, and a cleared slot
+  // is freed.
+  assign redo = result_valid && settled_stale;
+  assign redo_flush = redo && result_kind == RESULT_KEEP && order_count == 3'd0;
+
+  for (genvar i = 0; i < 4; i++) begin : owed
+    assign flush_owed[i] = state[i] == SLOT_RENDER || state[i] == SLOT_FLUSH_WAIT || state[i] == SLOT_FLUSHING;
+  end
+
+  assign rereserve = reserve_request && flush_owed[reuse_slot] && tile[reuse_slot] == query_tile
+                     && !(flush_finish && flush_finish_slot == reuse_slot);
+  assign reserve_again = rereserve || redo_flush || (redo && result_kind == RESULT_REUSE);
+  assign reserve_again_slot = rereserve ? reuse_slot : result_slot;
 
   always_ff @(posedge gclk) begin
     if (gclk_reset) begin
@@ -268,7 +305,8 @@ module spill_slots (
   end
 
   assign retire_slot = order[order_head];
-  assign retire = order_count != 3'd0 && all_done && !(retire_hold && retire_slot == render_slot);
+  assign render_live = order_count != 3'd0;
+  assign retire = order_count != 3'd0 && all_done && !(retire_hold && retire_slot == render_slot) && !redo;
   assign retire_keep = keeps[retire_slot] != 3'd0;
 
   always_comb begin
@@ -317,12 +355,14 @@ module spill_slots (
       if (flush_start) begin
         flush_head <= flush_head + 2'd1;
       end
-      flush_count <= flush_count + 3'(retire && !retire_keep) - 3'(flush_start);
+      flush_count <= flush_count + 3'((retire && !retire_keep) || redo_flush) - 3'(flush_start);
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (retire && !retire_keep) begin
+    if (redo_flush) begin
+      flushes[flush_head + flush_count[1:0]] <= result_slot;
+    end else if (retire && !retire_keep) begin
       flushes[flush_head + flush_count[1:0]] <= retire_slot;
     end
   end
@@ -379,6 +419,21 @@ module spill_slots (
       end
       if (keep) begin
         keeps[render_slot] <= keeps[render_slot] + 3'd1;
+      end
+      if (redo && result_kind == RESULT_KEEP && !redo_flush) begin
+        keeps[result_slot] <= keeps[result_slot] - 3'd1;
+      end
+      if (redo_flush) begin
+        state[result_slot] <= SLOT_FLUSH_WAIT;
+      end
+      if (redo && result_kind == RESULT_FILL) begin
+        state[result_slot] <= SLOT_FREE;
+      end
+      if (reserve_again) begin
+        reserved[reserve_again_slot] <= 1'b1;
+      end
+      if (rereserve) begin
+        superseded[reuse_slot] <= 1'b0;
       end
       if (retire) begin
         if (retire_keep) begin
