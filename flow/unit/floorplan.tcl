@@ -96,6 +96,10 @@ foreach box [$slice_master getObstructions] {
 if {![dict size $slice_obstruction]} {
   error "the slice's abstract obstructs no routing layer"
 }
+proc compare_layers {a b} {
+  set tech [ord::get_db_tech]
+  return [expr {[[$tech findLayer $a] getRoutingLevel] - [[$tech findLayer $b] getRoutingLevel]}]
+}
 # A margin that holds one of the slice's signal pins (the south edge, in the
 # planned outline's abstract) stays open for pin access
 set slice_pin_boxes {}
@@ -116,6 +120,17 @@ proc overlaps_pin {x0 y0 x1 y1} {
   }
   return 0
 }
+# The cut layer above the highest obstructed layer is blocked in the same
+# margins. In run 048 an M7 wire over slice_2's west margin came down through
+# V6 onto the blocked M6 there, which left nine markers that detailed route
+# could not clear.
+set top_obstructed [lindex [lsort -command compare_layers [dict keys $slice_obstruction]] end]
+set upper_cut [[[ord::get_db_tech] findLayer $top_obstructed] getUpperLayer]
+if {$upper_cut eq "NULL" || [$upper_cut getType] ne "CUT"} {
+  error "no cut layer above $top_obstructed"
+}
+dict set slice_obstruction [$upper_cut getName] [dict get $slice_obstruction $top_obstructed]
+
 set margin_blockages 0
 foreach slice $slices {
   set origin_x [lindex [$slice getLocation] 0]
