@@ -142,6 +142,9 @@ module spill_engine (
   logic [10:0]  query_tile;
   logic [10:0]  render_tile;
   logic         render_live;
+  logic         reserved_flushed;
+  logic         reserved_flush_present;
+  logic [23:0]  reserved_flush_number;
   logic         settled_free;
   logic         settled_stale;
   logic         reserve_request;
@@ -373,6 +376,9 @@ module spill_engine (
     .render_tile            (render_tile),
     .render_live            (render_live),
     .parked                 (parked),
+    .reserved_flushed       (reserved_flushed),
+    .reserved_flush_present (reserved_flush_present),
+    .reserved_flush_number  (reserved_flush_number),
     .free_found             (free_found),
     .free_slot              (free_slot),
     .keep                   (keep),
@@ -435,6 +441,9 @@ module spill_engine (
     .render_tile           (render_tile),
     .render_live           (render_live),
     .parked                (parked),
+    .reserved_flushed      (reserved_flushed),
+    .reserved_flush_present (reserved_flush_present),
+    .reserved_flush_number (reserved_flush_number),
     .free_found            (free_found),
     .free_slot             (free_slot),
     .keep                  (keep),

@@ -818,7 +818,8 @@ package depth_tb_pkg;
     // the rendering tile's flush and a named tile that needed no read (a clear
     // fill, a kept slot or a reused flush). A walk in flight at the invalidate
     // serves the old entry, but the acknowledge then waits for that tile's
-    // flush, so the tile has ended by now.
+    // flush, so the tile has ended by now. A kept tile that has already ended
+    // is flushed by the new entry.
     function void retranslate();
       translation_t fresh;
       if (in_tile) begin
@@ -833,8 +834,20 @@ package depth_tb_pkg;
       if (in_tile && next_reads == 0) begin
         next_translation = fresh;
         prepare_next(tile);
+      end else if (!in_tile && carry && next_tile == tile) begin
+        // A kept tile that has ended is flushed to its new page and then
+        // reused untouched, or dropped, so the named tile starts clear.
+        next_translation = fresh;
+        carry = fresh.present;
+        if (fresh.present) begin
+          image = carried_image;
+          touched = carried_touched;
+          add_flush(tile, tile_base(fresh.ppn, tile), core_cycle);
+          carried_touched = 8'h00;
+        end
+        prepare_next(-1);
       end else begin
-        note($sformatf("bench: page of tile %0d changed under a load that may have read, or after its tile ended; the model keeps the old translation",
+        note($sformatf("bench: page of tile %0d changed under a load that may have read; the model keeps the old translation",
                        next_tile));
       end
     endfunction
@@ -862,36 +875,39 @@ package depth_tb_pkg;
         tile_flushed_slices.push_back(8'h00);
         return;
       end
-      begin
-        flush_event e;
-        e = new();
-        e.tile = tile;
-        e.base = tile_base(flush_translation.ppn, tile);
-        e.slices = touched;
-        e.tile_end_cycle = cycle;
-        e.tile_start_cycle = tile_start_cycle;
-        for (int k = 0; k < 8; k++) begin
-          longint unsigned region;
-          region = (e.base >> 11) + longint'(k);
-          if (!touched[k]) continue;
-          if (!expected_writes.exists(region)) expected_writes[region] = 0;
-          expected_writes[region] += 4;
-          e.target[k] = expected_writes[region];
-          for (int w = 0; w < 64; w++) begin
-            logic [255:0] beat;
-            longint unsigned key;
-            key = (e.base >> 5) + longint'(64 * k + w);
-            if (alternatives.exists(key)) alternatives.delete(key);
-            for (int j = 0; j < 8; j++) beat[32*j +: 32] = image[512*k + 8*w + j];
-            e.old_beats[64*k + w] = memory.read(key);
-            e.new_beats[64*k + w] = beat;
-            memory.write(key, beat, '1);
-          end
+      add_flush(tile, tile_base(flush_translation.ppn, tile), cycle);
+      tile_flushed_slices.push_back(touched);
+    endfunction
+
+    // Write-back of the image's touched slices to one tile of L2
+    function void add_flush(int t, longint unsigned base, longint cycle);
+      flush_event e;
+      e = new();
+      e.tile = t;
+      e.base = base;
+      e.slices = touched;
+      e.tile_end_cycle = cycle;
+      e.tile_start_cycle = tile_start_cycle;
+      for (int k = 0; k < 8; k++) begin
+        longint unsigned region;
+        region = (e.base >> 11) + longint'(k);
+        if (!touched[k]) continue;
+        if (!expected_writes.exists(region)) expected_writes[region] = 0;
+        expected_writes[region] += 4;
+        e.target[k] = expected_writes[region];
+        for (int w = 0; w < 64; w++) begin
+          logic [255:0] beat;
+          longint unsigned key;
+          key = (e.base >> 5) + longint'(64 * k + w);
+          if (alternatives.exists(key)) alternatives.delete(key);
+          for (int j = 0; j < 8; j++) beat[32*j +: 32] = image[512*k + 8*w + j];
+          e.old_beats[64*k + w] = memory.read(key);
+          e.new_beats[64*k + w] = beat;
+          memory.write(key, beat, '1);
         end
-        tile_flushed_slices.push_back(touched);
-        flush_reads += 64 * $countones(touched);
-        events.push_back(e);
       end
+      flush_reads += 64 * $countones(touched);
+      events.push_back(e);
     endfunction
 
     function void quad(quad_command_t c, longint cycle);

@@ -1531,10 +1531,242 @@
     for (int x = 0; x < 16; x++) tags.push_back(quad(x, 0, 16'hFFFF, flat(depth)));
   endfunction
 
+
+  // Physical page of a page whose own contents do not matter
+  function automatic logic [23:0] plain_page(int tile);
+    return 24'h24_0000 + 24'(tile >> 2);
+  endfunction
+
+  task automatic wait_write_burst(longint unsigned place, int previous, string what);
+    int n;
+    n = 0;
+    while (tile_write_bursts(place) == previous) begin
+      @(posedge gclk);
+      n++;
+      if (n > 5000) fatal($sformatf("%s: no flush burst to %010h", what, place));
+    end
+  endtask
+
+  task automatic wait_tile_load(longint unsigned place, int previous, string what);
+    int n;
+    n = 0;
+    while ((fabric.loads_done.exists(place >> 14) ? fabric.loads_done[place >> 14] : 0) == previous) begin
+      @(posedge gclk);
+      n++;
+      if (n > 5000) fatal($sformatf("%s: no load of the tile at %010h", what, place));
+    end
+  endtask
+
+  function automatic int tile_loads_done(longint unsigned place);
+    return fabric.loads_done.exists(place >> 14) ? fabric.loads_done[place >> 14] : 0;
+  endfunction
+
+  // Invalidate while the fabric holds every write response. A flush that had
+  // issued a burst before it keeps its acknowledge waiting.
+  task automatic invalidate_holding_responses(string what);
+    bit acknowledged;
+    int n;
+    acknowledged = 0;
+    fork
+      begin
+        register_write(ADDRESS_CONTROL, 32'h1);
+        acknowledged = 1;
+      end
+    join_none
+    repeat (10) @(posedge rclk);
+    if (acknowledged)
+      mismatch($sformatf("%s: invalidate acknowledged while a flush that issued bursts before it has no write response", what));
+    fabric.bvalid_percent = 100;
+    n = 0;
+    while (!acknowledged) begin
+      @(posedge rclk);
+      n++;
+      if (n > 2000) fatal($sformatf("%s: invalidate not acknowledged after the write responses were released", what));
+    end
+  endtask
+
+  // Kept tile (A, A) that has retired when its page changes. The slot is
+  // flushed to the new page and reused, or dropped for an absent page.
+  task automatic retired_keep(logic [39:0] base, int tile, logic [23:0] new_ppn, bit new_present, string what);
+    int tags[$];
+    int old_writes;
+    int new_writes;
+    int new_loads;
+    longint unsigned old_place;
+    longint unsigned new_place;
+    old_place = tile_address(plain_page(tile), tile);
+    new_place = tile_address(new_ppn, tile);
+    set_entry(base, tile >> 2, plain_page(tile), 1'b1);
+    fill_l2_tile(new_ppn, tile, 24'h70_0000);
+
+    // first A from the clear value, every slice touched and row 0 written
+    tile_start(tile, 1'b0, tile, 1'b1);
+    set_state(ALWAYS, 1'b1);
+    every_slice_quads(2, 24'h20_0000, tags);
+    tile_end();
+    wait_results();
+    wait_settled(300);
+
+    // page moved or gone
+    set_entry(base, tile >> 2, new_ppn, new_present);
+    old_writes = tile_write_bursts(old_place);
+    new_writes = tile_write_bursts(new_place);
+    new_loads = tile_loads(new_place);
+    register_write(ADDRESS_CONTROL, 32'h1);
+    if (new_present && model.next_gate_event == null)
+      mismatch($sformatf("bench: %s: the model does not hold the second A for the flush to the new page", what));
+
+    // second A
+    tags.delete();
+    tile_start(tile, 1'b1);
+    set_state(LESS, 1'b1);
+    row_quads(24'hFF_FFF0, tags);
+    tile_end();
+    wait_quiet();
+    if (tile_write_bursts(old_place) != old_writes)
+      mismatch($sformatf("%s: %0d write bursts to the old page at %010h", what, tile_write_bursts(old_place) - old_writes, old_place));
+    if (tile_loads(new_place) != new_loads)
+      mismatch($sformatf("%s: %0d read bursts from %010h, expected none", what, tile_loads(new_place) - new_loads, new_place));
+    if (new_present) begin
+      if (tile_write_bursts(new_place) - new_writes < 32)
+        mismatch($sformatf("%s: %0d write bursts to the new page at %010h, expected 32 for the first A and more for the second",
+                           what, tile_write_bursts(new_place) - new_writes, new_place));
+    end else begin
+      expect_full_masks(tags, $sformatf("%s: the second A against the clear depth", what));
+    end
+  endtask
+
+  // A, B, A with A's flush held by its write responses, so the last A's load
+  // waits for its reserved slot when A's page changes. The last A's quads
+  // pass against the clear value and the new page's data, and fail against
+  // the first A's image. They write nothing, so the last A is not flushed.
+  task automatic waiting_reuse(logic [39:0] base, int tile, int other, logic [23:0] new_ppn, bit new_present, string what);
+    int tags[$];
+    int writes_before;
+    int loads_before;
+    int other_loads;
+    longint unsigned place;
+    longint unsigned new_place;
+    longint unsigned other_place;
+    place = tile_address(plain_page(tile), tile);
+    new_place = tile_address(new_ppn, tile);
+    other_place = tile_address(plain_page(other), other);
+    set_entry(base, tile >> 2, plain_page(tile), 1'b1);
+    set_entry(base, other >> 2, plain_page(other), 1'b1);
+    if (new_place != place) fill_l2_tile(new_ppn, tile, 24'h50_0000);
+    other_loads = tile_loads_done(other_place);
+
+    // A from the clear value, flushed with its responses held
+    tile_start(tile, 1'b0, other, 1'b1);
+    set_state(ALWAYS, 1'b1);
+    every_slice_quads(2, 24'h30_0000, tags);
+    wait_results();
+    fabric.bvalid_percent = 0;
+    writes_before = tile_write_bursts(place);
+    tile_end();
+    tile_start(other, 1'b1, tile, 1'b1);
+    wait_write_burst(place, writes_before, what);
+    wait_tile_load(other_place, other_loads, what);
+    wait_gclk(100);
+
+    // page changed while the load of the last A waits
+    set_entry(base, tile >> 2, new_ppn, new_present);
+    loads_before = tile_loads(new_place);
+    invalidate_holding_responses(what);
+    tile_end();
+
+    // last A
+    tags.delete();
+    tile_start(tile, 1'b1);
+    set_state(LESS, 1'b0);
+    row_quads(24'h40_0000, tags);
+    tile_end();
+    wait_quiet();
+    if (tile_write_bursts(place) - writes_before < 32)
+      mismatch($sformatf("%s: %0d write bursts of the first A to %010h, expected 32", what, tile_write_bursts(place) - writes_before, place));
+    if (!new_present) begin
+      expect_full_masks(tags, $sformatf("%s: the last A against the clear depth", what));
+    end else if (new_place == place) begin
+      if (tile_loads(place) != loads_before)
+        mismatch($sformatf("%s: the last A read %0d bursts, though its flush was pending", what, tile_loads(place) - loads_before));
+    end else if (tile_loads(new_place) != loads_before + 32) begin
+      mismatch($sformatf("%s: the last A read %0d bursts from its new page at %010h, expected 32",
+                         what, tile_loads(new_place) - loads_before, new_place));
+    end
+  endtask
+
+  // A, B, A where B's walk evicts A's cache entry, and the last A's load
+  // finds A's page absent while A's flush is held, so its reuse is released.
+  // The page is mapped again and invalidated before the grant. With two
+  // tiles ahead of A, all four slots are busy and the load waits for a free
+  // slot instead of filling with the clear value.
+  task automatic released_reuse(logic [39:0] base, int tile, int other, int ahead[$], string what);
+    int tags[$];
+    int writes_before;
+    int loads_before;
+    int other_loads;
+    longint unsigned place;
+    longint unsigned first_place;
+    longint unsigned other_place;
+    place = tile_address(plain_page(tile), tile);
+    other_place = tile_address(plain_page(other), other);
+    if (((tile ^ other) >> 2) % 64 != 0 || tile >> 2 == other >> 2)
+      mismatch($sformatf("bench: %s: tiles %03h and %03h do not share a cache entry", what, tile, other));
+    set_entry(base, tile >> 2, plain_page(tile), 1'b1);
+    set_entry(base, other >> 2, plain_page(other), 1'b1);
+    foreach (ahead[i]) set_entry(base, ahead[i] >> 2, plain_page(ahead[i]), 1'b1);
+    first_place = ahead.size() > 0 ? tile_address(plain_page(ahead[0]), ahead[0]) : place;
+    other_loads = tile_loads_done(other_place);
+    loads_before = tile_loads(place);
+    writes_before = tile_write_bursts(first_place);
+    fabric.bvalid_percent = 0;
+
+    // tiles ahead, from the clear value, whose flushes keep their slots
+    foreach (ahead[i]) begin
+      tile_start(ahead[i], 1'b0, i + 1 < ahead.size() ? ahead[i + 1] : tile, 1'b0);
+      tile_end();
+    end
+
+    // A from the clear value, then its page gone before B's TILE_START
+    tile_start(tile, 1'b0, other, 1'b1);
+    set_state(ALWAYS, 1'b1);
+    every_slice_quads(2, 24'h28_0000, tags);
+    tile_end();
+    wait_taken();
+    wait_gclk(200);
+    set_entry(base, tile >> 2, plain_page(tile), 1'b0);
+    tile_start(other, 1'b1, tile, 1'b1);
+    wait_write_burst(first_place, writes_before, what);
+    wait_tile_load(other_place, other_loads, what);
+    wait_gclk(300);
+
+    // mapped again before the grant
+    set_entry(base, tile >> 2, plain_page(tile), 1'b1);
+    invalidate_holding_responses(what);
+    tile_end();
+
+    // With every slot busy, the released load wrote no clear fill before it
+    // was settled again.
+    if (ahead.size() > 0) model.fill_writes -= 512;
+
+    // last A
+    tags.delete();
+    tile_start(tile, 1'b1);
+    set_state(LESS, 1'b1);
+    row_quads(24'hFF_FFF0, tags);
+    tile_end();
+    wait_quiet();
+    if (tile_loads(place) != loads_before)
+      mismatch($sformatf("%s: the last A read %0d bursts, though its flush was pending", what, tile_loads(place) - loads_before));
+  endtask
+
   // Invalidates that must settle a named tile again: a clear fill, a kept
-  // slot and a reused flush, each with its page unmapped or mapped in between
+  // slot and a reused flush, each with its page unmapped or mapped in between,
+  // then a kept slot that has retired, a load waiting for its reserved slot
+  // and a reuse released for an absent page
   task automatic test_invalidate_decisions();
     logic [39:0] base;
+    int ahead[$];
     int tile;
     int named;
     int other;
@@ -1671,5 +1903,22 @@
     if (tile_loads(place) != loads_before + 32)
       mismatch($sformatf("reused flush, page mapped: tile %03h read %0d bursts from its new page at %010h, expected 32",
                          tile, tile_loads(place) - loads_before, place));
+    final_checks(0, 1'b1, 1'b1);
+
+    // kept slot whose tile has retired
+    retired_keep(base, 12'h30A, 24'h23_20C2, 1'b0, "retired keep, page gone");
+    retired_keep(base, 12'h31D, 24'h23_20C7, 1'b1, "retired keep, page moved");
+
+    // load waiting for its reserved slot
+    waiting_reuse(base, 12'h352, 12'h369, plain_page(12'h352), 1'b1, "waiting reuse, page kept");
+    waiting_reuse(base, 12'h38F, 12'h3A4, plain_page(12'h38F), 1'b0, "waiting reuse, page gone");
+
+    // released reuse, settled again from a clear fill and from a wait for a free slot
+    released_reuse(base, 12'h0E6, 12'h1E6, ahead, "released reuse");
+    ahead = '{12'h44D, 12'h470};
+    released_reuse(base, 12'h0F9, 12'h1F9, ahead, "released reuse, slots busy");
+
+    // load waiting for its reserved slot when its page moves
+    waiting_reuse(base, 12'h3C1, 12'h3DA, 24'h23_20F0, 1'b1, "waiting reuse, page moved");
     final_checks(0, 1'b1, 1'b1);
   endtask

@@ -29,6 +29,9 @@ module spill_load (
   input  logic [10:0]  render_tile,
   input  logic         render_live,
   input  logic [3:0]   parked,
+  input  logic         reserved_flushed,
+  input  logic         reserved_flush_present,
+  input  logic [23:0]  reserved_flush_number,
   input  logic         free_found,
   input  logic [1:0]   free_slot,
   output logic         keep,
@@ -129,7 +132,10 @@ module spill_load (
 
   assign entry_take = state == LOAD_IDLE && entry_valid;
   assign keep_outcome = translate_present && named && tile == render_tile && render_live;
-  assign reuse_outcome = translate_present && !keep_outcome && reserved;
+  // A reserved slot whose flush has started holds the image of the page
+  // that the flush went to, so it serves only a load of that page.
+  assign reuse_outcome = translate_present && !keep_outcome && reserved
+                         && (!reserved_flushed || (reserved_flush_present && reserved_flush_number == translate_number));
 
   // A stale answer is used only by an AXI load, which holds the invalidate
   // until it has finished. Any other outcome asks for the page again.
@@ -138,7 +144,7 @@ module spill_load (
   assign decide = state == LOAD_TRANSLATE && translate_done && !recheck;
   assign decide_keep = decide && keep_outcome;
   assign decide_reuse = decide && reuse_outcome;
-  assign release_slot = decide && !translate_present && reserved;
+  assign release_slot = decide && reserved && !keep_outcome && !reuse_outcome;
   assign retranslate = translated && invalidate
                        && (state == LOAD_ALLOCATE || (state == LOAD_REUSE && !parked[reserved_slot]));
   assign allocate = state == LOAD_ALLOCATE && !retranslate && free_found

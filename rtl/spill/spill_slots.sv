@@ -41,6 +41,9 @@ module spill_slots (
   output logic [10:0]  render_tile,
   output logic         render_live,
   output logic [3:0]   parked,
+  output logic         reserved_flushed,
+  output logic         reserved_flush_present,
+  output logic [23:0]  reserved_flush_number,
   output logic         free_found,
   output logic [1:0]   free_slot,
   input  logic         keep,
@@ -102,6 +105,8 @@ module spill_slots (
   logic [3:0]  page_present;
   logic [3:0]  page_old;
   logic [23:0] page_number [4];
+  logic [3:0]  flushed_present;
+  logic [23:0] flushed_number [4];
 
   // start handshake and load entries
   logic        accepted;
@@ -515,6 +520,18 @@ module spill_slots (
       end
     end
   end
+
+  // The page that each slot's last flush went to, fixed when it started
+  always_ff @(posedge gclk) begin
+    if (flush_start) begin
+      flushed_present[flush_head_slot] <= flush_head_present;
+      flushed_number[flush_head_slot] <= flush_head_number;
+    end
+  end
+
+  assign reserved_flushed = state[reuse_slot] == SLOT_FLUSHING || state[reuse_slot] == SLOT_READY;
+  assign reserved_flush_present = flushed_present[reuse_slot];
+  assign reserved_flush_number = flushed_number[reuse_slot];
 
   always_ff @(posedge gclk) begin
     if (allocate) begin
