@@ -1,0 +1,131 @@
+049 the top on the RTL with the invalidate, handshake and TILE_COUNT mends
+=========================================================================
+
+The build folder was empty at the start of this run. The slice was built
+again from its unchanged sources, and the top from c8cba5f's RTL (the
+three mends of its load settlement across an invalidate, its register
+handshake across a ``gclk`` reset and its TILE_COUNT) with 2f67a2b's
+floorplan, which blocks V6 as well as M1 to M6 in each slice's margins.
+
+Commands, in the main checkout with ``build`` pointing to an empty folder::
+
+    make slice-cts
+    make slice-views
+    make UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE= unit-route
+    signoff run signoff/depth_slice.toml --out build/slice/signoff_full -j 4 --record
+
+The top's stages up to its clock tree ran on the RTL and floorplan of
+c8cba5f and 2f67a2b before those were committed; their content is the
+committed one (each stage's stamp is a hash of its inputs' content).
+
+Stage times
+-----------
+
+From the stages' own lines (``done in``)::
+
+    slice-synth 57 s, floorplan 9 s, scan 7 s, global 17 s, stitch 9 s,
+    place 165 s, cts 90 s, route 255 s, detail 2627 s, eco 1172 s,
+    fill 5 s, gds 8 s, views 16 s
+    unit-synth 61 s, floorplan 14 s, global 63 s, stitch 11 s, place 210 s,
+    cts 1586 s, route (failed after about 51 minutes, below)
+
+The slice
+---------
+
+Every stage repeats run 048's figures::
+
+    Global route repaired: worst slack 38.3 ps, total negative slack 0.0 ps, worst hold slack 10.0 ps
+    Detailed route: 0 DRC markers
+    ECO: 393 cells swapped to a faster flavour
+    Slew repair, extracted: worst slack 39.1 ps, total negative slack 0.0 ps, worst hold slack 6.3 ps, 0 slew violations
+
+The top: synthesis to the clock tree
+------------------------------------
+
+Synthesis on c8cba5f gives 36,792 cells (flops 10,589, clock gates 91)
+and 5,404.1 um2, 203 cells and 8 flops more than on c673296. The
+floorplan reports ``slice margins: 168 routing blockages on M1 M2 M3 M4
+M5 M6 V6`` (144 without V6, run 046). From placement on, the layout
+differs from run 048's, which had the same flow but the RTL before
+c8cba5f::
+
+    Placed: worst slack -64.4 ps, total negative slack -20418.2 ps, worst hold slack 23.4 ps
+    Routed clock: strip registers 778.8 to 935.9 ps, mean 829.5 ps; slice registers 831.3 to 893.7 ps
+    Routed clock: 215 groups and slices, 779.8 to 935.9 ps, target 935.9 ps
+    Routed clock: groups and slices 879.7 to 1029.1 ps on estimates corrected by the route
+    Clock tree: 6723 hold buffers for 10589 flip-flops
+    Clock tree repaired: worst slack -0.3 ps, total negative slack -0.3 ps, worst hold slack 3.9 ps
+
+Run 048 had these lines at -65.0 ps, 860.1 to 877.8 ps and 6,325 hold
+buffers. The tree stage's balance on the routed clock no longer
+converges here: its target is the latest group without a delay chain, at
+935.9 ps, about 106 ps after the strip's mean, so most groups took chains
+(1,549 to 1,606 delay buffers over four rounds) and the corrected spread
+ended at 149.4 ps where run 048 ended at 17.7 ps.
+
+The top: route stage
+--------------------
+
+::
+
+    Estimates on M2 with the routed clock: worst slack -135.8 ps, total negative slack -176396.6 ps, worst hold slack -84.2 ps
+    Routed clock before repair clock: strip registers 871.6 to 1002.7 ps, mean 916.9 ps
+    Hold repair on estimates on M2: worst slack -44.7 ps, total negative slack -1000.8 ps, worst hold slack 5.0 ps
+    [INFO RSZ-0032] Inserted 1635 hold buffers.
+    Repaired on estimates on M2: worst slack -36.8 ps, total negative slack -675.2 ps, worst hold slack 5.0 ps
+    Total         13484457       2827956           20.97%             2 /  4 / 47
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The last global route overflowed in 33 spots (47 edges) after its 50
+extra iterations, and the stage stopped, as it must, without a database.
+The spots lie in two groups in ``build/unit/reports/5_1_congestion.rpt``:
+
+- 15 at slice_2's west edge and slice_1's east edge, x = 334.0 to 336.9
+  and 347.1 to 349.4 um, y = 107.7 to 144.8 um, on the nets
+  ``net40217``, ``net40243``, ``net40257`` (nets that the route stage's
+  repair made) and ``net22762``, each with capacity 0 and usage 1. This
+  is the stretch of slice_2's west margin where run 048's detailed route
+  left nine markers, and the first run with V6 blocked there.
+- 18 along slice_0's south edge, x = 89.5 to 107.2 um, y = 62.1 to
+  63.8 um, where run 048's detailed route left three M3 spacing markers
+  against the strip's power straps.
+
+Two scratch runs of the route stage on the same clock-tree database, each
+at four threads with the stage's script changed only to route on with the
+overflow and to write its database (``-allow_congestion``), one with the
+24 V6 blockages removed first, gave the same lines, overflow included::
+
+    Total         13484457       2827956           20.97%             2 /  4 / 47
+    Global route: worst slack -1614.1 ps, total negative slack -59732.9 ps, worst hold slack -34.4 ps
+    Global route clock: strip registers 868.7 to 1018.9 ps, mean 934.5 ps
+    Global route: 8778 hold buffers
+
+So the V6 blockage is not what crowds slice_2's west margin here; the
+route stage's repair and the placement of this netlist are. Run 048 had,
+at the same point, -98.6 ps, strip registers 839.6 to 931.2 ps and 7,559
+hold buffers. The worst slack of -1,614.1 ps comes from the nets that the
+route forced through the overflowed edges; it was not taken apart.
+
+The tree's outlier
+------------------
+
+A global route of the clock-tree database in a scratch session put the
+strip's groups at 869.3 to 968.6 ps, the latest being
+``collector/_5709_`` (32 registers at x = 408 um), which the placement
+estimate had among the earliest at 795.9 ps. Its clock comes from the
+west half of the builder's tree: ``clkbuf_leaf_5_gclk`` at x = 351 um,
+then the builder's delay buffers ``delaybuf_23_gclk`` at 330 um (a net of
+114.5 um) and ``delaybuf_22_gclk`` at 365 um (59.9 um), then its chain of
+seven branch buffers. As the latest group without a chain of its own it
+set the balance's target.
+
+A change that moved each clock gate more than 30 um from its leaf to the
+nearest leaf of the ungated tree, where that lay at less than half the
+distance, moved 9 gates (``collector/_5709_`` from 57.0 um to 3.9 um) in a
+scratch run of the tree stage. The balance then took another group as its
+target, at 950.9 ps, and ended at 835.0 to 1,060.2 ps on the corrected
+estimates, wider than before, so the change was not kept and the route
+stage was not run on it. Both balances also overshoot their target on
+placement estimates alone (target 649.6 ps, groups at 642.6 to 708.0 ps
+after four rounds, in both runs), which points at the chains' delays in
+the settings rather than at this one gate.

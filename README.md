@@ -29,6 +29,14 @@ Not released. `depth_slice` is signed off, at the base kit and after the
 kit update; `depth_unit` is not. The figures below come from the runs
 named, all on this machine's `signoff` and flow.
 
+The top's RTL changed after run 048 (c8cba5f and 13dd752, three defects,
+below), so every layout of the top named here (runs 043 to 048) is of the
+RTL before them. Run 049 laid the top out again from c8cba5f's RTL, with
+the slices' margins blocked on V6 as well (2f67a2b): its last global
+route overflowed in 33 spots and the route stage stopped there, and the
+tree stage's balance spread the strip's groups over 149 ps where run 048
+had 18 ps (`runs/049`). Run 049b lays it out from 13dd752's RTL.
+
 **Closed**
 
 - `depth_slice`, base: `signoff run signoff/depth_slice.toml` says SIGNOFF
@@ -39,7 +47,9 @@ named, all on this machine's `signoff` and flow.
   Run 048 built it again from an empty build folder at b3319b7 and
   sign-off said SIGNOFF PASS again (28 passed, `record` not applicable
   as the run wrote its figures), with the same setup, hold, die area and
-  endpoints; only power moved, by 0.007 mW (25.5945 mW).
+  endpoints; only power moved, by 0.007 mW (25.5945 mW). Run 049 built
+  it again at c8cba5f, after the top's RTL changes, and sign-off said
+  SIGNOFF PASS, 28 passed, with the same figures.
 - `depth_slice` after the kit update: its ECO on the routed database
   (`make slice-kit-eco`) and `signoff run signoff/depth_slice_kit.toml`
   say SIGNOFF PASS, 29 passed (run 039, repeated from an empty build
@@ -210,7 +220,34 @@ named, all on this machine's `signoff` and flow.
 
 **Changes since run 034**
 
-Four RTL changes after the freeze (commit 7982a9a), each with its reason:
+Three RTL changes after run 048 (c8cba5f, with the reuse's page check in
+13dd752), each with a bench test that fails on the RTL before it:
+
+- A load that the spill engine settled without an AXI burst (a keep, a
+  reuse, or a clear fill for an absent page) stayed settled across
+  `CONTROL.INVALIDATE` until its tile was granted, so a tile could start
+  on a dropped translation. Such a settlement met by an invalidate before
+  its grant is now undone in the slot table and the load walked and
+  settled again, and a keep whose tile has already retired has its slot
+  flushed and reserved as for a reuse (`+test=invalidate_decisions`). A
+  reserved slot whose flush has started now serves a load only of the page
+  that the flush went to, so a load of a page moved by the invalidate is
+  read from its new page (13dd752; the case failed on c8cba5f).
+- A `gclk` reset cleared the register block's acknowledge while the
+  request was still high, so the register port started the next access at
+  once and the block served the old one again. The acknowledge now stays
+  up through the reset until its request falls (`+test=reset_gclk`, its
+  sweep of 31 reset starts).
+- TILE_COUNT counted dropped TILE_ENDs; it counts the issued ones
+  (`+test=directed`).
+
+The top synthesizes to 37,218 cells (flops 10,689, clock gates 95) and
+5,467.6 um2 on 13dd752 (`make unit-synth`), against 36,792 cells and
+5,404.1 um2 on c8cba5f and 36,589 and 5,384.0 um2 on c673296. SLVT is
+22.3% and banned cells 0.60%.
+
+Four RTL changes after the freeze (commit 7982a9a) and before run 043,
+each with its reason:
 
 - The synchronized `gclk` reset reaches each slice and each strip unit
   through a registered copy of its own, twelve flops of equal latency with
@@ -271,7 +308,7 @@ And in the top's flow:
   net (84b5f48). Run 043's first route put the slices' clock pins 118 to
   153 ps after the tree stage's estimate.
 
-RTL freeze: the RTL was frozen at commit 7982a9a. Before the four changes
+RTL freeze: the RTL was frozen at commit 7982a9a. Before the seven changes
 above, two others came after it: the slice's checks wait for three cycles
 of reset (c257d14), and the slice sequencer's last-pass flags are
 constants (b628bca). The slice's RTL has not changed since.
@@ -279,7 +316,7 @@ constants (b628bca). The slice's RTL has not changed since.
 | Level | Synthesized cells | Standard-cell area |
 |---|---|---|
 | `depth_slice` | 23,346 (flops 1,925, clock gates 22) | 2,573.7 um2, core 158.976 x 115.290 um at 48.00% |
-| `depth_unit`, own logic | 36,589 (flops 10,581, clock gates 91), c673296; 37,622 (flops 10,305, clock gates 90) on run 037's RTL | 5,384.0 um2 in Yosys's count, mapping cache included (5,353.3 um2 on run 037's RTL) |
+| `depth_unit`, own logic | 37,218 (flops 10,689, clock gates 95), 13dd752; 36,589 (flops 10,581, clock gates 91), c673296; 37,622 (flops 10,305, clock gates 90) on run 037's RTL | 5,467.6 um2 in Yosys's count, mapping cache included, 13dd752 (5,384.0 um2 on c673296, 5,353.3 um2 on run 037's RTL) |
 
 The unit's placed cells: eight slices of 25,540 each in sign-off's count
 (204,320; run 038) and the top's own 54,255 after its clock tree stage
@@ -287,7 +324,7 @@ The unit's placed cells: eight slices of 25,540 each in sign-off's count
 out), about 258,600 in all against the specification's estimate of
 about 184,000. The slice synthesizes to 23,346 cells against the plan's 21,000, and
 placement, its clock tree and repair add 2,194. The top synthesized to 37,622 against the plan's 16,000
-on run 037's RTL (36,589 now):
+on run 037's RTL (37,218 on 13dd752):
 its two 256-bit clock-crossing FIFOs are flip-flops, and the reset and bus
 copies add 1,248 flops. Placement's buffers then took it to 46,082 and the
 tree stage's clock, delay and hold buffers to 54,255; the route stage's
@@ -298,12 +335,12 @@ will give.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload`, c673296 |
-| Flush and next load after a tile's last quad | at most 800 cycles | 752 (the load's end taken at its last AXI read beat) | bench `+test=workload`, c673296 |
-| Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload`, c673296 |
-| Bench coverage, lines and branches | 90% | top 98.49% and 97.62%, slice 99.23% and 97.69% | `signoff run --only coverage`, c673296 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | `signoff run --only mutants`, c673296 |
-| No unknown control output after reset (four-state) | none | none in 52,482 samples | `make four-state`, c673296 |
+| Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload`, 13dd752 |
+| Flush and next load after a tile's last quad | at most 800 cycles | 752 (the load's end taken at its last AXI read beat) | bench `+test=workload`, 13dd752 |
+| Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload`, 13dd752 |
+| Bench coverage, lines and branches | 90% | top 99.23% and 98.58% (13dd752), slice 99.23% and 97.69% (c673296) | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20 (13dd752); slice 30 of 30 and 20 of 20 (c673296) | `signoff run --only mutants` |
+| No unknown control output after reset (four-state) | none | none in 52,482 samples | `make four-state`, 13dd752 |
 | `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | +39.1 ps | run 038 (`signoff run`), 46bc2af |
 | `gclk` hold at FF, slice | 0 ps | +6.3 ps | run 038, 46bc2af |
 | Slew, capacitance, fanout, slice | within the limits | no violation | run 038, 46bc2af |
@@ -323,7 +360,7 @@ will give.
 | Skew between top and slice registers | at most 30 ps at SS | 82.7 ps (run 034: 132.8 ps) | runs/043 (`make target-skew`) |
 | Flat timing across both levels | 0 ps | setup -107.7 ps at SS, hold -23.6 ps at FF | runs/043 (`make flat-timing`) |
 | Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,346 synthesized, 25,540 placed | run 038 |
-| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 36,589 synthesized; on run 037's RTL 37,622 synthesized, 46,082 placed, 54,255 after the tree stage (first attempt) | `make unit-synth` on c673296; runs/037, run 038 |
+| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 37,218 synthesized on 13dd752 (36,589 on c673296); on run 037's RTL 37,622 synthesized, 46,082 placed, 54,255 after the tree stage (first attempt) | `make unit-synth` on 13dd752 and c673296; runs/037, run 038 |
 | SLVT share | at most 35% per level | slice 3.3%, top 19.2% (final netlists) | runs/027, 034 (`make target-cells`) |
 | Slice starting utilization | 48% | 48.00% | runs/027, `make target-utilization` |
 | Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/034 (`make target-channels`) |
@@ -366,6 +403,26 @@ Also open or noted:
   not by a test, both are harmless with the present timing, since a
   loaded slot's first render read comes at least three cycles after the
   cycle that its last word needs; no test holds that relation.
+- By reasoning over the RTL, not by a test: a TILE_START whose tile's
+  flush finishes in the very cycle that the start is accepted reserves
+  that slot (`spill_slots`, `first_reuse` and `next_reuse`) while the
+  flush's finish frees it, since the finish sees the reservation only a
+  cycle later. The load would then wait for the slot to park, or take it
+  once another tile has been loaded into it. The
+  path that a load takes to ask for its slot back after an invalidate
+  excludes that cycle; the accept path does not, and no test reaches it.
+- A page moved to another physical page while a tile is loaded: only the
+  touched slices are flushed, to the new page, so its untouched parts keep
+  whatever the new page held, where the interface specification's
+  sequential model writes the whole image. The specification does not say
+  which is meant; the bench touches every slice in that case.
+- The register sweep in `+test=reset_gclk` checks that a write read back
+  after the reset holds 0 when its acknowledge came before the domain
+  entered reset, and 0 or 5 otherwise, since the ports cannot show whether
+  the `gclk` domain served it before the reset. A write still pending at a
+  reset is checked by the same test's held CLEAR_STENCIL write.
+- At 4 lanes a full quad would take 11 edges to its result, over the cap
+  of 10 (plan, Pipeline); `LANES` is 8.
 
 `LANES` is 8, as planned.
 
