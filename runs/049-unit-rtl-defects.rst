@@ -129,3 +129,62 @@ stage was not run on it. Both balances also overshoot their target on
 placement estimates alone (target 649.6 ps, groups at 642.6 to 708.0 ps
 after four rounds, in both runs), which points at the chains' delays in
 the settings rather than at this one gate.
+
+049b: the top on 13dd752's RTL
+------------------------------
+
+13dd752 adds the reuse's page check to the RTL (37,218 cells, 10,689
+flops, 95 clock gates at synthesis). The top was built again from
+synthesis with the same flow and floorplan::
+
+    make UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE= unit-route
+
+Stage times: synth 53 s, floorplan 16 s, global 43 s, stitch 9 s, place
+147 s, cts 1066 s, route 2140 s. The stage's lines::
+
+    Placed: worst slack -35.3 ps, total negative slack -2269.0 ps, worst hold slack 23.3 ps
+    Routed clock: 217 groups and slices, 782.0 to 893.4 ps, target 893.4 ps
+    Routed clock: groups and slices 860.0 to 901.6 ps on estimates corrected by the route
+    Clock tree: 6684 hold buffers for 10689 flip-flops
+    Clock tree repaired: worst slack -1.5 ps, total negative slack -1.5 ps, worst hold slack 1.8 ps
+    Routed clock before repair clock: strip registers 854.4 to 973.7 ps, mean 889.1 ps
+    Repaired on estimates on M2: worst slack -30.5 ps, total negative slack -3451.6 ps, worst hold slack 5.0 ps
+    Total         13483840       2772597           20.56%             0 /  0 /  0
+    Global route: worst slack -182.5 ps, total negative slack -5675.8 ps, worst hold slack -50.0 ps
+    Global route: 751 slew and 0 capacitance violations
+    Global route clock: strip registers 851.6 to 983.1 ps, mean 894.3 ps
+    Global route: 8822 hold buffers
+
+``flow/unit/slice_input_slew.tcl`` on this global route (run directly,
+since the detailed route held the stage lock)::
+
+    Slice input slew: 50 of 3440 slice inputs over 150.0 ps
+
+=============================  ==============  ==============  ==============
+global route, SS, functional   run 048         run 049         run 049b
+=============================  ==============  ==============  ==============
+RTL                            b3319b7         c8cba5f         13dd752
+overflow                       0               47              0
+worst setup                    -98.6 ps        (stopped)       -182.5 ps
+total negative slack           -3,452.8 ps     (stopped)       -5,675.8 ps
+worst hold (FF)                -38.2 ps        (stopped)       -50.0 ps
+strip registers                839.6-931.2 ps  (stopped)       851.6-983.1 ps
+hold buffers                   7,559           (stopped)       8,822
+=============================  ==============  ==============  ==============
+
+The route has no overflow this time and the tree's balance ends within
+41.6 ps, with the same flow and floorplan as run 049, so run 049's
+overflow and its 149 ps spread came from that run's placement rather than
+from the flow.
+The worst setup paths start at slice_4, a far-row slice, and end in the
+collector's result count (``collector/count[14]`` -182.5 ps,
+``count[13]`` -139.2 ps) and its clock gates (-115.1 ps); the worst hold
+path is a scan link from ``spill/load/load_data[335]`` into
+``collector/count[12]`` (-50.0 ps). The strip's registers spread over
+131.5 ps (run 048: 91.6 ps).
+
+The same make target went on into the detailed route at 10 threads,
+4 h 22 min into this working session. It cannot end within the session
+(run 048's took 5 h 8 min at 14 threads), so it has no figures here, and
+the next detailed route starts again from a surviving build folder or an
+empty one.

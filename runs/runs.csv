@@ -60,3 +60,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 048,depth_unit,detailed route,-121.0,-12487.1,-28.5,,16,,,"b3319b7 from an empty build folder (repeats 046e to global route); 9 iterations at 14 threads, 5 h 8 min: 41555, 5696, 4517, 221 ... 16 markers (9 at slice_2's west margin, an M7 track dropping to M6 inside the M1-M6 blockage); 752 slew violations, 79 slice inputs over 150 ps; slices' clock pins 538.0 to 571.6 ps, strip 777.3 to 859.2 ps; functional mode, flow SDC"
 049,depth_slice,sign-off,39.1,0.0,6.3,0,0,3000.9,,"slice rebuilt from an empty build folder at c8cba5f (its RTL unchanged): SIGNOFF PASS, 28 passed, run 048's figures (power 25.595 mW)"
 049,depth_unit,global route,-1614.1,-59732.9,-34.4,47,,,,"c8cba5f's RTL and 2f67a2b's floorplan (V6 blocked in the slices' margins): GRT-0116, 47 overflowed edges in 33 spots at slice_2's west margin and slice_0's south edge, the stage stopped; slack figures from a scratch route on with the overflow, the same with V6 unblocked; tree balance 879.7 to 1029.1 ps on corrected estimates (048: 860.1 to 877.8 ps); 8778 hold buffers"
+049b,depth_unit,global route,-182.5,-5675.8,-50.0,0,,,,"13dd752's RTL, same flow and floorplan as 049: tree balance 860.0 to 901.6 ps on corrected estimates; 751 slew violations; 50 of 3440 slice inputs over 150 ps; strip registers 851.6 to 983.1 ps; 8822 hold buffers; worst setup slice_4 to collector/count[14]; detailed route started, not finished in its session"

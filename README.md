@@ -35,7 +35,13 @@ RTL before them. Run 049 laid the top out again from c8cba5f's RTL, with
 the slices' margins blocked on V6 as well (2f67a2b): its last global
 route overflowed in 33 spots and the route stage stopped there, and the
 tree stage's balance spread the strip's groups over 149 ps where run 048
-had 18 ps (`runs/049`). Run 049b lays it out from 13dd752's RTL.
+had 18 ps (`runs/049`). Run 049b built it from 13dd752's RTL with the
+same flow: its global route has no overflow, setup -182.5 ps at SS (run
+048: -98.6 ps), total -5,675.8 ps, hold -50.0 ps, 751 slew violations, 50
+slice inputs over 150 ps, the strip's registers within 131.5 ps, the
+worst paths from the far row's slice_4 into the collector's result count.
+Its detailed route could not finish in the session that started it and
+has no figures.
 
 **Closed**
 
@@ -58,11 +64,10 @@ had 18 ps (`runs/049`). Run 049b lays it out from 13dd752's RTL.
   slew buffers (15 nets routed again, 0.035% of its cells) left it at
   +18.1 ps, hold +6.7 ps, with ports, pins, outline and placement frozen.
 - The bench, mutants and coverage pass on the current RTL at both levels
-  (`signoff run --only lock,design,bench,mutants` and `--only coverage`
-  on c673296), and so does the four-state check (`make four-state` on
-  c673296). CI dry run of f27c490 (run 048's first
-  record, the same sources as b3319b7): 9 passed, 0 failed, in about 35
-  minutes beside the top's detailed route.
+  (`signoff run --only lock,design,bench,mutants` and `--only coverage`,
+  in the CI dry run of a7d6966: 9 passed, 0 failed, in about 17 minutes
+  beside the top's tree stage), and so does the four-state check (`make
+  four-state` on 13dd752).
 
 **Open**
 
@@ -338,8 +343,8 @@ will give.
 | Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload`, 13dd752 |
 | Flush and next load after a tile's last quad | at most 800 cycles | 752 (the load's end taken at its last AXI read beat) | bench `+test=workload`, 13dd752 |
 | Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload`, 13dd752 |
-| Bench coverage, lines and branches | 90% | top 99.23% and 98.58% (13dd752), slice 99.23% and 97.69% (c673296) | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20 (13dd752); slice 30 of 30 and 20 of 20 (c673296) | `signoff run --only mutants` |
+| Bench coverage, lines and branches | 90% | top 99.23% and 98.58% (13dd752, a7d6966), slice 99.23% and 97.69% (a7d6966) | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20 (13dd752); slice 30 of 30 and 20 of 20 (a7d6966) | `signoff run --only mutants` |
 | No unknown control output after reset (four-state) | none | none in 52,482 samples | `make four-state`, 13dd752 |
 | `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | +39.1 ps | run 038 (`signoff run`), 46bc2af |
 | `gclk` hold at FF, slice | 0 ps | +6.3 ps | run 038, 46bc2af |
