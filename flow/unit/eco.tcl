@@ -4,7 +4,8 @@
 #  2. hold: cells on failing hold paths take a slower flavour;
 #  3. slew, load, what setup is left and hold: repair by the resizer with
 #     new and resized cells, placed around cells that stay where they are,
-#     and only their nets routed again.
+#     and only their nets routed again, in a stage of its own
+#     (flow/unit/eco_route.tcl).
 # The kit's L, R and SL flavours of a cell share its outline and pins, so the
 # swaps leave every wire as it is. The resizer's own swap move crashes on the
 # top (signal 11 in RepairSetup::setupMoveSequence, also with the slices and
@@ -18,6 +19,7 @@ source flow/unit/settings.tcl
 source flow/unit/views.tcl
 source flow/unit/backend_settings.tcl
 source flow/unit/eco_settings.tcl
+source flow/unit/eco_procs.tcl
 set reports $build/reports
 file mkdir $reports
 
@@ -30,29 +32,6 @@ if {[info exists ::env(UNIT_ECO_EXTRACT)]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $::env(UNIT_ECO_SPEF)
   exit
-}
-
-proc extract {odb spef} {
-  set command [list openroad -threads 6 -no_init -exit flow/unit/eco.tcl]
-  exec env UNIT_ECO_EXTRACT=$odb UNIT_ECO_SPEF=$spef {*}$command >@ stdout 2>@ stderr
-}
-
-proc report_figures {stage} {
-  puts [format "%s: worst slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps,\
-    %d slew and %d load violations" $stage [sta::worst_slack -max] [sta::total_negative_slack -max] \
-    [sta::worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-proc read_timed {odb spef} {
-  read_unit_lefs
-  read_unit_corners {SS FF}
-  read_db $odb
-  set ::clock_tree_built 1
-  read_unit_sdc
-  set_propagated_clock [all_clocks]
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
 }
 
 # Flavours
@@ -183,19 +162,6 @@ proc outlines {} {
   return $shapes
 }
 
-proc unwired_nets {} {
-  global block
-  set unwired {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      lappend unwired [$net getName]
-    }
-  }
-  return $unwired
-}
-
 # A round of swaps in a session of its own: setup swaps from R to L to SL,
 # keeping the hold guard at FF; hold swaps from SL to L to R, keeping the
 # setup guard at SS
@@ -272,11 +238,11 @@ report_figures "Swapped"
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_swapped_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_eco_swapped_hold.rpt
 
-# Without the buffer repair, the swapped database is the ECO's result: its
-# wires are those of the routed database, and so are its parasitics.
+# Without the buffer repair, the swapped database keeps every wire of the
+# routed database, and the ECO's route has nothing to do
 if {!$eco_buffer_repair} {
   report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/5_3_eco_electrical.rpt
-  write_db $build/5_3_eco.odb
+  write_db $build/5_3_eco_repair.odb
   puts "ECO: swaps only; the buffer repair is off (eco_buffer_repair)"
   exit
 }
@@ -373,51 +339,5 @@ slices_as_core {
   global_route -end_incremental
 }
 
-# The router can stop with DRT-1231, a pin without an access point, on a net
-# that the repair left alone (run 031: port/access_write_data[13]/SI): a new
-# cell beside it took the access that its old wire used. Such a net loses its
-# wire too, and the route starts again.
-set_thread_count $eco_route_threads
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
-      -drc_report_iter_step 5 -droute_end_iter $eco_route_iterations -verbose 1
-  } message]
-  if {!$failed} break
-  if {![string match *DRT-1231* $message] || $attempt >= $eco_route_attempts} {
-    error "ECO route, attempt $attempt: $message"
-  }
-  set freed 0
-  foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
-    set pin [$block findITerm $word]
-    if {$pin eq "NULL"} continue
-    set net [$pin getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-      puts "ECO route: [$net getName] of $word without access, its wire removed"
-    }
-  }
-  if {!$freed} {
-    error "ECO route, attempt $attempt: no pin of a routed net named in: $message"
-  }
-}
-set markers 0
-if {[file exists $reports/5_3_eco_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type} [read [open $reports/5_3_eco_drc.rpt]]]
-}
-puts "ECO route: $markers DRC markers"
-write_db $build/5_3_eco.odb
-if {![design_is_routed]} {
-  error "the top has unrouted nets after the ECO's repair"
-}
-
-# Figures on the ECO's own extraction
-extract $build/5_3_eco.odb $build/5_3_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/5_3_eco.spef
-}
-report_figures "ECO, extracted"
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/5_3_eco_hold.rpt
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/5_3_eco_electrical.rpt
+# The repaired database, saved for the route, which is a stage of its own
+write_db $build/5_3_eco_repair.odb

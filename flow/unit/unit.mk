@@ -195,10 +195,14 @@ unit-route: unit-cts
 # then buffers for slew, load and hold, judged on the slice's final views
 .PHONY: unit-eco
 UNIT_ECO_VIEWS = $(UNIT_VIEW_SLICE_LEF) $(foreach corner,SS FF,$(SLICE_FINAL_VIEWS)/depth_slice_$(corner).lib)
+UNIT_ECO_SCRIPTS = flow/unit/eco.tcl flow/unit/eco_procs.tcl flow/unit/eco_settings.tcl
 unit-eco: unit-route
-	UNIT_SLICE_LEF=$(UNIT_VIEW_SLICE_LEF) $(UNIT_STAGE) unit-eco $(UNIT_BUILD) $(UNIT_BUILD)/5_3_eco.odb \
-	  $(UNIT_BUILD)/5_2_route.odb $(UNIT_ECO_VIEWS) flow/unit/eco.tcl flow/unit/eco_settings.tcl $(UNIT_BACKEND) \
+	UNIT_SLICE_LEF=$(UNIT_VIEW_SLICE_LEF) $(UNIT_STAGE) unit-eco-repair $(UNIT_BUILD) $(UNIT_BUILD)/5_3_eco_repair.odb \
+	  $(UNIT_BUILD)/5_2_route.odb $(UNIT_ECO_VIEWS) $(UNIT_ECO_SCRIPTS) $(UNIT_BACKEND) \
 	  -- $(UNIT_OPENROAD) flow/unit/eco.tcl
+	UNIT_SLICE_LEF=$(UNIT_VIEW_SLICE_LEF) $(UNIT_STAGE) unit-eco-route $(UNIT_BUILD) $(UNIT_BUILD)/5_3_eco.odb \
+	  $(UNIT_BUILD)/5_3_eco_repair.odb $(UNIT_ECO_VIEWS) $(UNIT_ECO_SCRIPTS) flow/unit/eco_route.tcl $(UNIT_BACKEND) \
+	  -- $(UNIT_OPENROAD) flow/unit/eco_route.tcl
 
 # Each check of the ECO's swap rounds on a copy of the stage with one fault
 .PHONY: unit-eco-negative

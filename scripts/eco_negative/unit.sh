@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# The top ECO's checks of its swap rounds on bad inputs. Each case runs one
-# setup round of a copy of the stage on the top's routed database, with one
-# fault put in after the swaps, and must stop with that check's message. The
+# The top ECO's checks on bad inputs. Each case runs a copy of a stage on the
+# top's routed database with one fault put in, and must stop with that check's
+# message: one setup round of the swaps with a fault after them, or the route
+# stage with a net that has neither wires nor guides. The
 # copies reuse the real stage's extraction, which must exist (make unit-eco),
 # and write only under build/eco_negative_unit.
 set -uo pipefail
@@ -28,10 +29,13 @@ edit() {
 }
 
 check_line='  # Every cell keeps its place and outline, no cell comes or goes, and every'
+route_check_line='# Every net without wires must have the guides of the repair'"'"'s global route'
 
 fault() {
   local name=$1 stage=$2 dir=$3
-  edit "$stage" 'set swap_list $build/5_3_eco_swaps.txt' "set swap_list $dir/swaps.txt" || return 1
+  if [[ $name != unguided ]]; then
+    edit "$stage" 'set swap_list $build/5_3_eco_swaps.txt' "set swap_list $dir/swaps.txt" || return 1
+  fi
   case $name in
     moved)
       # One cell a site to the east after the swaps
@@ -48,21 +52,44 @@ fault() {
     }
   }
 '"$check_line" ;;
+    unguided)
+      # The route stage on the routed database, with one signal net's wiring
+      # and guides torn out
+      edit "$stage" 'read_timed $build/5_3_eco_repair.odb' "read_timed $source_build/5_2_route.odb" || return 1
+      edit "$stage" "$route_check_line" 'foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 1} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    break
+  }
+}
+'"$route_check_line" || return 1
+      # Ends after the check, so that a check that lets it pass routes nothing
+      edit "$stage" 'nets to route"' 'nets to route"
+exit' ;;
   esac
 }
 
 declare -A expected=(
   [moved]='the swaps moved, resized, added or removed cells'
   [unwired]='nets without wiring after the swaps'
+  [unguided]='unwired nets have no route guides'
 )
 
 failed=0
-for name in ${CASES:-moved unwired}; do
+for name in ${CASES:-moved unwired unguided}; do
   dir=$work/$name
   rm -rf "$dir"
   mkdir -p "$dir"
-  stage=$dir/eco.tcl
-  cp flow/unit/eco.tcl "$stage"
+  if [[ $name == unguided ]]; then
+    stage=$dir/eco_route.tcl
+    cp flow/unit/eco_route.tcl "$stage"
+  else
+    stage=$dir/eco.tcl
+    cp flow/unit/eco.tcl "$stage"
+  fi
   if ! fault "$name" "$stage" "$dir"; then
     failed=$((failed + 1))
     continue

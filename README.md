@@ -452,7 +452,7 @@ floorplan check with its negative test. Other targets:
 | `make flush-select-proof` | the flush word from the columns' choice flops proved equal to the column multiplexer of 84ae9a4 (SBY), with a `-negative` target |
 | `make slice-check` | holds the placed slice to its floorplan and scan targets |
 | `make slice-eco-negative` | each check of the slice's ECO stage on a copy of the stage with one fault |
-| `make unit-eco`, `make unit-eco-negative` | the top's ECO on its routed database, and each check of its swap rounds on a copy of the stage with one fault |
+| `make unit-eco`, `make unit-eco-negative` | the top's ECO on its routed database, its repair and its route saved as stages of their own, and each check of its swap rounds and of the route's guides on a copy of the stage with one fault |
 | `make unit-slice-input-slew` | the slew at each slice input on the top's global route, against the views' 150 ps |
 | `make kit-update` | the updated kit derived from the installed platform into `build/kit`: ban list, extraction rules and layer RC |
 | `make slice-kit-eco`, `make unit-kit-eco` | each level's kit-update ECO on its routed database, with fill, GDS and views on the updated rules |
