@@ -188,3 +188,30 @@ The same make target went on into the detailed route at 10 threads,
 (run 048's took 5 h 8 min at 14 threads), so it has no figures here, and
 the next detailed route starts again from a surviving build folder or an
 empty one.
+
+049c: the detailed route of 049b's global route
+-----------------------------------------------
+
+The build folder survived into the next working session with 049b's
+global route and its stamps, so the same make target, with the detailed
+route at 14 threads, skipped every stage up to the detailed route and
+started it again from ``5_1_grt.odb``::
+
+    make UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE= UNIT_DETAIL_THREADS=14 unit-route
+
+Its first iterations, against run 048's on b3319b7::
+
+    [INFO DRT-0199]   Number of violations = 45051.   (iteration 0, about 70 minutes)
+    [INFO DRT-0199]   Number of violations = 6747.    (iteration 1, about 115 minutes)
+    [INFO DRT-0199]   Number of violations = 5725.    (iteration 2, about 90 minutes)
+        Completing 60% with 2610 violations.          (iteration 3, at 02:08)
+
+    run 048:   41555 (55 minutes), 5696 (87), 4517 (45), 221 ... 16 markers
+
+Each iteration takes longer than run 048's, and the third leaves more
+violations. A CI dry run ran beside it for 17 minutes of its second
+iteration; run 048's route had other runs beside it for most of its
+time. The route was still in its fourth iteration when this record
+was written (commit 6d5acd6), so its markers, extraction and timing are
+not known. It was left running, to be read from the build folder in the
+next session if that folder survives.

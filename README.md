@@ -40,8 +40,11 @@ same flow: its global route has no overflow, setup -182.5 ps at SS (run
 048: -98.6 ps), total -5,675.8 ps, hold -50.0 ps, 751 slew violations, 50
 slice inputs over 150 ps, the strip's registers within 131.5 ps, the
 worst paths from the far row's slice_4 into the collector's result count.
-Its detailed route could not finish in the session that started it and
-has no figures.
+Its detailed route could not finish in the session that started it. A
+second detailed route of the same global route (run 049c), at 14 threads, left
+45,051, 6,747 and 5,725 violations after its first three iterations (run
+048: 41,555, 5,696 and 4,517) and was in its fourth when these lines were
+written, at commit 6d5acd6, so it has no final figures yet.
 
 **Closed**
 
@@ -221,7 +224,10 @@ has no figures.
 - `make signoff` cannot finish within one working session from an empty
   build folder: the top's detailed route alone took 4 h 22 min at 14
   threads in run 043 and 5 h 8 min in run 048, and the ECO stage's
-  route about 3 hours more (run 043), with sign-off after them.
+  route about 3 hours more (run 043), with sign-off after them. The
+  ECO's repair and its route are stages of their own since 6d5acd6
+  (`5_3_eco_repair.odb`), so a session that stops during the ECO's
+  route loses only the route; the split has not yet run on a routed top.
 
 **Changes since run 034**
 
