@@ -210,8 +210,65 @@ Its first iterations, against run 048's on b3319b7::
 
 Each iteration takes longer than run 048's, and the third leaves more
 violations. A CI dry run ran beside it for 17 minutes of its second
-iteration; run 048's route had other runs beside it for most of its
-time. The route was still in its fourth iteration when this record
-was written (commit 6d5acd6), so its markers, extraction and timing are
-not known. It was left running, to be read from the build folder in the
-next session if that folder survives.
+iteration and another for 19 minutes of its fourth; run 048's route had
+other runs beside it for most of its time. Its last iterations and its
+figures (``build/unit/logs/unit-detail.log``, and the stage's time from
+the make output), on its own extraction,
+functional mode, flow constraints::
+
+    [INFO DRT-0199]   Number of violations = 362.
+    [INFO DRT-0199]   Number of violations = 70.
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 5.
+    Detailed route: 5 DRC markers
+    [INFO ANT-0002] Found 0 net violations.
+    Design area 161567 um^2 73% utilization.
+    Detailed route: worst slack -207.1 ps, total negative slack -15431.7 ps, worst hold slack -37.7 ps
+    Detailed route clock: slice_0/gclk 565.6 ps
+    Detailed route clock: slice_1/gclk 598.5 ps
+    Detailed route clock: slice_2/gclk 545.0 ps
+    Detailed route clock: slice_3/gclk 559.4 ps
+    Detailed route clock: slice_4/gclk 578.4 ps
+    Detailed route clock: slice_5/gclk 572.4 ps
+    Detailed route clock: slice_6/gclk 554.1 ps
+    Detailed route clock: slice_7/gclk 547.8 ps
+    Detailed route clock: strip registers 776.9 to 889.6 ps, mean 823.4 ps
+    Detailed route: 8822 hold buffers
+    unit-detail: done in 22957 s
+
+The route took 6 h 23 min at 14 threads. Its five markers lie on the
+west edges of two slices, within 0.03 um of the outline: four at
+slice_2's (x = 347.30 to 347.33 um; M2 spacing at y = 122.7 um, and M6
+spacing, M6 end-of-line and V6 cut spacing at y = 133.44 um) and one at
+slice_3's (M2 spacing at x = 518.39 um, y = 115.2 um). Run 048 left 16,
+nine of them in slice_2's west margin.
+
+The worst setup paths are inside the collector, from ``count[21]`` to
+``result_tag`` and ``result_mask`` (-207.1 ps to -179.6 ps over the
+twelve worst): the launching flop's clock arrives at 864.9 ps and the
+capturing one's at 720.5 ps, so 144 ps of the strip's clock spread falls
+on this path, and the launching flop drives 27 fF with a 352.9 ps slew.
+The slices' clock pins came 106 to 120 ps earlier than at global route,
+and the strip's earliest and latest registers 75 and 94 ps earlier,
+spread over 112.7 ps (global route: 131.5 ps). The worst hold paths are a scan link from
+``spill/load/load_data[335]`` into ``collector/count[12]`` (-37.7 ps) and
+the mapping cache's input from ``spill/translate/fill_number[9]``
+(-35.5 ps).
+
+=============================  ==============  ==============
+detailed route, SS             run 048         run 049c
+=============================  ==============  ==============
+RTL                            b3319b7         13dd752
+time, threads                  5 h 8 min, 14   6 h 23 min, 14
+markers                        16              5
+worst setup                    -121.0 ps       -207.1 ps
+total negative slack           -12,487.1 ps    -15,431.7 ps
+worst hold (FF)                -28.5 ps        -37.7 ps
+strip registers                777.3-859.2 ps  776.9-889.6 ps
+=============================  ==============  ==============
+
+The ECO stage (``make unit-eco``, its repair and then its route as
+stages of their own since 6d5acd6) was started on this database when
+this record was written.

@@ -41,10 +41,14 @@ same flow: its global route has no overflow, setup -182.5 ps at SS (run
 slice inputs over 150 ps, the strip's registers within 131.5 ps, the
 worst paths from the far row's slice_4 into the collector's result count.
 Its detailed route could not finish in the session that started it. A
-second detailed route of the same global route (run 049c), at 14 threads, left
-45,051, 6,747 and 5,725 violations after its first three iterations (run
-048: 41,555, 5,696 and 4,517) and was in its fourth when these lines were
-written, at commit 6d5acd6, so it has no final figures yet.
+second detailed route of the same global route (run 049c, 6 h 23 min at
+14 threads) left 5 router markers at two slices' west edges (run 048: 16)
+and no antenna violation. On its extraction, functional mode, flow
+constraints: setup -207.1 ps at SS (run 048: -121.0 ps), total
+-15,431.7 ps, hold -37.7 ps at FF. The worst setup paths lie inside the
+collector, where 144 ps of the strip's clock spread (776.9 to 889.6 ps)
+falls between `count[21]` and the result registers. Its ECO was started
+at the end of that session and has no figures here.
 
 **Closed**
 
