@@ -269,6 +269,24 @@ worst hold (FF)                -28.5 ps        -37.7 ps
 strip registers                777.3-859.2 ps  776.9-889.6 ps
 =============================  ==============  ==============
 
-The ECO stage (``make unit-eco``, its repair and then its route as
-stages of their own since 6d5acd6) was started on this database when
-this record was written.
+The ECO (``make unit-eco``, its repair and then its route as stages of
+their own since 6d5acd6) ran on this database. Its repair stage took
+28 minutes, with the flow's constraints on the detailed route's
+extraction and the resizer's estimates for the nets that it changed::
+
+    Before setup round 1: worst slack -207.1 ps, total negative slack -16328.0 ps, worst hold slack -37.7 ps, 1485 slew and 1 load violations
+    ECO: 1317 cells swapped faster for setup, 511 slower for hold, in 11 sessions
+    Swapped: worst slack -190.9 ps, total negative slack -4857.0 ps, worst hold slack -21.1 ps, 1491 slew and 1 load violations
+    Slew repair: worst slack -157.7 ps, total negative slack -3189.7 ps, worst hold slack -21.1 ps, 652 slew and 0 load violations
+    Setup repair: worst slack -104.2 ps, total negative slack -1462.1 ps, worst hold slack -21.1 ps, 652 slew and 0 load violations
+    Hold repair: worst slack -104.2 ps, total negative slack -1462.1 ps, worst hold slack 5.0 ps, 652 slew and 0 load violations
+    Repair: 926 buffers added, 88 cells resized, 2040 nets routed again
+    unit-eco-repair: done in 1695 s
+
+The swaps left the worst path at -190.9 ps, since its loss is clock skew
+and a weak launching flop rather than slow cells. The resizer's figures
+before the route are -104.2 ps and +5.0 ps; run 043's came out 34 ps
+worse in setup and back at the detailed route's hold on the ECO's own
+extraction. The ECO's route (``5_3_eco_repair.odb`` to ``5_3_eco.odb``)
+was in its first iteration when this record was written (418 violations
+at 10%), so it has no figures here.

@@ -62,3 +62,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 049,depth_unit,global route,-1614.1,-59732.9,-34.4,47,,,,"c8cba5f's RTL and 2f67a2b's floorplan (V6 blocked in the slices' margins): GRT-0116, 47 overflowed edges in 33 spots at slice_2's west margin and slice_0's south edge, the stage stopped; slack figures from a scratch route on with the overflow, the same with V6 unblocked; tree balance 879.7 to 1029.1 ps on corrected estimates (048: 860.1 to 877.8 ps); 8778 hold buffers"
 049b,depth_unit,global route,-182.5,-5675.8,-50.0,0,,,,"13dd752's RTL, same flow and floorplan as 049: tree balance 860.0 to 901.6 ps on corrected estimates; 751 slew violations; 50 of 3440 slice inputs over 150 ps; strip registers 851.6 to 983.1 ps; 8822 hold buffers; worst setup slice_4 to collector/count[14]; detailed route started, not finished in its session"
 049c,depth_unit,detailed route,-207.1,-15431.7,-37.7,,5,,,"049b's global route (13dd752) routed again at 14 threads from a surviving build folder, 6 h 23 min: 45051, 6747, 5725, 362, 70, 31, 11, 11, 5 markers at slice_2's and slice_3's west edges; worst setup collector/count[21] to result_tag (144 ps of clock skew); slices' clock pins 545.0 to 598.5 ps, strip 776.9 to 889.6 ps; 0 antenna violations; functional mode, flow SDC"
+049c,depth_unit,ECO repair,-104.2,-1462.1,5.0,,,,,"ECO repair stage on 049c's routed database, resizer's figures before the ECO's route: 1317 cells swapped faster, 511 slower, 926 buffers added, 88 resized, 2040 nets to route again; 652 slew violations; route not finished at the record"

@@ -47,8 +47,10 @@ and no antenna violation. On its extraction, functional mode, flow
 constraints: setup -207.1 ps at SS (run 048: -121.0 ps), total
 -15,431.7 ps, hold -37.7 ps at FF. The worst setup paths lie inside the
 collector, where 144 ps of the strip's clock spread (776.9 to 889.6 ps)
-falls between `count[21]` and the result registers. Its ECO was started
-at the end of that session and has no figures here.
+falls between `count[21]` and the result registers. The ECO's repair
+stage on it (1,317 cells swapped faster, 511 slower, 926 buffers added)
+leaves -104.2 ps and +5.0 ps in the resizer's figures before the ECO's
+route. That route has no figures yet (`runs/049`).
 
 **Closed**
 
