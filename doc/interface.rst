@@ -438,10 +438,11 @@ sequential outcome:
    * - A tile that starts from the clear value, whatever is in flight
      - It is filled with the clear value and every slice is touched.
 
-When software changes a page-table entry during a pass, a load or flush
-that has issued no AXI burst when ``CONTROL.INVALIDATE`` is written (a keep,
-a reuse and a clear fill never issue one) follows the new entry, and one
-whose walk is in flight at that time may follow either entry.
+When software changes a page-table entry during a pass, a load whose tile
+has not started rendering, or a flush that has not finished, and that has
+issued no AXI burst when ``CONTROL.INVALIDATE`` is written (a keep, a reuse
+and a clear fill never issue one) follows the new entry, and one whose walk
+is in flight at that time may follow either entry.
 
 Page table and mapping cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,7 +479,8 @@ acknowledged only once every AXI response outstanding from before the reset
 has been discarded. A write to ``TABLE_BASE_LOW`` or ``TABLE_BASE_HIGH``
 leaves the cache as it is, so software writes ``CONTROL.INVALIDATE`` after
 moving the table. Two pages that map to the same physical page are not
-supported.
+supported. A page is moved to another physical page only while none of its
+tiles is in flight.
 
 AXI master
 ----------
@@ -524,8 +526,7 @@ that edge. ``reg_acknowledge`` is high for exactly one cycle per access, and
 the next read is acknowledged. The initiator may keep ``reg_request`` high
 for the next access, which is then acknowledged at least four ``rclk``
 cycles later. Address bits 1:0 are ignored. Unlisted addresses read 0 and
-ignore writes. Every write is idempotent and no read has a side effect, so
-an access repeated after a ``gclk`` reset is harmless.
+ignore writes. Every write is idempotent and no read has a side effect.
 
 .. list-table:: Registers (R read-only, RW read-write, W1C write 1 to clear)
    :header-rows: 1

@@ -428,11 +428,6 @@ Also open or noted:
   once another tile has been loaded into it. The
   path that a load takes to ask for its slot back after an invalidate
   excludes that cycle; the accept path does not, and no test reaches it.
-- A page moved to another physical page while a tile is loaded: only the
-  touched slices are flushed, to the new page, so its untouched parts keep
-  whatever the new page held, where the interface specification's
-  sequential model writes the whole image. The specification does not say
-  which is meant; the bench touches every slice in that case.
 - The register sweep in `+test=reset_gclk` checks that a write read back
   after the reset holds 0 when its acknowledge came before the domain
   entered reset, and 0 or 5 otherwise, since the ports cannot show whether
