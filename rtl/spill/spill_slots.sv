@@ -154,6 +154,7 @@ module spill_slots (
   logic [1:0]  first_reuse_slot;
   logic        next_reuse;
   logic [1:0]  next_reuse_slot;
+  logic        finish_reserved;
   logic        finish_parks;
 
   // A start whose tile is loaded already is granted in the cycle of its
@@ -381,7 +382,13 @@ module spill_slots (
   assign flush_head_old = page_old[flush_head_slot];
 
   // A reserved slot waits in READY after its flush until its load takes it.
-  assign finish_parks = flush_finish && reserved[flush_finish_slot]
+  // A start accepted in the finishing cycle reserves the slot on the same
+  // edge, so the finish counts that reservation too, or it would free a slot
+  // that the load then waits for.
+  assign finish_reserved = reserved[flush_finish_slot]
+                           || (accept && first_reuse && first_reuse_slot == flush_finish_slot)
+                           || (accept && next_reuse && next_reuse_slot == flush_finish_slot);
+  assign finish_parks = flush_finish && finish_reserved
                         && !(reuse_release && reuse_slot == flush_finish_slot);
 
   for (genvar i = 0; i < 4; i++) begin : parking
