@@ -3,7 +3,8 @@
 // the slot reserved for it once that slot's flush has finished, filled with
 // the clear value at one word per cycle to all eight slices, or read over AXI
 // into a free slot with each beat written to its slice and word as it
-// arrives. An AXI load cut off by an fclk reset is repeated from its start.
+// arrives. A reserved slot is taken only if its flush went to the page of the
+// load. An AXI load cut off by an fclk reset is repeated from its start.
 // A load settled without a burst (kept, reused or cleared for an absent page)
 // is walked and settled again when an invalidate comes before its grant.
 module spill_load (
@@ -107,6 +108,8 @@ module spill_load (
   logic         released;
   logic         keep_outcome;
   logic         reuse_outcome;
+  logic         reuse_match;
+  logic         reuse_refuse;
   logic         recheck;
   logic         decide;
   logic         decide_keep;
@@ -145,8 +148,17 @@ module spill_load (
   assign decide_keep = decide && keep_outcome;
   assign decide_reuse = decide && reuse_outcome;
   assign release_slot = decide && reserved && !keep_outcome && !reuse_outcome;
+
+  // A flush that had not started at the decision may still take a stale
+  // walk's translation, so the page is compared again once the slot has
+  // parked. A slot that fails is freed, and the tile is read over AXI, which
+  // is safe now that the flush has finished.
+  assign reuse_match = reserved_flush_present && reserved_flush_number == number;
+  assign reuse_take = state == LOAD_REUSE && parked[reserved_slot] && reuse_match;
+  assign reuse_refuse = state == LOAD_REUSE && parked[reserved_slot] && !reuse_match;
+
   assign retranslate = translated && invalidate
-                       && (state == LOAD_ALLOCATE || (state == LOAD_REUSE && !parked[reserved_slot]));
+                       && (state == LOAD_ALLOCATE || (state == LOAD_REUSE && !reuse_take));
   assign allocate = state == LOAD_ALLOCATE && !retranslate && free_found
                     && (clear_mode || descriptor_ready);
   assign fill_word = state == LOAD_FILL;
@@ -199,8 +211,10 @@ module spill_load (
         LOAD_REUSE: begin
           if (retranslate) begin
             state <= LOAD_TRANSLATE;
-          end else if (parked[reserved_slot]) begin
+          end else if (reuse_take) begin
             state <= LOAD_IDLE;
+          end else if (reuse_refuse) begin
+            state <= LOAD_ALLOCATE;
           end
         end
         default: begin
@@ -226,7 +240,7 @@ module spill_load (
       present <= translate_present;
       number <= translate_number;
     end
-    if (release_slot) begin
+    if (release_slot || reuse_refuse) begin
       reserved <= 1'b0;
     end
     if ((redo || retranslate) && reserve_again) begin
@@ -254,6 +268,8 @@ module spill_load (
     end else begin
       if (decide) begin
         burst_free <= decide_keep || decide_reuse || !translate_present;
+      end else if (reuse_refuse) begin
+        burst_free <= 1'b0;
       end
       if (release_slot) begin
         released <= 1'b1;
@@ -393,8 +409,7 @@ module spill_load (
                        || (entry_take && entry_named && entry_tile == render_tile);
   assign query_tile = tile;
   assign keep = decide_keep;
-  assign reuse_take = state == LOAD_REUSE && parked[reserved_slot];
-  assign reuse_release = release_slot;
+  assign reuse_release = release_slot || reuse_refuse;
   assign reuse_slot = reserved_slot;
   assign allocate_clear = clear_mode;
   assign allocate_page_valid = translated && !stale;

@@ -105,6 +105,8 @@ module spill_slots (
   logic [3:0]  page_present;
   logic [3:0]  page_old;
   logic [23:0] page_number [4];
+  logic [3:0]  kept_over;
+  logic        store_translation;
   logic [3:0]  flushed_present;
   logic [23:0] flushed_number [4];
 
@@ -503,7 +505,31 @@ module spill_slots (
     end
   end
 
-  // page translations of the slots
+  // A stale walk's answer serves only the flush that the walk was asked
+  // for. A slot that has retired as kept since then, or has been freed, no
+  // longer has that flush, so the answer is dropped and the slot is walked
+  // again if it still needs a translation.
+  always_ff @(posedge gclk) begin
+    if (gclk_reset) begin
+      kept_over <= 4'd0;
+    end else begin
+      if (page_store) begin
+        kept_over[page_store_slot] <= 1'b0;
+      end
+      if (retire && retire_keep) begin
+        kept_over[retire_slot] <= 1'b1;
+      end
+    end
+  end
+
+  assign store_translation = page_store && state[page_store_slot] != SLOT_FREE
+                             && !(page_store_old && (kept_over[page_store_slot]
+                                                     || (retire && retire_keep && retire_slot == page_store_slot)));
+
+  // Page translations of the slots. A stale translation is dropped wherever
+  // the slot passes to another tile without using it (a finish that parks
+  // the slot, a keep, a clear fill undone), so it never reaches a later
+  // tile's flush and never holds the invalidate past the flush it served.
   always_ff @(posedge gclk) begin
     if (gclk_reset || invalidate) begin
       page_valid <= 4'd0;
@@ -513,13 +539,21 @@ module spill_slots (
         page_valid[free_slot] <= allocate_page_valid;
         page_old[free_slot] <= 1'b0;
       end
-      if (page_store) begin
+      if (store_translation) begin
         page_valid[page_store_slot] <= 1'b1;
         page_old[page_store_slot] <= page_store_old;
       end
-      if (flush_finish && !finish_parks) begin
+      if (flush_finish && (!finish_parks || page_old[flush_finish_slot])) begin
         page_valid[flush_finish_slot] <= 1'b0;
         page_old[flush_finish_slot] <= 1'b0;
+      end
+      if (retire && retire_keep && page_old[retire_slot]) begin
+        page_valid[retire_slot] <= 1'b0;
+        page_old[retire_slot] <= 1'b0;
+      end
+      if (redo && result_kind == RESULT_FILL) begin
+        page_valid[result_slot] <= 1'b0;
+        page_old[result_slot] <= 1'b0;
       end
       if (reuse_release && state[reuse_slot] == SLOT_READY) begin
         page_valid[reuse_slot] <= 1'b0;
@@ -545,7 +579,7 @@ module spill_slots (
       page_present[free_slot] <= allocate_page_present;
       page_number[free_slot] <= allocate_page_number;
     end
-    if (page_store) begin
+    if (store_translation) begin
       page_present[page_store_slot] <= page_store_present;
       page_number[page_store_slot] <= page_store_number;
     end
