@@ -29,8 +29,6 @@ module depth_fabric (
 );
   import depth_tb_pkg::*;
 
-  localparam int LATENCY = 40;
-
   longint cycle = 0;
   read_burst reads[$];
   write_burst writes[$];
@@ -81,7 +79,7 @@ module depth_fabric (
     burst.address = address;
     burst.beats = int'(axi_arlen) + 1;
     burst.served = 0;
-    burst.due = cycle + LATENCY;
+    burst.due = cycle + fabric.read_latency;
     burst.table_walk = (axi_arlen == 8'd0);
     fabric.ar_handshakes++;
     fabric.last_access_time[address >> 16] = $realtime;
@@ -108,6 +106,8 @@ module depth_fabric (
         mismatch($sformatf("single-beat read at %010h lies outside the page table at %010h", axi_araddr, fabric.table_base));
       fabric.table_reads++;
       fabric.table_reads_since_reset++;
+      if (!fabric.table_reads_at.exists(address >> 5)) fabric.table_reads_at[address >> 5] = 0;
+      fabric.table_reads_at[address >> 5]++;
     end else begin
       mismatch($sformatf("AXI read with arlen %0d at %010h", axi_arlen, axi_araddr));
     end
@@ -140,7 +140,7 @@ module depth_fabric (
     if (last != (burst.beats == 16))
       mismatch($sformatf("wlast %0d on beat %0d of the burst at %010h", last, burst.beats, burst.address));
     if (burst.beats == 16) begin
-      burst.due = cycle + LATENCY + (fabric.bvalid_extra > 0 ? fabric_random.below(fabric.bvalid_extra) : 0);
+      burst.due = cycle + fabric.response_latency + (fabric.bvalid_extra > 0 ? fabric_random.below(fabric.bvalid_extra) : 0);
       void'(writes.pop_front());
       responses.push_back(burst);
     end
@@ -276,6 +276,7 @@ module depth_fabric (
         if (!fabric.write_responses.exists(region)) fabric.write_responses[region] = 0;
         fabric.write_responses[region]++;
         fabric.last_response_cycle[region] = core_cycle;
+        fabric.response_cycles[region].push_back(core_cycle);
         if (done.error) begin
           model.status_write_error = 1;
           fabric.write_error_seen = 1;
@@ -344,6 +345,8 @@ module depth_fabric (
     foreach (reads[i]) if (reads[i].table_walk && fabric.hold_table_reads) fabric.table_read_held++;
     fabric.load_read_held = 0;
     foreach (reads[i]) if (!reads[i].table_walk && fabric.hold_load_reads) fabric.load_read_held++;
+    fabric.table_reads_outstanding = 0;
+    foreach (reads[i]) if (reads[i].table_walk) fabric.table_reads_outstanding++;
 
     checked = 1;
     previous_unit_in_reset = unit_in_reset;

@@ -308,6 +308,8 @@ package depth_tb_pkg;
     int rvalid_percent = 100;
     int bvalid_percent = 100;
     int bvalid_extra = 0;
+    int read_latency = 40;
+    int response_latency = 40;
     bit hold_table_reads = 0;
     bit hold_load_reads = 0;
     bit zero_strobe_allowed = 0;
@@ -319,6 +321,7 @@ package depth_tb_pkg;
     int write_bursts[longint unsigned];
     int write_responses[longint unsigned];
     longint last_response_cycle[longint unsigned];
+    longint response_cycles[longint unsigned][$];
     int load_bursts[longint unsigned];
     longint load_start_cycles[longint unsigned][$];
     longint write_start_cycles[longint unsigned][$];
@@ -326,6 +329,8 @@ package depth_tb_pkg;
     int loads_done[longint unsigned];
     int table_reads = 0;
     int table_reads_since_reset = 0;
+    int table_reads_at[longint unsigned];
+    int table_reads_outstanding = 0;
     int write_bursts_since_reset = 0;
     int load_bursts_since_reset = 0;
     int table_read_held = 0;
@@ -850,6 +855,38 @@ package depth_tb_pkg;
         note($sformatf("bench: page of tile %0d changed under a load that may have read; the model keeps the old translation",
                        next_tile));
       end
+    endfunction
+
+    // A flush served by a page walk that was in flight at an invalidate may
+    // follow the old entry. When the bench sees that the unit dropped it, L2
+    // keeps its old contents, and a named tile that was to reuse the flushed
+    // slot is read from L2 instead. The old beats are put back, so no later
+    // flush of the same tile may have been modelled yet.
+    function void flush_dropped(int t, longint unsigned base);
+      flush_event kept[$];
+      bit found;
+      found = 0;
+      foreach (events[i]) begin
+        if (found || events[i].tile != t || events[i].base != base) begin
+          kept.push_back(events[i]);
+          continue;
+        end
+        found = 1;
+        for (int k = 0; k < 8; k++) begin
+          if (!events[i].slices[k]) continue;
+          expected_writes[(base >> 11) + longint'(k)] -= 4;
+          for (int w = 0; w < 64; w++) memory.write((base >> 5) + longint'(64 * k + w), events[i].old_beats[64*k + w], '1);
+        end
+        flush_reads -= 64 * $countones(events[i].slices);
+      end
+      if (!found) begin
+        mismatch($sformatf("bench: no flush of tile %0d to %010h in the model to drop", t, base));
+        return;
+      end
+      events = kept;
+      if (next_valid && next_from_memory && next_tile == t && next_translation.present
+          && tile_base(next_translation.ppn, t) == base && next_reads == 0)
+        prepare_next(in_tile ? tile : -1);
     endfunction
 
     function void tile_end(longint cycle);
