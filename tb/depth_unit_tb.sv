@@ -997,6 +997,7 @@ module depth_unit_tb;
       "random": test_random();
       "counterexamples": test_counterexamples();
       "invalidate_decisions": test_invalidate_decisions();
+      "start_sweep": start_sweep();
       default: mismatch($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -497,6 +497,7 @@
     check_status(model.status_expected());
     register_write(ADDRESS_STATUS, 32'h10);
     final_checks(0, 1'b1, 1'b1);
+    start_sweep();
   endtask
 
   // Two passes with different clear values and page tables, and a held write during tiles
@@ -1920,5 +1921,161 @@
 
     // load waiting for its reserved slot when its page moves
     waiting_reuse(base, 12'h3C1, 12'h3DA, 24'h23_20F0, 1'b1, "waiting reuse, page moved");
+    final_checks(0, 1'b1, 1'b1);
+  endtask
+
+  // Power-up for the first test of a run, and all three resets for a later one
+  task automatic fresh_unit();
+    if (gclk_started) unit_reset();
+    else power_up();
+    fabric.counters_reset();
+  endtask
+
+  // A command pushed after this is offered so that the edge given is the
+  // first that can take it
+  task automatic offer_for(longint first_edge);
+    while (core_cycle < first_edge - 2) @(negedge gclk);
+  endtask
+
+  // A pass that hangs is given up with a reset of the whole unit, and a probe
+  // command offered through it replaces the command that waits.
+  task automatic abandon_pass(logic [39:0] base);
+    fabric.zero_strobe_allowed = 1;
+    fork
+      unit_reset();
+      begin
+        while (!gclk_window.active) @(posedge gclk);
+        quad_probe = 1;
+        command_queue.delete();
+      end
+    join
+    fabric.counters_reset();
+    fabric.zero_strobe_allowed = 0;
+    configure(24'hFF_FFFF, 8'h00, base);
+  endtask
+
+  // One point of the start sweep. A is flushed from one slice part, and the
+  // start that reuses its slot (B naming A, or the next pass's first tile A)
+  // is offered d cycles after the edge that took A's TILE_END. The offset is
+  // that of the start's edge from the edge before A's last write response.
+  task automatic start_point(logic [39:0] base, int tile, int other, bit named, int d,
+                             output int offset, output bit hung);
+    int tags[$];
+    longint unsigned place;
+    longint unsigned region;
+    int responses_before;
+    int start_index;
+    longint end_edge;
+    longint target;
+    int n;
+    string what;
+    if (named) what = $sformatf("start sweep, named next tile, d %0d", d);
+    else what = $sformatf("start sweep, first tile of a pass, d %0d", d);
+    place = tile_address(plain_page(tile), tile);
+    region = place >> 11;
+    fill_l2_tile(plain_page(tile), tile, 24'hE0_0000);
+    hung = 0;
+    offset = 1 << 30;
+
+    // A from memory, four quads in slice 0
+    if (named) tile_start(tile, 1'b1, other, 1'b1);
+    else tile_start(tile, 1'b1);
+    set_state(ALWAYS, 1'b1);
+    position_quads(0, 0, 4, 24'h30_0000, tags);
+    wait_results();
+    wait_fabric_idle();
+    responses_before = fabric.response_cycles.exists(region) ? fabric.response_cycles[region].size() : 0;
+
+    // gclk and fclk edges repeat every 1250 gclk cycles (1178.75 ns), so
+    // taking TILE_END at the same point of that pattern gives A's last write
+    // response the same cycle after it at every d
+    target = core_cycle + 4;
+    target += (1250 - target % 1250) % 1250;
+    offer_for(target);
+    tile_end();
+    wait_taken();
+    end_edge = taken_cycles[taken_cycles.size() - 1];
+
+    // the start, then the rest of the pass
+    offer_for(end_edge + d);
+    start_index = taken_cycles.size();
+    if (named) begin
+      tile_start(other, 1'b1, tile, 1'b1);
+      position_quads(1, 0, 4, 24'h28_0000, tags);
+      tile_end();
+      tile_start(tile, 1'b1);
+    end else begin
+      tile_start(tile, 1'b1);
+    end
+    set_state(LESS, 1'b1);
+    position_quads(0, 0, 16, 24'h60_0000, tags);
+    tile_end();
+
+    // watchdog of the point
+    n = 0;
+    while (command_queue.size() > 0 || model.pending.size() > 0 || model.flushes_pending() || !fabric.idle()) begin
+      @(posedge gclk);
+      n++;
+      if (n > 6000) begin
+        hung = 1;
+        break;
+      end
+    end
+    if (taken_cycles.size() > start_index && fabric.response_cycles.exists(region)
+        && fabric.response_cycles[region].size() >= responses_before + 4)
+      offset = int'(taken_cycles[start_index] - fabric.response_cycles[region][responses_before + 3]);
+    if (offset != 1 << 30)
+      note($sformatf("%s: start taken %0d cycles after TILE_END, %0d cycles after A's last write response",
+                     what, taken_cycles[start_index] - end_edge, offset));
+    if (hung) begin
+      mismatch($sformatf("%s: the pass hangs. %0d commands not taken and %0d results missing after 6000 cycles, quad_ready %0b%s",
+                         what, command_queue.size(), model.pending.size(), quad_ready, model.pending_text()));
+      abandon_pass(base);
+    end else begin
+      wait_gclk(300);
+    end
+  endtask
+
+  // The start that reuses a slot swept over that slot's flush finish, for a
+  // named next tile and for the first tile of a pass. The unit sees A's last
+  // write response some cycles after its handshake, so the start meets the
+  // finish inside the unit at one of the offsets from 0 to 12 cycles after
+  // it, and the sweep must take the start at each of them.
+  task automatic start_sweep();
+    int window;
+    logic [39:0] base;
+    int tile;
+    int other;
+    int offset;
+    bit hung;
+    window = 12;
+    base = 40'h00_5100_0000;
+    tile = 12'h125;
+    other = 12'h1C6;
+    clear_table(base);
+    set_entry(base, tile >> 2, plain_page(tile), 1'b1);
+    set_entry(base, other >> 2, plain_page(other), 1'b1);
+    fresh_unit();
+    configure(24'hFF_FFFF, 8'h00, base);
+    for (int named = 1; named >= 0; named--) begin
+      int points[int];
+      int hangs;
+      string missing;
+      string kind;
+      if (named) kind = "named next tile";
+      else kind = "first tile of a pass";
+      hangs = 0;
+      for (int d = 152; d <= 184; d++) begin
+        start_point(base, tile, other, named, d, offset, hung);
+        if (offset != 1 << 30 && !points.exists(offset)) points[offset] = d;
+        if (hung) hangs++;
+      end
+      missing = "";
+      for (int o = 0; o <= window; o++) if (!points.exists(o)) missing = {missing, $sformatf(" %0d", o)};
+      if (missing != "")
+        mismatch($sformatf("bench: start sweep, %s: no start taken at offsets%s from A's last write response", kind, missing));
+      note($sformatf("start sweep, %s: offsets 0 to %0d from A's last write response at d %0d to %0d, %0d points hung",
+                     kind, window, points.exists(0) ? points[0] : -1, points.exists(window) ? points[window] : -1, hangs));
+    end
     final_checks(0, 1'b1, 1'b1);
   endtask
