@@ -998,6 +998,7 @@ module depth_unit_tb;
       "counterexamples": test_counterexamples();
       "invalidate_decisions": test_invalidate_decisions();
       "start_sweep": start_sweep();
+      "stale_walks": stale_walks();
       default: mismatch($sformatf("unknown test %s", test));
     endcase
     finish_run();

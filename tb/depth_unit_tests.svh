@@ -1922,6 +1922,7 @@
     // load waiting for its reserved slot when its page moves
     waiting_reuse(base, 12'h3C1, 12'h3DA, 24'h23_20F0, 1'b1, "waiting reuse, page moved");
     final_checks(0, 1'b1, 1'b1);
+    stale_walks();
   endtask
 
   // Power-up for the first test of a run, and all three resets for a later one
@@ -2077,5 +2078,174 @@
       note($sformatf("start sweep, %s: offsets 0 to %0d from A's last write response at d %0d to %0d, %0d points hung",
                      kind, window, points.exists(0) ? points[0] : -1, points.exists(window) ? points[window] : -1, hangs));
     end
+    final_checks(0, 1'b1, 1'b1);
+  endtask
+
+  // Responses of every slice part of a tile, against counts taken before
+  task automatic wait_tile_responses(longint unsigned place, int earlier[8], string what);
+    int n;
+    bit done;
+    n = 0;
+    do begin
+      done = 1;
+      for (int k = 0; k < 8; k++)
+        if ((fabric.write_responses.exists((place >> 11) + k) ? fabric.write_responses[(place >> 11) + k] : 0) < earlier[k] + 4)
+          done = 0;
+      if (!done) begin
+        @(posedge gclk);
+        n++;
+        if (n > 40000) fatal($sformatf("%s: the flush to %010h has not had all its write responses", what, place));
+      end
+    end while (!done);
+  endtask
+
+  function automatic void tile_responses(longint unsigned place, output int counts[8]);
+    for (int k = 0; k < 8; k++)
+      counts[k] = fabric.write_responses.exists((place >> 11) + k) ? fabric.write_responses[(place >> 11) + k] : 0;
+  endfunction
+
+  // A's flush is walked for C's TILE_START, which names A, and the walk is
+  // made stale by an invalidate: with A's entry made present at X while the
+  // walk is in flight, or with A present at X throughout. Reads take 600 fclk
+  // cycles and write responses 2500, so C's flush holds A's flush back while
+  // B names A. A's flush may follow either entry. The third A then starts
+  // from what X holds, its own flush is written to X, and the invalidate is
+  // acknowledged once the stale walk and the flush that it served are done.
+  task automatic stale_walk_reuse(logic [39:0] base, int tile_c, int tile_a, int tile_b, logic [23:0] ppn_x,
+                                  bit present_before, string what);
+    int tags[$];
+    longint unsigned entry_beat;
+    longint unsigned place_c;
+    longint unsigned place_x;
+    int walks_before;
+    int c_before[8];
+    int x_before[8];
+    int x_bursts;
+    int x_writes;
+    int third_writes;
+    int expected_writes;
+    bit written;
+    bit acknowledged;
+    real acknowledge_time;
+    int n;
+    place_c = tile_address(plain_page(tile_c), tile_c);
+    place_x = tile_address(ppn_x, tile_a);
+    entry_beat = (longint'(base) + 4 * longint'(tile_a >> 2)) >> 5;
+    set_entry(base, tile_c >> 2, plain_page(tile_c), 1'b1);
+    set_entry(base, tile_b >> 2, plain_page(tile_b), 1'b1);
+    set_entry(base, tile_a >> 2, ppn_x, present_before);
+
+    // empty cache
+    register_write(ADDRESS_CONTROL, 32'h1);
+    fabric.read_latency = 600;
+    fabric.response_latency = 2500;
+
+    // C naming A, both from the clear value; A's flush is walked
+    walks_before = fabric.table_reads_at.exists(entry_beat) ? fabric.table_reads_at[entry_beat] : 0;
+    tile_responses(place_c, c_before);
+    tile_start(tile_c, 1'b0, tile_a, 1'b0);
+    set_state(ALWAYS, 1'b1);
+    every_slice_quads(1, 24'h38_0000, tags);
+    tile_end();
+    n = 0;
+    while ((fabric.table_reads_at.exists(entry_beat) ? fabric.table_reads_at[entry_beat] : 0) == walks_before) begin
+      @(posedge gclk);
+      n++;
+      if (n > 10000) fatal($sformatf("%s: no walk of A's page-table entry", what));
+    end
+
+    // entry written and invalidated while the walk is held
+    if (!present_before) set_entry(base, tile_a >> 2, ppn_x, 1'b1);
+    acknowledged = 0;
+    fork
+      begin
+        register_write(ADDRESS_CONTROL, 32'h1);
+        acknowledged = 1;
+        acknowledge_time = $realtime;
+      end
+    join_none
+    repeat (10) @(posedge rclk);
+    if (fabric.table_reads_outstanding == 0)
+      mismatch($sformatf("bench: %s: the walk of A's entry was answered before the invalidate reached the unit", what));
+
+    // A naming B, then B naming A from memory while C's flush waits
+    tile_responses(place_x, x_before);
+    x_bursts = tile_write_bursts(place_x);
+    tile_start(tile_a, 1'b0, tile_b, 1'b0);
+    for (int k = 0; k < 48; k++) tags.push_back(quad(k % 16, k / 16, 16'hFFFF, flat(24'hC0_0000 + 24'(k)), 4, -2));
+    tile_end();
+    tile_start(tile_b, 1'b0, tile_a, 1'b1);
+    every_slice_quads(1, 24'h48_0000, tags);
+    wait_tile_responses(place_c, c_before, {what, ": C"});
+
+    // A's flush written to X or dropped
+    n = 0;
+    while (tile_write_bursts(place_x) == x_bursts && n < 3000) begin
+      @(posedge gclk);
+      n++;
+    end
+    written = tile_write_bursts(place_x) != x_bursts;
+    if (written) wait_tile_responses(place_x, x_before, {what, ": A"});
+    else model.flush_dropped(tile_a, place_x);
+    if (written) note($sformatf("%s: A's flush written to X", what));
+    else note($sformatf("%s: A's flush dropped", what));
+
+    // software waits for the acknowledge before the third A
+    n = 0;
+    while (!acknowledged && n < 6000) begin
+      @(posedge gclk);
+      n++;
+    end
+    if (!acknowledged)
+      mismatch($sformatf("%s: invalidate not acknowledged within 6000 cycles after the stale walk and A's flush finished", what));
+
+    // third A from memory
+    x_writes = tile_write_bursts(place_x);
+    tile_end();
+    tags.delete();
+    tile_start(tile_a, 1'b1);
+    set_state(LESS, 1'b1);
+    row_quads(24'h80_0000, tags);
+    tile_end();
+    wait_taken(20000);
+    wait_results(20000);
+
+    // Its flush to X. One that never comes is taken out of the model, so
+    // that the next case still runs against the right image.
+    expected_writes = 4 * $countones(model.tile_flushed_slices[model.tile_flushed_slices.size() - 1]);
+    if (expected_writes == 0) mismatch($sformatf("bench: %s: the third A touches no slice", what));
+    n = 0;
+    while (model.flushes_pending() && n < 20000) begin
+      @(posedge gclk);
+      n++;
+    end
+    third_writes = tile_write_bursts(place_x) - x_writes;
+    if (third_writes != expected_writes)
+      mismatch($sformatf("%s: the third A's flush wrote %0d bursts to X at %010h, expected %0d", what, third_writes, place_x,
+                         expected_writes));
+    if (third_writes == 0 && expected_writes > 0) model.flush_dropped(tile_a, place_x);
+
+    // the register port is still held by the invalidate until it is acknowledged
+    n = 0;
+    while (!acknowledged && n < 20000) begin
+      @(posedge gclk);
+      n++;
+    end
+    if (!acknowledged) fatal($sformatf("%s: invalidate never acknowledged", what));
+    note($sformatf("%s: invalidate acknowledged at %0.3f ns", what, acknowledge_time));
+    wait_quiet();
+    fabric.read_latency = 40;
+    fabric.response_latency = 40;
+  endtask
+
+  // Stale walks against a reuse, on a page made present and on one present throughout
+  task automatic stale_walks();
+    logic [39:0] base;
+    base = 40'h00_2600_0000;
+    clear_table(base);
+    fresh_unit();
+    configure(24'hFF_FFFF, 8'h00, base);
+    stale_walk_reuse(base, 12'h051, 12'h0A2, 12'h0F3, 24'h26_10A0, 1'b0, "stale walk, A made present");
+    stale_walk_reuse(base, 12'h144, 12'h195, 12'h1E6, 24'h26_1190, 1'b1, "stale walk, A present throughout");
     final_checks(0, 1'b1, 1'b1);
   endtask
