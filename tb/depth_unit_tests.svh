@@ -2033,6 +2033,9 @@
                          what, command_queue.size(), model.pending.size(), quad_ready, model.pending_text()));
       abandon_pass(base);
     end else begin
+      // The unit sees the last write response a few cycles after the fabric
+      // does, so A's L2 is rewritten for the next point only once no start can
+      // reuse A's flushed slot any more.
       wait_gclk(300);
     end
   endtask
