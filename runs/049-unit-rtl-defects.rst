@@ -287,6 +287,102 @@ The swaps left the worst path at -190.9 ps, since its loss is clock skew
 and a weak launching flop rather than slow cells. The resizer's figures
 before the route are -104.2 ps and +5.0 ps; run 043's came out 34 ps
 worse in setup and back at the detailed route's hold on the ECO's own
-extraction. The ECO's route (``5_3_eco_repair.odb`` to ``5_3_eco.odb``)
-was in its first iteration when this record was written (418 violations
-at 10%), so it has no figures here.
+extraction.
+
+The ECO's route (``5_3_eco_repair.odb`` to ``5_3_eco.odb``, 2,041 nets, 14
+threads) ran in the next session from the same build folder, every earlier
+stage's stamp matching. It stopped after an hour, at 80% of its first
+iteration (21,131 violations)::
+
+    [ERROR DRT-1231] Pin spill/beat_fifo/entries\[1\]\[98\]$_DFFE_PP_/SE does not have access point
+    Error: eco_route.tcl, 64 ECO route, attempt 1: no pin of a routed net named in: DRT-1231
+
+The pin's net (``net27985``, 55 pins) was not among those that the repair
+changed, and the flop's neighbours within 2 um are the same cells at the
+same places in ``5_2_route.odb`` and ``5_3_eco_repair.odb``, so the stop
+is not a new cell taking the pin's access as the stage's comment had it
+(run 031 met the same error on an SI pin). The retry after DRT-1231 could
+not start: the router's Tcl error carries only the code, not the text
+with the pin's name, which the stage searched. ``eco_route.tcl`` now
+keeps each attempt's log with a tee and reads the pin's name from it (the
+tee and the pattern were tried on a logged DRT-1231 in a small script;
+no route has run with them). Whether removing that net's wire gets a
+route past the stop is not known.
+
+The buffer repair is therefore off (``eco_buffer_repair 0``), and the
+ECO's result is the swapped database with the detailed route's wires::
+
+    ECO: 1317 cells swapped faster for setup, 511 slower for hold, in 11 sessions
+    Swapped: worst slack -190.9 ps, total negative slack -4857.0 ps, worst hold slack -21.1 ps, 1491 slew and 1 load violations
+    ECO: swaps only; the buffer repair is off (eco_buffer_repair)
+    ECO route: nothing to route, the detailed route's wiring stands
+    ECO, extracted: worst slack -190.9 ps, total negative slack -4857.0 ps, worst hold slack -21.1 ps, 1491 slew and 1 load violations
+
+``make unit-final`` then filled it and streamed its GDS (59 s).
+
+Sign-off
+--------
+
+``signoff run signoff/depth_unit.toml --out build/unit/signoff_full -j 12
+--record``, with ``signoff/pending`` holding run 043's rows, took 75
+minutes::
+
+    SIGNOFF FAIL depth_unit (not signed off): 23 passed; failed: lvs, levels;
+      open: routing, slack, clocks, electrical
+
+    fail setup/func/SS: -0.19085 ns, collector/count[21]$_SDFFE_PN0P_/QN to collector/result_tag[9]$_DFFE_PP_/D;
+      48 of 24935 endpoints miss, by 4.85 ns in all
+    fail hold/func/FF: -0.022978 ns, result_ready to collector/eligible[1]$_SDFFE_PN0P_/D; 59 of 24825 endpoints miss
+      (TT -10.8 ps on 4, SS -10.6 ps on 9; the same in shift)
+    fail slew/func/SS: 1483 pins over; worst gclk_reset_distributor/_37_/A1 0.7783 ns (at most 0.32)   (TT 671, FF 555)
+    fail capacitance/func/SS: 1 pins over; worst hold33902/Y 25.57 fF (at most 23.04)
+    fail port_skew/func/SS/gclk: 0.058956 ns (at most 0.04715), collector/read_pointer[9]; 7 of 423 port registers over
+    fail slew/func/TT (clocks): 142.61 ps (at most 60), collector/write_pointer[8]$_SDFFE_PN0P_/CLK; 21 of 10689 pins over
+    fail rules/...: the detailed route's five markers at slice_2's and slice_3's west edges
+    fail pending/*: nothing fails under the pending row depth_unit:lvs: remove the row
+    fail depth_slice (levels): build/slice/signoff_full/report.json says PASS, but changed since:
+      rtl/spill/spill_load.sv, rtl/spill/spill_slots.sv, rtl/spill_engine.sv
+    PASS lock, design, size, structure, equiv, bench, coverage, gatesim, mutants, rtl, grid, placement,
+      macros, drc, power, exceptions, constrained, sdc, ir, crossings, corners, goals
+
+LVS passes, so the short of run 043 is gone with the slices' margins
+blocked (3dee64d, 2f67a2b), and ``signoff/pending`` loses its lvs row; the
+other rows now hold this run's figures. DRC passes. The slew and load
+misses are those that the buffer repair would have mended (1,491 by the
+resizer's count before it). Port skew, which passed in run 043, now fails
+at the collector's pointers, on the same clock spread as the worst setup
+path. ``levels`` fails because the slice's own sign-off report predates
+13dd752's spill changes, which it also lists; the slice's layout has not
+changed. The figures recorded in ``runs/signoff.csv``: 37,218 synthesized
+cells, cell area 9,773.6 um2, wire length 1,572,230 um, 226.9 mW.
+
+=============================  ==============  ==============
+top sign-off                   run 043         run 049c
+=============================  ==============  ==============
+ECO                            swaps, buffers  swaps alone
+setup at SS                    -76.8 ps (78)   -190.9 ps (48)
+hold at FF                     -23.6 ps (3)    -23.0 ps (59)
+slew pins over at SS           531             1,483
+port skew at SS                within 47.15    59.0 ps
+clock pin slew at TT           122.0 ps (30)   142.6 ps (21)
+router markers, shorts         6, 1            5, 0
+=============================  ==============  ==============
+
+The project's own checks on this sign-off's netlists and parasitics::
+
+    FAIL top to slice skew func SS: -77.4 ps (at most 30) over 5792 slice pins,
+      distributor/slice_valid[2]$_SDFF_PN0_ to slice_2/queue/entries[1][25]$_DFFE_PP_
+    FAIL flat setup func SS: -190.9 ps, collector/count[21]$_SDFFE_PN0P_/QN to collector/result_tag[9]$_DFFE_PP_/D
+    FAIL flat hold func FF: -21.1 ps, spill/translate/fill_number[9]$_DFFE_PP_/QN to spill/translate/cache/macro/wd_in[9]
+    PASS flat setup shift SS: 4137.0 ps, reg_request to port/_399_/ENA
+    FAIL flat hold shift FF: -21.1 ps, the same path
+
+Flat setup equals sign-off's, as the worst path lies in the top's own
+logic. Flat hold (-21.1 ps, the mapping cache's write data) is 1.9 ps
+better than sign-off's -23.0 ps at the port ``result_ready``, which flat
+timing does not drive from a port budget. The skew is 77.4 ps against run
+043's 82.7 ps.
+
+The slice's sign-off was not run again on 13dd752's sources, so ``levels``
+stays failed for this layout; this layout is of RTL that the spill engine's
+next mends replace, and no further run was made on it.

@@ -63,3 +63,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 049b,depth_unit,global route,-182.5,-5675.8,-50.0,0,,,,"13dd752's RTL, same flow and floorplan as 049: tree balance 860.0 to 901.6 ps on corrected estimates; 751 slew violations; 50 of 3440 slice inputs over 150 ps; strip registers 851.6 to 983.1 ps; 8822 hold buffers; worst setup slice_4 to collector/count[14]; detailed route started, not finished in its session"
 049c,depth_unit,detailed route,-207.1,-15431.7,-37.7,,5,,,"049b's global route (13dd752) routed again at 14 threads from a surviving build folder, 6 h 23 min: 45051, 6747, 5725, 362, 70, 31, 11, 11, 5 markers at slice_2's and slice_3's west edges; worst setup collector/count[21] to result_tag (144 ps of clock skew); slices' clock pins 545.0 to 598.5 ps, strip 776.9 to 889.6 ps; 0 antenna violations; functional mode, flow SDC"
 049c,depth_unit,ECO repair,-104.2,-1462.1,5.0,,,,,"ECO repair stage on 049c's routed database, resizer's figures before the ECO's route: 1317 cells swapped faster, 511 slower, 926 buffers added, 88 resized, 2040 nets to route again; 652 slew violations; route not finished at the record"
+049c,depth_unit,ECO swaps,-190.9,-4857.0,-21.1,,5,,,"the ECO's route of the buffer repair (2041 nets, 14 threads) stopped after 1 h with DRT-1231 on spill/beat_fifo/entries[1][98]/SE, a net the repair had not changed; buffer repair off, swaps alone on the detailed route's wires: 1317 faster, 511 slower; 1491 slew and 1 load violations; extracted"
+049c,depth_unit,sign-off,-190.9,,-23.0,,5,9773.6,,"SIGNOFF FAIL, 23 passed; failed lvs (only its pending row: no short left) and levels (slice report older than 13dd752); open routing (5 markers), slack (48 setup endpoints; 59 hold at FF), clocks (port skew 59.0 ps, clock slew 142.6 ps at TT), electrical (1483 slew pins at SS); target-skew -77.4 ps; flat setup -190.9 ps, hold -21.1 ps; 226.9 mW"

@@ -27,24 +27,34 @@ if {$unguided} {
 puts "ECO route: [llength $unwired] nets to route"
 
 # The router can stop with DRT-1231, a pin without an access point, on a net
-# that the repair left alone (run 031: port/access_write_data[13]/SI): a new
-# cell beside it took the access that its old wire used. Such a net loses its
-# wire too, and the route starts again.
+# that the repair left alone (run 031: port/access_write_data[13]/SI; run
+# 049c: spill/beat_fifo/entries[1][98]/SE, whose neighbouring cells the
+# repair had neither moved nor changed). Such a net loses its wire too, and
+# the route starts again; no route has yet been seen to get past the stop
+# this way.
 file delete -force $reports/5_3_eco_drc.rpt
 set markers 0
 if {[llength $unwired]} {
   set_thread_count $eco_route_threads
   for {set attempt 1} {1} {incr attempt} {
+    # The router's error carries only its code; the pin's name is in the
+    # log, which a tee keeps for this attempt
+    set route_log $build/5_3_eco_route_$attempt.log
+    utl::teeFileBegin $route_log
     set failed [catch {
       detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $build/5_3_maze.log \
         -drc_report_iter_step 5 -droute_end_iter $eco_route_iterations -verbose 1
     } message]
+    utl::teeFileEnd
     if {!$failed} break
     if {![string match *DRT-1231* $message] || $attempt >= $eco_route_attempts} {
       error "ECO route, attempt $attempt: $message"
     }
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
     set freed 0
-    foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
+    foreach {match word} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
       set pin [$block findITerm $word]
       if {$pin eq "NULL"} continue
       set net [$pin getNet]
@@ -55,7 +65,7 @@ if {[llength $unwired]} {
       }
     }
     if {!$freed} {
-      error "ECO route, attempt $attempt: no pin of a routed net named in: $message"
+      error "ECO route, attempt $attempt: no pin of a routed net named in $route_log after $message"
     }
   }
   if {[file exists $reports/5_3_eco_drc.rpt]} {

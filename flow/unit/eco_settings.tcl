@@ -19,8 +19,12 @@ set eco_hold_guard 8.0
 set eco_setup_guard 40.0
 
 # Buffer repair after the swaps, with its detailed route tried again this
-# many times after DRT-1231 (flow/unit/eco.tcl)
-set eco_buffer_repair 1
+# many times after DRT-1231 (flow/unit/eco.tcl, flow/unit/eco_route.tcl).
+# Off: on run 049c's routed top the route of the repaired nets stopped after
+# an hour with DRT-1231 on the SE pin of a FIFO flop that the repair had not
+# touched (as in run 031), and its retry could not read the pin's name; the
+# swaps alone keep every wire.
+set eco_buffer_repair 0
 set eco_route_attempts 3
 
 # Repair after the swaps: margins in percent for slew and load, in ps for
