@@ -17,8 +17,9 @@ wiring coloured by layer, M2 to M6.*
 
 ![depth_unit routed](doc/images/depth_unit_routed.png)
 
-*`depth_unit` routed (run 043, after its ECO): the top's own wiring
-coloured by layer, with the slices and the mapping cache left undrawn.
+*`depth_unit` routed (run 049c, after its ECO's swaps, RTL of 13dd752):
+the top's own wiring coloured by layer, with the slices and the mapping
+cache left undrawn.
 The strip with the shared logic lies along the south edge, the far row's
 buses run on M7 over the near row down to it, and the spine comes down the
 central channel from the north edge.*
@@ -29,28 +30,29 @@ Not released. `depth_slice` is signed off, at the base kit and after the
 kit update; `depth_unit` is not. The figures below come from the runs
 named, all on this machine's `signoff` and flow.
 
-The top's RTL changed after run 048 (c8cba5f and 13dd752, three defects,
-below), so every layout of the top named here (runs 043 to 048) is of the
-RTL before them. Run 049 laid the top out again from c8cba5f's RTL, with
-the slices' margins blocked on V6 as well (2f67a2b): its last global
-route overflowed in 33 spots and the route stage stopped there, and the
-tree stage's balance spread the strip's groups over 149 ps where run 048
-had 18 ps (`runs/049`). Run 049b built it from 13dd752's RTL with the
-same flow: its global route has no overflow, setup -182.5 ps at SS (run
-048: -98.6 ps), total -5,675.8 ps, hold -50.0 ps, 751 slew violations, 50
-slice inputs over 150 ps, the strip's registers within 131.5 ps, the
-worst paths from the far row's slice_4 into the collector's result count.
-Its detailed route could not finish in the session that started it. A
-second detailed route of the same global route (run 049c, 6 h 23 min at
-14 threads) left 5 router markers at two slices' west edges (run 048: 16)
-and no antenna violation. On its extraction, functional mode, flow
-constraints: setup -207.1 ps at SS (run 048: -121.0 ps), total
--15,431.7 ps, hold -37.7 ps at FF. The worst setup paths lie inside the
-collector, where 144 ps of the strip's clock spread (776.9 to 889.6 ps)
-falls between `count[21]` and the result registers. The ECO's repair
-stage on it (1,317 cells swapped faster, 511 slower, 926 buffers added)
-leaves -104.2 ps and +5.0 ps in the resizer's figures before the ECO's
-route. That route has no figures yet (`runs/049`).
+The top's RTL changed after run 048 in three mends (c8cba5f, 13dd752) and
+again after run 049c in two more of the spill engine's slot table
+(19b4ab1, 76f1462), all listed below with their tests. No layout of the
+top is of the current RTL. The last is run 049c, on 13dd752's RTL: a
+global route (run 049b) with no overflow, a detailed route of 6 h 23 min
+at 14 threads that left 5 router markers at the west edges of `slice_2`
+and `slice_3`, and the ECO's threshold-voltage swaps (1,317 faster, 511
+slower). The ECO's buffer repair is off, because the route of its
+repaired nets stopped with DRT-1231 on a net that it had not changed
+(`runs/049`). Sign-off of that layout says SIGNOFF FAIL: setup -190.9 ps
+at SS inside the result collector, where 144 ps of the strip's clock
+spread falls on the path, hold -23.0 ps at FF, slew over on 1,483 pins,
+port skew 59.0 ps, the 5 markers, and `levels` against the slice's
+report from before 13dd752. LVS and DRC pass.
+
+Run 050 builds the top on the current RTL (1c2f400) with run 049c's flow.
+Its global route has no overflow, setup -119.5 ps at SS (run 049b:
+-182.5 ps) in the flush's path into the burst FIFO, total -69,056.6 ps
+(-5,675.8 ps), most of it on the functional `scan_enable` input, hold
+-29.6 ps (-50.0 ps) and 655 slew violations. Its detailed route, ECO and
+sign-off have not run (`runs/050`). The slice's sign-off, run again on
+these sources, says SIGNOFF PASS with its earlier figures, and the top's
+`levels` check passes on it.
 
 **Closed**
 
@@ -74,38 +76,38 @@ route. That route has no figures yet (`runs/049`).
   +18.1 ps, hold +6.7 ps, with ports, pins, outline and placement frozen.
 - The bench, mutants and coverage pass on the current RTL at both levels
   (`signoff run --only lock,design,bench,mutants` and `--only coverage`,
-  in the CI dry run of a7d6966: 9 passed, 0 failed, in about 17 minutes
-  beside the top's tree stage), and so does the four-state check (`make
-  four-state` on 13dd752).
+  in the CI dry run of de01af8, which holds the RTL and tests of 1c2f400:
+  9 passed, 0 failed, in 21 minutes beside the top's placement), and so
+  does the four-state check (`make four-state` on 1c2f400).
 
 **Open**
 
 - `depth_unit` is not signed off. Its last whole sign-off run is run
-  043's, on the layout of commit 7d75ad3's flow after its ECO
-  (`signoff run signoff/depth_unit.toml`, SIGNOFF FAIL; runs/043): DRC,
-  IR drop, port skew and every function check pass; open are setup
-  -76.8 ps at SS (78 endpoints, the quad bus's column-3 copy, placed below
-  column 2, into `slice_7`), hold -23.6 ps at FF (3 endpoints, one scan
-  link), slew on 531 pins at SS, clock pin slew 122.0 ps at TT on 30
-  pins, 1 short and the router's 6 markers at two slices' west edges.
-  The project's `target-skew` reads 82.7 ps against 30 ps (run 034:
-  132.8 ps) and `flat-timing` setup -107.7 ps at SS and hold -23.6 ps at
-  FF, the same hold as sign-off's. `signoff/pending` holds these rows.
-- In the same run, sign-off's `levels` check failed: the slice's own
-  sign-off report (run 038) predated the top's RTL changes (the column
-  copies, load stage and flush columns), which it also lists. The
-  slice's sign-off run again on the current sources says SIGNOFF PASS,
-  29 passed, with run 038's figures (+39.1 ps, +6.3 ps), and
-  `signoff run signoff/depth_unit.toml --only levels` then passes; the
-  top's whole sign-off has not been run again since.
-- The six router markers and the short lie 1.07 to 1.26 um inside the
-  west edges of `slice_1` and `slice_2`: the slice's abstract obstructs
-  M1 to M6 only from its core's edge at 1.08 um, and the top's router
-  runs wires in that margin against the slice's VDD strap (runs/043).
-  Run 034's 19 markers lay in the same margin. The top's floorplan now
-  blocks M1 to M6 over each slice's margin (3dee64d, run 046); no
-  detailed route has run on it yet, so whether the markers and the short
-  go is not measured.
+  049c's, on 13dd752's RTL after the ECO's swaps (`signoff run
+  signoff/depth_unit.toml`, SIGNOFF FAIL, 23 passed; runs/049): DRC, LVS,
+  IR drop and every function check pass; open are setup -190.9 ps at SS
+  (48 endpoints, `collector/count[21]` to `collector/result_tag[9]`), hold
+  -23.0 ps at FF (59 endpoints, the port `result_ready` into the
+  collector), slew on 1,483 pins at SS and one load over, port skew
+  59.0 ps against 47.15 ps at the collector's pointers, clock pin slew
+  142.6 ps at TT on 21 pins, and the router's 5 markers. The project's
+  `target-skew` reads -77.4 ps against 30 ps and `flat-timing` setup
+  -190.9 ps at SS and hold -21.1 ps at FF. `signoff/pending` holds these
+  rows. Its `levels` check failed, as the slice's own sign-off report
+  predates 13dd752's spill changes, which it also lists.
+- The five router markers lie within 0.03 um of the west edges of
+  `slice_2` and `slice_3`, at the outline itself (M2 spacing, and M6
+  spacing, end-of-line and V6 cut spacing at one spot). With each slice's
+  margin blocked (3dee64d, 2f67a2b) the short of run 043 inside the margin
+  is gone and LVS passes.
+- The ECO's buffer repair is off (`eco_buffer_repair` 0). Its route of
+  2,041 nets on run 049c stopped after an hour with DRT-1231 on the SE pin
+  of a beat FIFO flop whose net and neighbours it had not changed, as run
+  031's did on an SI pin. The route stage now reads the pin's name from a
+  tee of the router's log (its error carries only the code) and tears out
+  that net's wire before trying again, which no route has yet exercised.
+  Without the repair, sign-off's slew misses grow from 531 pins (run 043)
+  to 1,483.
 - Run 045 held each column's copies below their column in bands along
   the strip's north edge (`runs/045-unit-column-bands.patch`, not in
   the flow): placed in the right columns, but the congestion route of the
@@ -224,8 +226,6 @@ route. That route has no figures yet (`runs/049`).
   not run, and `signoff/pending` has no rows for it. Run 043's routed
   databases, its base, have to be built again for any further kit ECO
   on them.
-- The ECO stage's buffer repair is on again, with its route tried again
-  after DRT-1231; on run 043 its route ran without DRT-1231.
 - `make signoff` with the kit steps has not run from a clean checkout.
 - `make signoff` cannot finish within one working session from an empty
   build folder: the top's detailed route alone took 4 h 22 min at 14
@@ -233,9 +233,43 @@ route. That route has no figures yet (`runs/049`).
   route about 3 hours more (run 043), with sign-off after them. The
   ECO's repair and its route are stages of their own since 6d5acd6
   (`5_3_eco_repair.odb`), so a session that stops during the ECO's
-  route loses only the route; the split has not yet run on a routed top.
+  route loses only the route; run 049c restarted that way at the route.
+  The top's detailed route spends most of its time in its second to
+  fourth iterations (1 h 55 min, 1 h 32 min and 1 h 3 min in run 049c,
+  with 6,747, 5,725 and 362 violations left), so a layout of the top
+  takes one session to its detailed route and another to sign-off.
 
 **Changes since run 034**
+
+Two RTL changes of the slot table after run 049c, each with a bench test
+that fails on 13dd752's RTL:
+
+- A TILE_START accepted in the very cycle in which its tile's flush
+  finished reserved the slot on the same edge on which the finish freed
+  it, since the finish saw only the registered reservation. The load then
+  waited for a park that never came and the unit took no further command.
+  The finish now counts a reservation made in its own cycle (19b4ab1).
+  `+test=tiles` ends with the start swept over the flush's finish, d from
+  152 to 184 cycles after A's TILE_END, for the named next tile of (A, B,
+  A) and for the first tile of the next pass; on 13dd752 both hang at
+  d = 159, and the sweep fails unless it took the start at every offset
+  from 0 to 12 cycles after the flush's last write response.
+- A finish that parked its slot for a reserved load left that flush's
+  translation, and its mark of a walk older than an invalidate, on the
+  slot. A load decided before the flush started took the slot whatever
+  page the flush then went to, and the reused tile's flush inherited a
+  stale "not present"; the mark also held the invalidate's acknowledge
+  until the reused tile's own flush, so software that waited for it
+  deadlocked the pass. The load now compares the page again once the slot
+  has parked and reads the tile over AXI on a mismatch, and a parked,
+  kept or undone slot drops a stale translation (76f1462).
+  `+test=invalidate_decisions` ends with a flush served by a stale walk
+  against the reuse of its slot, with the page made present during the
+  walk and with it present throughout, the acknowledge awaited in both.
+
+The top synthesizes to 37,260 cells (flops 10,693, clock gates 95) and
+5,472.8 um2 on 76f1462 (`make unit-synth`). SLVT is 22.4% and banned
+cells 0.58%.
 
 Three RTL changes after run 048 (c8cba5f, with the reuse's page check in
 13dd752), each with a bench test that fails on the RTL before it:
@@ -333,7 +367,7 @@ constants (b628bca). The slice's RTL has not changed since.
 | Level | Synthesized cells | Standard-cell area |
 |---|---|---|
 | `depth_slice` | 23,346 (flops 1,925, clock gates 22) | 2,573.7 um2, core 158.976 x 115.290 um at 48.00% |
-| `depth_unit`, own logic | 37,218 (flops 10,689, clock gates 95), 13dd752; 36,589 (flops 10,581, clock gates 91), c673296; 37,622 (flops 10,305, clock gates 90) on run 037's RTL | 5,467.6 um2 in Yosys's count, mapping cache included, 13dd752 (5,384.0 um2 on c673296, 5,353.3 um2 on run 037's RTL) |
+| `depth_unit`, own logic | 37,260 (flops 10,693, clock gates 95), 76f1462; 37,218 (flops 10,689, clock gates 95), 13dd752; 36,589 (flops 10,581, clock gates 91), c673296; 37,622 (flops 10,305, clock gates 90) on run 037's RTL | 5,472.8 um2 in Yosys's count, mapping cache included, 76f1462; 5,467.6 um2 on 13dd752 (5,384.0 um2 on c673296, 5,353.3 um2 on run 037's RTL) |
 
 The unit's placed cells: eight slices of 25,540 each in sign-off's count
 (204,320; run 038) and the top's own 54,255 after its clock tree stage
@@ -352,12 +386,12 @@ will give.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload`, 13dd752 |
-| Flush and next load after a tile's last quad | at most 800 cycles | 752 (the load's end taken at its last AXI read beat) | bench `+test=workload`, 13dd752 |
-| Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload`, 13dd752 |
-| Bench coverage, lines and branches | 90% | top 99.23% and 98.58% (13dd752, a7d6966), slice 99.23% and 97.69% (a7d6966) | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20 (13dd752); slice 30 of 30 and 20 of 20 (a7d6966) | `signoff run --only mutants` |
-| No unknown control output after reset (four-state) | none | none in 52,482 samples | `make four-state`, 13dd752 |
+| Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload`, 1c2f400 |
+| Flush and next load after a tile's last quad | at most 800 cycles | 752 (the load's end taken at its last AXI read beat) | bench `+test=workload`, 1c2f400 |
+| Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload`, 1c2f400 |
+| Bench coverage, lines and branches | 90% | top 99.02% and 98.46%, slice 99.23% and 97.69% (1c2f400) | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20, slice 30 of 30 and 20 of 20 (1c2f400) | `signoff run --only mutants` |
+| No unknown control output after reset (four-state) | none | none in 52,482 samples | `make four-state`, 1c2f400 |
 | `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | +39.1 ps | run 038 (`signoff run`), 46bc2af |
 | `gclk` hold at FF, slice | 0 ps | +6.3 ps | run 038, 46bc2af |
 | Slew, capacitance, fanout, slice | within the limits | no violation | run 038, 46bc2af |
@@ -368,16 +402,16 @@ will give.
 | Banned cells after the kit update (FA, HA, SLVT XOR/XNOR) | none | slice none; top not run | runs/039 (`make target-cells`) |
 | Cells changed by the kit ECO | under 15% per level | slice 9 of 25,540 (0.035%); top not run | runs/039 (goal `changed_cells_pct`) |
 | Ports, pins, outline, macros after the kit ECO | unchanged | slice: `frozen` passes; top not run | runs/039 |
-| `gclk` setup and hold, top | 0 ps at every corner | run 043 sign-off: setup -76.8 ps at SS (78 endpoints), hold -23.6 ps at FF (3 endpoints); TT and FF setup met | runs/043 (`signoff run`), layout of 7d75ad3's flow |
-| Slew, top | within the limits, 150 ps at slice inputs | run 043: 531 pins over at SS, 254 at TT, 204 at FF | runs/043 |
-| Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | run 043: port skew within the limit; clock pin slew 122.0 ps at TT on 30 of 10,581 pins | runs/043 |
-| Top DRC, routing, LVS | the kit's rules; no router marker; match | run 043: DRC passes; 6 router markers and 1 short at the west edges of slice_1 and slice_2 | runs/043 |
-| Top IR drop | 2.0% from the feed points on M9 | VDD 1.29% at slice_4, VSS 1.32% at slice_6 | runs/043 |
-| IR drop summed over both levels | under 3% per rail | VDD 1.636%, VSS 1.677% | runs/043 (`make target-ir-split`) |
-| Skew between top and slice registers | at most 30 ps at SS | 82.7 ps (run 034: 132.8 ps) | runs/043 (`make target-skew`) |
-| Flat timing across both levels | 0 ps | setup -107.7 ps at SS, hold -23.6 ps at FF | runs/043 (`make flat-timing`) |
+| `gclk` setup and hold, top | 0 ps at every corner | run 049c sign-off: setup -190.9 ps at SS (48 endpoints), hold -23.0 ps at FF (59 endpoints); TT and FF setup met (run 043: -76.8 ps and -23.6 ps) | runs/049 (`signoff run`), 13dd752's RTL |
+| Slew, top | within the limits, 150 ps at slice inputs | run 049c: 1,483 pins over at SS, 671 at TT, 555 at FF, without the ECO's buffer repair (run 043: 531 at SS) | runs/049 |
+| Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | run 049c: port skew 59.0 ps at SS against 47.15 ps; clock pin slew 142.6 ps at TT on 21 of 10,689 pins | runs/049 |
+| Top DRC, routing, LVS | the kit's rules; no router marker; match | run 049c: DRC and LVS pass; 5 router markers at the west edges of slice_2 and slice_3 | runs/049 |
+| Top IR drop | 2.0% from the feed points on M9 | run 049c: VDD 1.30% at slice_3, VSS 1.32% at slice_6 | runs/049 |
+| IR drop summed over both levels | under 3% per rail | VDD 1.636%, VSS 1.677% (not run on run 049c) | runs/043 (`make target-ir-split`) |
+| Skew between top and slice registers | at most 30 ps at SS | -77.4 ps (run 043: 82.7 ps) | runs/049 (`make target-skew`) |
+| Flat timing across both levels | 0 ps | setup -190.9 ps at SS, hold -21.1 ps at FF | runs/049 (`make flat-timing`) |
 | Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,346 synthesized, 25,540 placed | run 038 |
-| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 37,218 synthesized on 13dd752 (36,589 on c673296); on run 037's RTL 37,622 synthesized, 46,082 placed, 54,255 after the tree stage (first attempt) | `make unit-synth` on 13dd752 and c673296; runs/037, run 038 |
+| Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 37,260 synthesized on 76f1462, 37,218 on 13dd752 (36,589 on c673296); on run 037's RTL 37,622 synthesized, 46,082 placed, 54,255 after the tree stage (first attempt) | `make unit-synth` on 76f1462, 13dd752 and c673296; runs/037, run 038 |
 | SLVT share | at most 35% per level | slice 3.3%, top 19.2% (final netlists) | runs/027, 034 (`make target-cells`) |
 | Slice starting utilization | 48% | 48.00% | runs/027, `make target-utilization` |
 | Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/034 (`make target-channels`) |
@@ -420,14 +454,22 @@ Also open or noted:
   not by a test, both are harmless with the present timing, since a
   loaded slot's first render read comes at least three cycles after the
   cycle that its last word needs; no test holds that relation.
-- By reasoning over the RTL, not by a test: a TILE_START whose tile's
-  flush finishes in the very cycle that the start is accepted reserves
-  that slot (`spill_slots`, `first_reuse` and `next_reuse`) while the
-  flush's finish frees it, since the finish sees the reservation only a
-  cycle later. The load would then wait for the slot to park, or take it
-  once another tile has been loaded into it. The
-  path that a load takes to ask for its slot back after an invalidate
-  excludes that cycle; the accept path does not, and no test reaches it.
+- A TILE_START of a tile whose flush has had its last write response at
+  the ports can still reuse that flush's slot if it is accepted within a
+  few cycles of the response (seen in the bench, not traced further).
+  The interface specification counts such a tile as no longer in flight,
+  so software that rewrote the tile's L2 image in that gap would get the
+  slot's image. The start sweep waits 300 cycles between its points
+  because an earlier draft of it met this. Whether the specification or
+  the RTL should change is open; no test holds either reading.
+- By reasoning over the RTL, not by a test: a page walk still in flight
+  when its slot is freed could store its answer in the slot once it is
+  allocated again. The same tile always takes that slot again, so no
+  wrong translation results today.
+- The mend of 76f1462 also drops a stale translation from a kept slot
+  (A, A), including one whose answer comes after the keep has retired its
+  tile. No bench test covers this keep variant, and coverage shows the
+  branch that drops the translation when a kept slot retires as unreached.
 - The register sweep in `+test=reset_gclk` checks that a write read back
   after the reset holds 0 when its acknowledge came before the domain
   entered reset, and 0 or 5 otherwise, since the ports cannot show whether
