@@ -999,6 +999,7 @@ module depth_unit_tb;
       "invalidate_decisions": test_invalidate_decisions();
       "start_sweep": start_sweep();
       "stale_walks": stale_walks();
+      "stale_keeps": stale_keeps();
       default: mismatch($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -1923,6 +1923,7 @@
     waiting_reuse(base, 12'h3C1, 12'h3DA, 24'h23_20F0, 1'b1, "waiting reuse, page moved");
     final_checks(0, 1'b1, 1'b1);
     stale_walks();
+    stale_keeps();
   endtask
 
   // Power-up for the first test of a run, and all three resets for a later one
@@ -2250,5 +2251,166 @@
     configure(24'hFF_FFFF, 8'h00, base);
     stale_walk_reuse(base, 12'h051, 12'h0A2, 12'h0F3, 24'h26_10A0, 1'b0, "stale walk, A made present");
     stale_walk_reuse(base, 12'h144, 12'h195, 12'h1E6, 24'h26_1190, 1'b1, "stale walk, A present throughout");
+    final_checks(0, 1'b1, 1'b1);
+  endtask
+
+  function automatic int entry_reads(longint unsigned entry_beat);
+    return fabric.table_reads_at.exists(entry_beat) ? fabric.table_reads_at[entry_beat] : 0;
+  endfunction
+
+  task automatic wait_entry_read(longint unsigned entry_beat, int previous, string what);
+    int n;
+    n = 0;
+    while (entry_reads(entry_beat) == previous) begin
+      @(posedge gclk);
+      n++;
+      if (n > 10000) fatal($sformatf("%s: no walk of A's page-table entry", what));
+    end
+  endtask
+
+  // A kept slot (A, A) whose flush is walked by a walk that an invalidate
+  // makes stale. The first A starts from the clear value, so its slot is
+  // walked for the flush. The stale answer comes while the first A renders,
+  // or, with the first A held on slice 5 after the second A was granted, once
+  // the keep has retired. A is present at X throughout, or is made present at
+  // X during the walk. Software waits for the acknowledge before the second
+  // A's TILE_END, and the second A's flush writes every slice of X.
+  task automatic stale_walk_keep(logic [39:0] base, int tile, logic [23:0] ppn_x, bit present_before, bit retired,
+                                 string what);
+    int tags[$];
+    longint unsigned entry_beat;
+    longint unsigned place_x;
+    int walks_before;
+    int x_writes;
+    int expected_writes;
+    int start_index;
+    bit acknowledged;
+    int n;
+    place_x = tile_address(ppn_x, tile);
+    entry_beat = (longint'(base) + 4 * longint'(tile >> 2)) >> 5;
+    set_entry(base, tile >> 2, ppn_x, present_before);
+    fill_l2_tile(ppn_x, tile, 24'h70_0000);
+    x_writes = tile_write_bursts(place_x);
+
+    // empty cache
+    register_write(ADDRESS_CONTROL, 32'h1);
+    fabric.read_latency = retired ? 40 : 600;
+
+    // first A from the clear value, naming A from memory
+    walks_before = entry_reads(entry_beat);
+    tile_start(tile, 1'b0, tile, 1'b1);
+    set_state(ALWAYS, 1'b1);
+    if (present_before) every_slice_quads(2, 24'h58_0000, tags);
+
+    if (retired) begin
+      // Second A granted while slice 5 holds the first. The first
+      // invalidate starts a fresh walk for the slot, which the second
+      // makes stale.
+      wait_results();
+      stall_slice_five(128, 24'h57_0000, tags);
+      tile_end();
+      start_index = commands_pushed;
+      tile_start(tile, 1'b1);
+      set_state(LESS, 1'b1);
+      row_quads(24'h80_0000, tags);
+      wait_gclk(200);
+      fabric.read_latency = 1600;
+      walks_before = entry_reads(entry_beat);
+      register_write(ADDRESS_CONTROL, 32'h1);
+    end
+    wait_entry_read(entry_beat, walks_before, what);
+
+    // invalidate while the walk is held
+    if (!present_before) set_entry(base, tile >> 2, ppn_x, 1'b1);
+    acknowledged = 0;
+    fork
+      begin
+        register_write(ADDRESS_CONTROL, 32'h1);
+        acknowledged = 1;
+      end
+    join_none
+    repeat (10) @(posedge rclk);
+    if (fabric.table_reads_outstanding == 0)
+      mismatch($sformatf("bench: %s: the walk of A's entry was answered before the invalidate reached the unit", what));
+
+    if (retired) begin
+      // the keep retires before the stale answer
+      release_results(1, start_index);
+      wait_results();
+      wait_gclk(50);
+      if (fabric.table_reads_outstanding == 0)
+        mismatch($sformatf("bench: %s: the stale walk was answered before the first A retired", what));
+    end else begin
+      // stale answer stored while the first A renders
+      n = 0;
+      while (fabric.table_reads_outstanding != 0) begin
+        @(posedge gclk);
+        n++;
+        if (n > 10000) fatal($sformatf("%s: the walk of A's entry was never answered", what));
+      end
+      wait_gclk(100);
+      tile_end();
+      tile_start(tile, 1'b1);
+      set_state(LESS, 1'b1);
+      row_quads(24'h80_0000, tags);
+      wait_results();
+    end
+
+    // software waits for the acknowledge before the second A's TILE_END
+    n = 0;
+    while (!acknowledged && n < 6000) begin
+      @(posedge gclk);
+      n++;
+    end
+    if (!acknowledged)
+      mismatch($sformatf("%s: invalidate not acknowledged within 6000 cycles, before the second A's TILE_END", what));
+    if (tile_write_bursts(place_x) != x_writes)
+      mismatch($sformatf("%s: %0d write bursts to X at %010h before the second A's TILE_END, though the first A was kept",
+                         what, tile_write_bursts(place_x) - x_writes, place_x));
+
+    // second A's flush to X
+    tile_end();
+    n = 0;
+    while (!acknowledged) begin
+      @(posedge gclk);
+      n++;
+      if (n > 20000) fatal($sformatf("%s: invalidate never acknowledged", what));
+    end
+
+    wait_taken(20000);
+    wait_results(20000);
+    expected_writes = 4 * $countones(model.tile_flushed_slices[model.tile_flushed_slices.size() - 1]);
+    if (expected_writes != 32)
+      mismatch($sformatf("bench: %s: the model flushes %0d bursts of the second A, expected every slice", what, expected_writes));
+    n = 0;
+    while (model.flushes_pending() && n < 20000) begin
+      @(posedge gclk);
+      n++;
+    end
+    x_writes = tile_write_bursts(place_x) - x_writes;
+    if (x_writes != expected_writes)
+      mismatch($sformatf("%s: the second A's flush wrote %0d bursts to X at %010h, expected %0d", what, x_writes, place_x,
+                         expected_writes));
+    if (x_writes == 0) model.flush_dropped(tile, place_x);
+
+    // The named A's stale walk was asked again and found A present, so the
+    // unit kept the slot and never ran the clear fill that the model counted
+    // for an absent page. The first A has no quads, so its kept image is the
+    // clear image that the model starts the second A from.
+    if (!present_before) model.fill_writes -= 512;
+    wait_quiet();
+    fabric.read_latency = 40;
+  endtask
+
+  // Stale flush walks of a kept slot, answered before and after the keep retires
+  task automatic stale_keeps();
+    logic [39:0] base;
+    base = 40'h00_2800_0000;
+    clear_table(base);
+    fresh_unit();
+    configure(24'hFF_FFFF, 8'h00, base);
+    stale_walk_keep(base, 12'h2B5, 24'h28_12B0, 1'b1, 1'b0, "stale keep walk, answered while the first A renders");
+    stale_walk_keep(base, 12'h3C6, 24'h28_13C0, 1'b1, 1'b1, "stale keep walk, answered after the keep retired");
+    stale_walk_keep(base, 12'h1D7, 24'h28_11D0, 1'b0, 1'b0, "stale keep walk, A made present while the first A renders");
     final_checks(0, 1'b1, 1'b1);
   endtask
