@@ -76,9 +76,9 @@ these sources, says SIGNOFF PASS with its earlier figures, and the top's
   +18.1 ps, hold +6.7 ps, with ports, pins, outline and placement frozen.
 - The bench, mutants and coverage pass on the current RTL at both levels
   (`signoff run --only lock,design,bench,mutants` and `--only coverage`,
-  in the CI dry run of de01af8, which holds the RTL and tests of 1c2f400:
-  9 passed, 0 failed, in 21 minutes beside the top's placement), and so
-  does the four-state check (`make four-state` on 1c2f400).
+  in the CI dry run of 1271df3: 9 passed, 0 failed, in 37 minutes), and
+  so does the four-state check (`make four-state` on 1c2f400, whose RTL
+  is the current one).
 
 **Open**
 
@@ -265,7 +265,11 @@ that fails on 13dd752's RTL:
   kept or undone slot drops a stale translation (76f1462).
   `+test=invalidate_decisions` ends with a flush served by a stale walk
   against the reuse of its slot, with the page made present during the
-  walk and with it present throughout, the acknowledge awaited in both.
+  walk and with it present throughout, the acknowledge awaited in both,
+  and then with a kept slot (A, A) whose stale answer lands before and
+  after the keep retires its tile (1271df3; on 19b4ab1 no acknowledge
+  came before the second A's TILE_END, and with the page made present
+  the second A's flush wrote nothing to its new page).
 
 The top synthesizes to 37,260 cells (flops 10,693, clock gates 95) and
 5,472.8 um2 on 76f1462 (`make unit-synth`). SLVT is 22.4% and banned
@@ -389,8 +393,8 @@ will give.
 | Sustained rate, tiles of 800 quads or more | 1 command per cycle | 1.0000 | bench `+test=workload`, 1c2f400 |
 | Flush and next load after a tile's last quad | at most 800 cycles | 752 (the load's end taken at its last AXI read beat) | bench `+test=workload`, 1c2f400 |
 | Quad to result, without contention | at most 10 cycles | 9 | bench `+test=workload`, 1c2f400 |
-| Bench coverage, lines and branches | 90% | top 99.02% and 98.46%, slice 99.23% and 97.69% (1c2f400) | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20, slice 30 of 30 and 20 of 20 (1c2f400) | `signoff run --only mutants` |
+| Bench coverage, lines and branches | 90% | top 99.25% and 98.60%, slice 99.23% and 97.69% (1271df3) | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20, slice 30 of 30 and 20 of 20 (1271df3) | `signoff run --only mutants` |
 | No unknown control output after reset (four-state) | none | none in 52,482 samples | `make four-state`, 1c2f400 |
 | `gclk` setup at SS, slice | 0 ps (about 40 ps kit-update margin planned) | +39.1 ps | run 038 (`signoff run`), 46bc2af |
 | `gclk` hold at FF, slice | 0 ps | +6.3 ps | run 038, 46bc2af |
@@ -466,10 +470,14 @@ Also open or noted:
   when its slot is freed could store its answer in the slot once it is
   allocated again. The same tile always takes that slot again, so no
   wrong translation results today.
-- The mend of 76f1462 also drops a stale translation from a kept slot
-  (A, A), including one whose answer comes after the keep has retired its
-  tile. No bench test covers this keep variant, and coverage shows the
-  branch that drops the translation when a kept slot retires as unreached.
+- The kept-slot cases of `+test=invalidate_decisions` check at the ports
+  only that the stale walk is still outstanding after the first A's
+  results; that its answer lands after the keep has retired is not seen
+  inside the design. In the case with the page made present during the
+  walk the first A renders no quads, since the bench's model cannot
+  follow an ended tile that names itself while its page turns present,
+  and the case assumes that the unit keeps the slot, one of the outcomes
+  that the specification allows.
 - The register sweep in `+test=reset_gclk` checks that a write read back
   after the reset holds 0 when its acknowledge came before the domain
   entered reset, and 0 or 5 otherwise, since the ports cannot show whether
