@@ -55,10 +55,60 @@ strip registers                851.6-983.1 ps  841.1-953.5 ps
 hold buffers                   8,822           7,817
 =============================  ==============  ==============
 
-The detailed route did not start in this session. At run 049c's pace
-(6 h 23 min at 14 threads) it cannot end within one, so it runs from this
-global route at the start of the next session that finds the build
-folder, or from synthesis again if the folder is gone.
+The detailed route did not start in the session of the global route. A
+later session found the build folder with this global route and its
+stamps, and the same make target skipped every stage up to the detailed
+route and ran it at 14 threads from ``5_1_grt.odb``, alone on the machine
+(``build/unit/logs/unit-detail.log``; the stage's time from the make
+output)::
+
+    [INFO DRT-0199]   Number of violations = 44656.   (iteration 0, 63.6 minutes)
+    [INFO DRT-0199]   Number of violations = 6970.    (iteration 1, 99.6 minutes)
+    [INFO DRT-0199]   Number of violations = 5801.
+    [INFO DRT-0199]   Number of violations = 289.     (iteration 3, 52.0 minutes)
+    [INFO DRT-0199]   Number of violations = 23.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    Detailed route: 4 DRC markers
+    [INFO ANT-0002] Found 0 net violations.
+    Design area 161477 um^2 73% utilization.
+    Detailed route: worst slack -157.4 ps, total negative slack -164164.4 ps, worst hold slack -21.2 ps
+    Detailed route clock: slice_0/gclk 571.0 ps
+    Detailed route clock: slice_1/gclk 574.9 ps
+    Detailed route clock: slice_2/gclk 567.4 ps
+    Detailed route clock: slice_3/gclk 569.2 ps
+    Detailed route clock: slice_4/gclk 560.5 ps
+    Detailed route clock: slice_5/gclk 552.4 ps
+    Detailed route clock: slice_6/gclk 562.5 ps
+    Detailed route clock: slice_7/gclk 566.6 ps
+    Detailed route clock: strip registers 777.1 to 866.8 ps, mean 807.7 ps
+    Detailed route: 7817 hold buffers
+    unit-detail: done in 19372 s
+
+The route took 5 h 23 min (run 049c: 6 h 23 min, with CI dry runs beside
+it for part of the time). Its four markers lie at the same two slice
+edges as run 049c's five, within 0.03 um of the outlines: M6 spacing,
+M6 end-of-line and V6 cut spacing at slice_2's west edge (x = 347.30 to
+347.33 um, y = 140.29 um) and M2 spacing at slice_3's (x = 518.39 um,
+y = 129.24 um), each between a top net and the slice's obstruction.
+
+The worst setup figure, -157.4 ps, and most of the total are the flow's
+bound on the functional ``scan_enable`` input (``scan_enable`` to
+``distributor/_3452_``'s SE pin, and the collector's entry registers at
+-138.7 ps and below), which sign-off holds at a constant in each mode.
+The worst register path of ``gclk`` is -154.3 ps at SS, from
+``slice_6``'s ``result_valid`` to ``collector/count[20]``: the far row's
+output crosses the near row through two wire buffers (254.0 ps on one),
+and an ``INVx1`` in the collector then drives 29.1 fF with a 468.3 ps
+slew; the slice's clock pin is at 562.5 ps and the capturing flop's at
+724.8 ps. The worst hold path at FF is -21.2 ps, from
+``spill/translate/fill_number[21]`` into the mapping cache's input.
+The strip's registers lie within 89.7 ps (run 049c: 112.7 ps).
+
+The ECO, the final stages and sign-off of this route had not run when
+this record was written.
 
 The slice's sign-off ran again on these sources, since its report lists
 the spill engine's files (``signoff run signoff/depth_slice.toml --out

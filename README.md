@@ -49,8 +49,12 @@ Run 050 builds the top on the current RTL (1c2f400) with run 049c's flow.
 Its global route has no overflow, setup -119.5 ps at SS (run 049b:
 -182.5 ps) in the flush's path into the burst FIFO, total -69,056.6 ps
 (-5,675.8 ps), most of it on the functional `scan_enable` input, hold
--29.6 ps (-50.0 ps) and 655 slew violations. Its detailed route, ECO and
-sign-off have not run (`runs/050`). The slice's sign-off, run again on
+-29.6 ps (-50.0 ps) and 655 slew violations. Its detailed route (5 h
+23 min at 14 threads) left 4 router markers at the same west edges of
+`slice_2` and `slice_3`, no antenna violation, and on its own extraction
+with the flow's constraints the worst `gclk` register path at -154.3 ps
+at SS (`slice_6`'s `result_valid` into the collector's count) and hold
+-21.2 ps at FF. Its ECO and sign-off have not run (`runs/050`). The slice's sign-off, run again on
 these sources, says SIGNOFF PASS with its earlier figures, and the top's
 `levels` check passes on it.
 
