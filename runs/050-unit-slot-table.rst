@@ -107,8 +107,20 @@ slew; the slice's clock pin is at 562.5 ps and the capturing flop's at
 ``spill/translate/fill_number[21]`` into the mapping cache's input.
 The strip's registers lie within 89.7 ps (run 049c: 112.7 ps).
 
-The ECO, the final stages and sign-off of this route had not run when
-this record was written.
+The ECO (threshold-voltage swaps alone, ``eco_buffer_repair`` 0) and the
+final stages then ran on this route in the same build folder::
+
+    make UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE= UNIT_DETAIL_THREADS=14 unit-final
+
+    ECO: 1287 cells swapped faster for setup, 248 slower for hold, in 9 sessions
+    ECO route: nothing to route, the detailed route's wiring stands
+    ECO, extracted: worst slack -122.4 ps, total negative slack -68280.8 ps, worst hold slack -10.1 ps, 1336 slew and 0 load violations
+    unit-eco-repair: done in 783 s
+    unit-eco-route: done in 110 s
+    unit-fill: done in 21 s
+    unit-gds: done in 29 s
+
+Sign-off of this layout had not run when this record was written.
 
 The slice's sign-off ran again on these sources, since its report lists
 the spill engine's files (``signoff run signoff/depth_slice.toml --out

@@ -68,3 +68,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 050,depth_unit,global route,-119.5,-69056.6,-29.6,0,,,37260,"1c2f400's RTL (slot-table mends), run 049c's flow and floorplan: worst setup spill/flush/flush_valid[0] to the burst FIFO; most of the total from the functional scan_enable input into the collector's entries (about -99 to -108.5 ps); 655 slew violations; strip registers 841.1 to 953.5 ps; tree balance 853.7 to 871.6 ps on corrected estimates; 7817 hold buffers; detailed route not started"
 050,depth_slice,sign-off,39.1,0.0,6.3,0,0,3000.9,,"slice sign-off again on 1c2f400's sources (its layout unchanged): SIGNOFF PASS, 29 passed, the same figures; the top's levels check then passes"
 050,depth_unit,detailed route,-157.4,-164164.4,-21.2,,4,,,"5 h 23 min at 14 threads from the global route; worst setup is the flow's bound on the functional scan_enable input (sign-off holds it constant); worst gclk path -154.3 ps, slice_6/result_valid to collector/count[20] (wire buffers across the near row, INVx1 at 468.3 ps slew); hold at FF from spill/translate/fill_number[21] into the mapping cache; 4 markers at slice_2 and slice_3 west edges; strip registers 777.1 to 866.8 ps; extracted, flow constraints"
+050,depth_unit,ECO swaps,-122.4,-68280.8,-10.1,,4,,,"swaps alone on the detailed route's wires: 1287 faster, 248 slower; 1336 slew and 0 load violations; extracted, flow constraints (worst setup includes the flow's scan_enable bound); final stages and GDS written; sign-off not yet run"

@@ -54,7 +54,10 @@ Its global route has no overflow, setup -119.5 ps at SS (run 049b:
 `slice_2` and `slice_3`, no antenna violation, and on its own extraction
 with the flow's constraints the worst `gclk` register path at -154.3 ps
 at SS (`slice_6`'s `result_valid` into the collector's count) and hold
--21.2 ps at FF. Its ECO and sign-off have not run (`runs/050`). The slice's sign-off, run again on
+-21.2 ps at FF. Its ECO's swaps (1,287 faster, 248 slower) left
+-122.4 ps, hold -10.1 ps and 1,336 slew violations on the same
+extraction and constraints, and the final stages wrote its GDS; its
+sign-off has not run (`runs/050`). The slice's sign-off, run again on
 these sources, says SIGNOFF PASS with its earlier figures, and the top's
 `levels` check passes on it.
 
