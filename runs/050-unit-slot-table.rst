@@ -120,8 +120,6 @@ final stages then ran on this route in the same build folder::
     unit-fill: done in 21 s
     unit-gds: done in 29 s
 
-Sign-off of this layout had not run when this record was written.
-
 The slice's sign-off ran again on these sources, since its report lists
 the spill engine's files (``signoff run signoff/depth_slice.toml --out
 build/slice/signoff_full -j 8``, about 30 minutes beside the top's
@@ -131,3 +129,102 @@ stages)::
     setup_slack_ns=0.039136 hold_slack_ns=0.00634 die_area_um2=18925 synth_cells=23346 power_mw=25.595
 
 and ``signoff run signoff/depth_unit.toml --only levels`` then passes.
+
+The bench's kept-slot case (1271df3) changed ``tb/depth_unit_tb.sv`` after
+that run, and the slice's report lists the file, so the slice's sign-off
+ran once more before the top's, alone on the machine (``-j 12 --record``,
+about 30 minutes)::
+
+    SIGNOFF PASS depth_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup_slack_ns=0.039136 hold_slack_ns=0.00634 die_area_um2=18925 synth_cells=23346 power_mw=25.595
+
+``record`` is not applicable because the run wrote its figures to
+``runs/signoff.csv``; they equal the earlier ones, and the file's slice
+rows did not change.
+
+Sign-off
+--------
+
+``signoff run signoff/depth_unit.toml --out build/unit/signoff_full -j 12
+--record``, on ``6_final.odb`` and ``6_final.gds`` of this build folder,
+with ``signoff/pending`` holding run 049c's rows, took 79 minutes::
+
+    SIGNOFF OPEN depth_unit (not signed off): 25 passed; open: routing, slack, clocks, electrical;
+      not applicable: frozen, antenna, rebuilt, faults, record
+
+    fail setup/func/SS: -0.077377 ns, collector/count[12]$_SDFFE_PN0P_/QN to collector/result_tag[10]$_DFFE_PP_/D;
+      39 of 24943 endpoints miss, by 1.155 ns in all
+    fail hold/func/FF: -0.010085 ns, gclk_reset_distributor/copy[7]$_DFF_P_/QN to collector/slice_result_credit[2]$_SDFF_PN0_/SI;
+      7 of 24833 endpoints miss (TT: -0.00122 ns on 1; the same in shift)
+    fail slew/func/SS: 1294 pins over; worst wire41578/A 0.7946 ns (at most 0.32)   (TT 509, FF 508; the same in shift)
+    fail port_skew/func/SS/gclk: 0.055228 ns (at most 0.04715), collector/read_pointer[9]; 34 of 423 port registers over
+      (TT 53.1 ps, FF 52.5 ps, 2 over each)
+    fail slew/func/TT (clocks): 208.75 ps (at most 60), flush_select_0/column_word[72]$_DFF_P_/CLK; 18 of 10693 pins over
+    fail rules/...: the detailed route's four markers at slice_2's and slice_3's west edges
+    PASS lock, design, size, structure, equiv, bench, coverage, gatesim, rtl, mutants, placement, grid, lvs,
+      macros, crossings, power, drc, parasitics, corners, ir, constrained, exceptions, sdc, levels, goals
+
+Every item that fails is under a pending row, so the verdict is OPEN, not
+FAIL: against run 049c's sign-off ``lvs`` (whose pending row had no miss
+left to cover) and ``levels`` (the slice's report is of the current
+sources) now pass. LVS and DRC pass. The rows of ``signoff/pending``
+now hold this run's figures.
+
+The worst setup path lies inside the collector as in run 049c, but by
+-77.4 ps rather than -190.9 ps. Its launching flop's clock pin is at
+814.9 ps and the capturing flop's at 756.4 ps, behind a clock gate, so
+58.5 ps of the clock spread falls on the path, and the data path
+(939.7 ps) has a ``BUFx2`` driving 28.0 fF and an ``AO32x1`` driving
+33.6 fF at 288.5 ps slew. The ECO stage's own setup report
+(``build/unit/reports/5_3_eco_setup.rpt``) has the same path at -77.4 ps;
+its worst figure, -122.4 ps, is the flow's bound on the functional
+``scan_enable`` input into ``distributor/_3452_``, which sign-off holds
+constant. The worst hold path
+is a scan input: ``gclk_reset_distributor/copy[7]`` feeds the scan input
+of ``collector/slice_result_credit[2]`` directly, and the capturing
+clock pin's slew at FF is 100.9 ps. The slew misses at SS fall from
+1,483 to 1,294 pins and the load miss is gone; the worst are wire
+buffers of the far row's buses (``wire41578/A`` at 794.6 ps) and slice
+inputs (``slice_4/load_data[218]`` at 502.0 ps against 150 ps). The
+figures recorded in ``runs/signoff.csv``: 37,260 synthesized cells, cell
+area 9,684.0 um2, wire length 1,560,960 um, 227.0 mW.
+
+=============================  ==============  ==============
+top sign-off                   run 049c        run 050
+=============================  ==============  ==============
+RTL                            13dd752         1c2f400
+verdict                        FAIL            OPEN
+setup at SS                    -190.9 ps (48)  -77.4 ps (39)
+hold at FF                     -23.0 ps (59)   -10.1 ps (7)
+slew pins over at SS           1,483           1,294
+load pins over                 1               0
+port skew at SS                59.0 ps         55.2 ps
+clock pin slew at TT           142.6 ps (21)   208.8 ps (18)
+router markers                 5               4
+=============================  ==============  ==============
+
+The project's own checks on this sign-off's netlists and parasitics
+(``make UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE= target-skew``,
+then ``flat-timing``, ``target-ir-split`` and ``target-cells``)::
+
+    FAIL top to slice skew func SS: -55.3 ps (at most 30) over 5792 slice pins,
+      slice_0/update/result_tag[4]$_DFFE_PP_ to collector/entry[4]$_DFFE_PP_
+    gclk arrival: top registers 729.8 to 816.3 ps, slice registers 740.9 to 802.0 ps
+    FAIL flat setup func SS: -77.4 ps, collector/count[12]$_SDFFE_PN0P_/QN to collector/result_tag[10]$_DFFE_PP_/D
+    FAIL flat hold func FF: -10.1 ps, gclk_reset_distributor/copy[7]$_DFF_P_/QN to collector/slice_result_credit[2]$_SDFF_PN0_/SI
+    PASS flat setup shift SS: 4169.0 ps, reg_request to port/_399_/ENA
+    FAIL flat hold shift FF: -10.1 ps, the same path
+    IR DROP SPLIT PASS: VDD 0.344% + 1.295% = 1.640%, VSS 0.357% + 1.320% = 1.677% (slice + top, under 3% per rail)
+    CELL SHARES PASS depth_unit: SLVT 8019 of 64430 cells, 12.4% (limit 35%); FA, HA, SLVT XOR/XNOR 217 of 64439 instances, 0.34%
+
+Flat setup and hold equal sign-off's, as both worst paths lie in the
+top's own logic. ``target-cells`` fails as a whole, because its kit-ECO
+half cannot read the kit sign-offs' netlists, which are not in this build
+folder (the kit ECO has not run on this layout). A first ``flat-timing``
+run, started beside ``target-skew``, failed its functional SS session
+with a Liberty syntax error in ``build/targets/liberty``, which both
+targets write; run again alone, it gave the lines above. The two targets
+share that folder of Liberty copies, so they cannot run side by side.
+
+The layout picture of the README (``make doc-image-unit-routed``) is of
+this run's ``6_final.def``.

@@ -69,3 +69,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit-or
 050,depth_slice,sign-off,39.1,0.0,6.3,0,0,3000.9,,"slice sign-off again on 1c2f400's sources (its layout unchanged): SIGNOFF PASS, 29 passed, the same figures; the top's levels check then passes"
 050,depth_unit,detailed route,-157.4,-164164.4,-21.2,,4,,,"5 h 23 min at 14 threads from the global route; worst setup is the flow's bound on the functional scan_enable input (sign-off holds it constant); worst gclk path -154.3 ps, slice_6/result_valid to collector/count[20] (wire buffers across the near row, INVx1 at 468.3 ps slew); hold at FF from spill/translate/fill_number[21] into the mapping cache; 4 markers at slice_2 and slice_3 west edges; strip registers 777.1 to 866.8 ps; extracted, flow constraints"
 050,depth_unit,ECO swaps,-122.4,-68280.8,-10.1,,4,,,"swaps alone on the detailed route's wires: 1287 faster, 248 slower; 1336 slew and 0 load violations; extracted, flow constraints (worst setup includes the flow's scan_enable bound); final stages and GDS written; sign-off not yet run"
+050,depth_unit,sign-off,-77.4,,-10.1,,4,9684.0,,"SIGNOFF OPEN, 25 passed; open routing (4 markers), slack (39 setup endpoints at SS; 7 hold at FF), clocks (port skew 55.2 ps, clock slew 208.8 ps at TT), electrical (1294 slew pins at SS, no load over); lvs and levels pass; target-skew -55.3 ps; flat setup -77.4 ps, hold -10.1 ps; IR split 1.640% VDD, 1.677% VSS; 227.0 mW"

@@ -33,16 +33,16 @@ depth_slice_kit,wire_length_um,269415
 depth_unit,bench_quad_latency_cycles,9
 depth_unit,bench_quads_per_cycle,1
 depth_unit,bench_spill_cycles,752
-depth_unit,cell_area_um2,9773.6
+depth_unit,cell_area_um2,9684.04
 depth_unit,core_area_um2,222624
 depth_unit,die_area_um2,224807
-depth_unit,excepted_endpoints,4992
+depth_unit,excepted_endpoints,5000
 depth_unit,exceptions,12
-depth_unit,hold_slack_ns,-0.022978
+depth_unit,hold_slack_ns,-0.010085
 depth_unit,max_delays_ns,12.193
 depth_unit,period_ns,0.943
-depth_unit,power_mw,226.925
-depth_unit,setup_slack_ns,-0.190853
-depth_unit,synth_cells,37218
-depth_unit,timed_endpoints,50776
-depth_unit,wire_length_um,1.57223e+06
+depth_unit,power_mw,227.033
+depth_unit,setup_slack_ns,-0.077377
+depth_unit,synth_cells,37260
+depth_unit,timed_endpoints,50792
+depth_unit,wire_length_um,1.56096e+06

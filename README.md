@@ -17,7 +17,7 @@ wiring coloured by layer, M2 to M6.*
 
 ![depth_unit routed](doc/images/depth_unit_routed.png)
 
-*`depth_unit` routed (run 049c, after its ECO's swaps, RTL of 13dd752):
+*`depth_unit` routed (run 050, after its ECO's swaps, RTL of 1c2f400):
 the top's own wiring coloured by layer, with the slices and the mapping
 cache left undrawn.
 The strip with the shared logic lies along the south edge, the far row's
@@ -32,34 +32,27 @@ named, all on this machine's `signoff` and flow.
 
 The top's RTL changed after run 048 in three mends (c8cba5f, 13dd752) and
 again after run 049c in two more of the spill engine's slot table
-(19b4ab1, 76f1462), all listed below with their tests. No layout of the
-top is of the current RTL. The last is run 049c, on 13dd752's RTL: a
-global route (run 049b) with no overflow, a detailed route of 6 h 23 min
-at 14 threads that left 5 router markers at the west edges of `slice_2`
-and `slice_3`, and the ECO's threshold-voltage swaps (1,317 faster, 511
-slower). The ECO's buffer repair is off, because the route of its
-repaired nets stopped with DRT-1231 on a net that it had not changed
-(`runs/049`). Sign-off of that layout says SIGNOFF FAIL: setup -190.9 ps
-at SS inside the result collector, where 144 ps of the strip's clock
-spread falls on the path, hold -23.0 ps at FF, slew over on 1,483 pins,
-port skew 59.0 ps, the 5 markers, and `levels` against the slice's
-report from before 13dd752. LVS and DRC pass.
+(19b4ab1, 76f1462), all listed below with their tests. Run 050 is the
+layout of the current RTL (1c2f400, whose RTL files are those of
+76f1462), built from synthesis with run 049c's flow and floorplan
+(`runs/050`): a global route with no overflow, a detailed route of 5 h
+23 min at 14 threads that left 4 router markers at the west edges of
+`slice_2` and `slice_3`, and the ECO's threshold-voltage swaps (1,287
+faster, 248 slower). The ECO's buffer repair is off, because the route
+of its repaired nets stopped with DRT-1231 in run 049c on a net that it
+had not changed. Sign-off of run 050, run on a checkout of 08a60b2
+(the current RTL, bench and constraints), says SIGNOFF OPEN, 25 passed, every
+miss under a pending row: setup -77.4 ps at SS inside the result
+collector (39 endpoints), where 58.5 ps of the strip's clock spread falls
+on the path, hold -10.1 ps at FF (7 endpoints), slew over on 1,294 pins
+at SS, port skew 55.2 ps against 47.15 ps, clock pin slew 208.8 ps at
+TT on 18 pins, and the 4 markers. LVS, DRC, IR drop, `levels` and every
+function check pass. The figures in this README for `depth_unit` come
+from run 050 unless a row names another run.
 
-Run 050 builds the top on the current RTL (1c2f400) with run 049c's flow.
-Its global route has no overflow, setup -119.5 ps at SS (run 049b:
--182.5 ps) in the flush's path into the burst FIFO, total -69,056.6 ps
-(-5,675.8 ps), most of it on the functional `scan_enable` input, hold
--29.6 ps (-50.0 ps) and 655 slew violations. Its detailed route (5 h
-23 min at 14 threads) left 4 router markers at the same west edges of
-`slice_2` and `slice_3`, no antenna violation, and on its own extraction
-with the flow's constraints the worst `gclk` register path at -154.3 ps
-at SS (`slice_6`'s `result_valid` into the collector's count) and hold
--21.2 ps at FF. Its ECO's swaps (1,287 faster, 248 slower) left
--122.4 ps, hold -10.1 ps and 1,336 slew violations on the same
-extraction and constraints, and the final stages wrote its GDS; its
-sign-off has not run (`runs/050`). The slice's sign-off, run again on
-these sources, says SIGNOFF PASS with its earlier figures, and the top's
-`levels` check passes on it.
+The slice's sign-off ran again on the current sources (bench of
+1271df3) before the top's, and says SIGNOFF PASS with its earlier
+figures.
 
 **Closed**
 
@@ -73,7 +66,9 @@ these sources, says SIGNOFF PASS with its earlier figures, and the top's
   as the run wrote its figures), with the same setup, hold, die area and
   endpoints; only power moved, by 0.007 mW (25.5945 mW). Run 049 built
   it again at c8cba5f, after the top's RTL changes, and sign-off said
-  SIGNOFF PASS, 28 passed, with the same figures.
+  SIGNOFF PASS, 28 passed, with the same figures. Its sign-off ran once
+  more in run 050, on the current sources (the bench of 1271df3), and
+  said SIGNOFF PASS, 28 passed, with the same figures.
 - `depth_slice` after the kit update: its ECO on the routed database
   (`make slice-kit-eco`) and `signoff run signoff/depth_slice_kit.toml`
   say SIGNOFF PASS, 29 passed (run 039, repeated from an empty build
@@ -90,34 +85,36 @@ these sources, says SIGNOFF PASS with its earlier figures, and the top's
 **Open**
 
 - `depth_unit` is not signed off. Its last whole sign-off run is run
-  049c's, on 13dd752's RTL after the ECO's swaps (`signoff run
-  signoff/depth_unit.toml`, SIGNOFF FAIL, 23 passed; runs/049): DRC, LVS,
-  IR drop and every function check pass; open are setup -190.9 ps at SS
-  (48 endpoints, `collector/count[21]` to `collector/result_tag[9]`), hold
-  -23.0 ps at FF (59 endpoints, the port `result_ready` into the
-  collector), slew on 1,483 pins at SS and one load over, port skew
-  59.0 ps against 47.15 ps at the collector's pointers, clock pin slew
-  142.6 ps at TT on 21 pins, and the router's 5 markers. The project's
-  `target-skew` reads -77.4 ps against 30 ps and `flat-timing` setup
-  -190.9 ps at SS and hold -21.1 ps at FF. `signoff/pending` holds these
-  rows. Its `levels` check failed, as the slice's own sign-off report
-  predates 13dd752's spill changes, which it also lists.
-- The five router markers lie within 0.03 um of the west edges of
-  `slice_2` and `slice_3`, at the outline itself (M2 spacing, and M6
-  spacing, end-of-line and V6 cut spacing at one spot). With each slice's
-  margin blocked (3dee64d, 2f67a2b) the short of run 043 inside the margin
-  is gone and LVS passes.
+  050's, on the current RTL after the ECO's swaps (`signoff run
+  signoff/depth_unit.toml`, SIGNOFF OPEN, 25 passed; runs/050): DRC,
+  LVS, IR drop (VSS 1.32% at `slice_6`, VDD 1.30% at `slice_3`),
+  `levels` and every function check pass; open are setup -77.4 ps at SS
+  (39 endpoints, `collector/count[12]` to `collector/result_tag[10]`),
+  hold -10.1 ps at FF (7 endpoints, `gclk_reset_distributor/copy[7]`
+  into the scan input of `collector/slice_result_credit[2]`), slew on
+  1,294 pins at SS, port skew 55.2 ps against 47.15 ps at the
+  collector's pointers, clock pin slew 208.8 ps at TT on 18 pins, and
+  the router's 4 markers. The project's `target-skew` reads -55.3 ps
+  against 30 ps (run 049c: -77.4 ps) and `flat-timing` setup
+  -77.4 ps at SS and hold -10.1 ps at FF, sign-off's paths.
+  `signoff/pending` holds these rows, with run 050's figures.
+- The four router markers lie within 0.03 um of the west edges of
+  `slice_2` and `slice_3`, at the outline itself (M2 spacing at one
+  spot; M6 spacing, end-of-line and V6 cut spacing at another), each
+  between a top net and the slice's obstruction, as run 049c's five did.
+  With each slice's margin blocked (3dee64d, 2f67a2b) the short of run
+  043 inside the margin is gone and LVS passes.
 - The ECO's buffer repair is off (`eco_buffer_repair` 0). Its route of
   2,041 nets on run 049c stopped after an hour with DRT-1231 on the SE pin
   of a beat FIFO flop whose net and neighbours it had not changed, as run
   031's did on an SI pin. The route stage now reads the pin's name from a
   tee of the router's log (its error carries only the code) and tears out
   that net's wire before trying again, which no route has yet exercised.
-  Without the repair, sign-off's slew misses grow from 531 pins (run 043)
-  to 1,483.
+  Without the repair, sign-off's slew misses are 1,294 pins at SS (run
+  043, with it: 531).
 - Run 045 held each column's copies below their column in bands along
   the strip's north edge (`runs/045-unit-column-bands.patch`, not in
-  the flow): placed in the right columns, but the congestion route of the
+  the flow; it applies to 7d75ad3): placed in the right columns, but the congestion route of the
   placed top overflowed in 45 spots (run 043's placement: 17), 28 of
   them where column 2's band meets the strip's centre, and the route
   stage's first global route did not finish in 1 hour 40 minutes. Not
@@ -220,9 +217,11 @@ these sources, says SIGNOFF PASS with its earlier figures, and the top's
   1,615 nets again; the resizer's -42.3 ps and +5.0 ps came out at
   -76.8 ps and -23.6 ps on the ECO's own extraction, and its route left 6
   markers.
-- The top's kit-update ECO (`make unit-kit-eco`) runs on run 043's
-  routed top, the best routed database, which is not signed off
-  (runs/047). Before its route: 200 banned instances (all SLVT XOR and
+- The top's kit-update ECO (`make unit-kit-eco`) last ran on run 043's
+  routed top (runs/047), whose RTL is older than c8cba5f; it has not
+  run on run 050's layout, the layout of the current RTL, and the
+  project's kit checks on the top (`target-cells`, `frozen`) have not
+  run either. On run 043, before its route: 200 banned instances (all SLVT XOR and
   XNOR) replaced, setup -77.5 ps on the platform's extraction and
   -96.8 ps on the updated one, -33.2 ps and hold +2.5 ps after its
   repair (the resizer's figures), 526 cells added and 485 resized
@@ -413,17 +412,17 @@ will give.
 | Banned cells after the kit update (FA, HA, SLVT XOR/XNOR) | none | slice none; top not run | runs/039 (`make target-cells`) |
 | Cells changed by the kit ECO | under 15% per level | slice 9 of 25,540 (0.035%); top not run | runs/039 (goal `changed_cells_pct`) |
 | Ports, pins, outline, macros after the kit ECO | unchanged | slice: `frozen` passes; top not run | runs/039 |
-| `gclk` setup and hold, top | 0 ps at every corner | run 049c sign-off: setup -190.9 ps at SS (48 endpoints), hold -23.0 ps at FF (59 endpoints); TT and FF setup met (run 043: -76.8 ps and -23.6 ps) | runs/049 (`signoff run`), 13dd752's RTL |
-| Slew, top | within the limits, 150 ps at slice inputs | run 049c: 1,483 pins over at SS, 671 at TT, 555 at FF, without the ECO's buffer repair (run 043: 531 at SS) | runs/049 |
-| Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | run 049c: port skew 59.0 ps at SS against 47.15 ps; clock pin slew 142.6 ps at TT on 21 of 10,689 pins | runs/049 |
-| Top DRC, routing, LVS | the kit's rules; no router marker; match | run 049c: DRC and LVS pass; 5 router markers at the west edges of slice_2 and slice_3 | runs/049 |
-| Top IR drop | 2.0% from the feed points on M9 | run 049c: VDD 1.30% at slice_3, VSS 1.32% at slice_6 | runs/049 |
-| IR drop summed over both levels | under 3% per rail | VDD 1.636%, VSS 1.677% (not run on run 049c) | runs/043 (`make target-ir-split`) |
-| Skew between top and slice registers | at most 30 ps at SS | -77.4 ps (run 043: 82.7 ps) | runs/049 (`make target-skew`) |
-| Flat timing across both levels | 0 ps | setup -190.9 ps at SS, hold -21.1 ps at FF | runs/049 (`make flat-timing`) |
+| `gclk` setup and hold, top | 0 ps at every corner | run 050 sign-off: setup -77.4 ps at SS (39 endpoints), hold -10.1 ps at FF (7 endpoints) and -1.2 ps at TT (1); TT and FF setup met (run 049c: -190.9 ps and -23.0 ps) | runs/050 (`signoff run`), 1c2f400's RTL |
+| Slew, top | within the limits, 150 ps at slice inputs | run 050: 1,294 pins over at SS, 509 at TT, 508 at FF, without the ECO's buffer repair (run 043, with it: 531 at SS); no load over | runs/050 |
+| Top clocks | port skew within 5% of the period; clock pin slew 60 ps at TT | run 050: port skew 55.2 ps at SS against 47.15 ps; clock pin slew 208.8 ps at TT on 18 of 10,693 pins | runs/050 |
+| Top DRC, routing, LVS | the kit's rules; no router marker; match | run 050: DRC and LVS pass; 4 router markers at the west edges of slice_2 and slice_3 | runs/050 |
+| Top IR drop | 2.0% from the feed points on M9 | run 050: VDD 1.30% at slice_3, VSS 1.32% at slice_6 | runs/050 |
+| IR drop summed over both levels | under 3% per rail | VDD 0.344% + 1.295% = 1.640%, VSS 0.357% + 1.320% = 1.677% | run 050 (`make target-ir-split`) |
+| Skew between top and slice registers | at most 30 ps at SS | -55.3 ps, `slice_0/update/result_tag[4]` to `collector/entry[4]` (run 049c: -77.4 ps) | runs/050 (`make target-skew`) |
+| Flat timing across both levels | 0 ps | functional setup -77.4 ps at SS, hold -10.1 ps at FF in both modes (sign-off's paths); shift setup +4,169.0 ps at SS (run 049c: -190.9 ps and -21.1 ps) | runs/050 (`make flat-timing`) |
 | Slice cells | 21,000 planned; the size check allows 63,000 synthesized | 23,346 synthesized, 25,540 placed | run 038 |
 | Top cells (own logic) | 16,000 planned; the size check allows 48,000 synthesized | 37,260 synthesized on 76f1462, 37,218 on 13dd752 (36,589 on c673296); on run 037's RTL 37,622 synthesized, 46,082 placed, 54,255 after the tree stage (first attempt) | `make unit-synth` on 76f1462, 13dd752 and c673296; runs/037, run 038 |
-| SLVT share | at most 35% per level | slice 3.3%, top 19.2% (final netlists) | runs/027, 034 (`make target-cells`) |
+| SLVT share | at most 35% per level | slice 3.3%, top 12.4% (final netlists; top 19.2% in run 034) | run 050 (`make target-cells`; its kit-ECO half fails, as the kit sign-offs' netlists are not in the build folder) |
 | Slice starting utilization | 48% | 48.00% | runs/027, `make target-utilization` |
 | Channels between slices | at most 12 um | 9.94 um between columns, 11.61 um between rows | runs/034 (`make target-channels`) |
 | Registered read data to macro write pins | one cycle | every one of the 1,024 write-data pins, +39.9 ps at SS on the final slice | runs/027, `make target-read-modify-write` |
@@ -446,6 +445,11 @@ Also open or noted:
   on the views; the cause has not been looked into.
 - run 034's routing hotspot at slice_2's south-west corner (19 router
   markers, 3 shorts) has not been looked into on a new detailed route.
+- `make target-skew` and `make flat-timing` write the same folder of
+  Liberty copies (`build/targets/liberty`), so run side by side one of
+  them can read a copy half written: in run 050 the functional SS
+  session of `flat-timing` failed that way with a Liberty syntax error,
+  and passed its read when run alone.
 - The negative tests of `make flat-timing` and `make target-skew` fail as
   they must, but the last final views failed the same checks without the
   fault, so on those views they show only that the checks can fail.
