@@ -218,7 +218,7 @@ figures.
   -76.8 ps and -23.6 ps on the ECO's own extraction, and its route left 6
   markers.
 - The top's kit-update ECO (`make unit-kit-eco`) last ran on run 043's
-  routed top (runs/047), whose RTL is older than c8cba5f; it has not
+  routed top (runs/047, at 94891ff), whose RTL is older than c8cba5f; it has not
   run on run 050's layout, the layout of the current RTL, and the
   project's kit checks on the top (`target-cells`, `frozen`) have not
   run either. On run 043, before its route: 200 banned instances (all SLVT XOR and
