@@ -3,8 +3,13 @@
 
 The top built again from synthesis on 1c2f400's RTL, whose spill engine
 has the two slot-table mends of 19b4ab1 and 76f1462, with the flow and
-floorplan of run 049c. The slice is unchanged, and the build folder held
-run 049c's slice views, so the top's stages began at synthesis::
+floorplan of run 049c. On 13dd752's RTL the start sweep of ``+test=tiles``
+hangs at d = 159 for both the named next tile and the first tile of a
+pass, and on 19b4ab1's the kept-slot case of ``+test=invalidate_decisions``
+got no acknowledge before the second A's TILE_END and, with the page made
+present, the second A's flush wrote nothing to its new page. The slice
+is unchanged, and the build folder held run 049c's slice views, so the
+top's stages began at synthesis::
 
     make UNIT_SLICE_VIEW=cts UNIT_SLICE_CTS_PREREQUISITE= UNIT_DETAIL_THREADS=14 unit-route
 

@@ -30,8 +30,8 @@ Not released. `depth_slice` is signed off, at the base kit and after the
 kit update; `depth_unit` is not. The figures below come from the runs
 named, all on this machine's `signoff` and flow.
 
-The top's RTL changed after run 048 in three mends (c8cba5f, 13dd752) and
-again after run 049c in two more of the spill engine's slot table
+The top's RTL changed after run 048 in three mends (c8cba5f, 13dd752)
+and again after run 049c in two more of the spill engine's slot table
 (19b4ab1, 76f1462), all listed below with their tests. Run 050 is the
 layout of the current RTL (1c2f400, whose RTL files are those of
 76f1462), built from synthesis with run 049c's flow and floorplan
@@ -40,15 +40,15 @@ layout of the current RTL (1c2f400, whose RTL files are those of
 `slice_2` and `slice_3`, and the ECO's threshold-voltage swaps (1,287
 faster, 248 slower). The ECO's buffer repair is off, because the route
 of its repaired nets stopped with DRT-1231 in run 049c on a net that it
-had not changed. Sign-off of run 050, run on a checkout of 08a60b2
-(the current RTL, bench and constraints), says SIGNOFF OPEN, 25 passed, every
+had not changed. Sign-off of run 050, run on a checkout of 08a60b2 (the
+current RTL, bench and constraints), says SIGNOFF OPEN, 25 passed, every
 miss under a pending row: setup -77.4 ps at SS inside the result
-collector (39 endpoints), where 58.5 ps of the strip's clock spread falls
-on the path, hold -10.1 ps at FF (7 endpoints), slew over on 1,294 pins
-at SS, port skew 55.2 ps against 47.15 ps, clock pin slew 208.8 ps at
-TT on 18 pins, and the 4 markers. LVS, DRC, IR drop, `levels` and every
-function check pass. The figures in this README for `depth_unit` come
-from run 050 unless a row names another run.
+collector (39 endpoints), where 58.5 ps of the strip's clock spread
+falls on the path, hold -10.1 ps at FF (7 endpoints), slew over on 1,294
+pins at SS, port skew 55.2 ps against 47.15 ps, clock pin slew 208.8 ps
+at TT on 18 pins, and the 4 markers. LVS, DRC, IR drop, `levels` and
+every function check pass. The figures in this README for `depth_unit`
+come from run 050 unless a row names another run.
 
 The slice's sign-off ran again on the current sources (bench of
 1271df3) before the top's, and says SIGNOFF PASS with its earlier
@@ -112,130 +112,45 @@ figures.
   that net's wire before trying again, which no route has yet exercised.
   Without the repair, sign-off's slew misses are 1,294 pins at SS (run
   043, with it: 531).
-- Run 045 held each column's copies below their column in bands along
-  the strip's north edge (`runs/045-unit-column-bands.patch`, not in
-  the flow; it applies to 7d75ad3): placed in the right columns, but the congestion route of the
-  placed top overflowed in 45 spots (run 043's placement: 17), 28 of
-  them where column 2's band meets the strip's centre, and the route
-  stage's first global route did not finish in 1 hour 40 minutes. Not
-  kept.
-- Run 046 (3dee64d) relieves the strip's centre and keeps the copies in
-  their columns: the AXI data pins stand every eighth track, so the two
-  256-bit FIFOs behind them spread along the strip, bands hold only the
-  outer columns' copies (columns 0 and 3), the slices' margins are
-  blocked, and the 2 um of rows beside the slices at the die's west and
-  east edges are removed, where the route stage's repair had put far-row
-  repeaters that overflowed the second global route (33 spots beside
-  `slice_0`). At its global route, with the flow's constraints: no
-  overflow, setup -157.0 ps at SS (run 043: -153.6 ps) with a fifth of
-  run 043's total negative slack (-10,328.7 ps), hold -56.6 ps at FF
-  (-34.0 ps), 652 slew violations (705), the slices' clock pins within
-  22.9 ps of each other (65.5 ps), every copy below its own column. The
-  worst setup and hold paths are now the strip's own clock skew (130 ps
-  between two collector flops). With delay chains of up to eight buffers
-  in the tree stage (4d00e2d, run 046e) the strip's registers lie within
-  91.6 ps and global route reads setup -98.6 ps, total -3,452.8 ps, hold
-  -38.2 ps and 408 slew violations, with no overflow. No detailed route
-  has run on either (runs/046).
-- Run 048 built both levels again from an empty build folder at b3319b7.
-  The top's figures up to global route equal run 046e's line for line;
-  its detailed route at 14 threads (5 h 8 min, other runs beside it)
-  ended at 16 router markers (run 043: 8). On its extraction, functional
-  mode, flow constraints: setup -121.0 ps at SS (run 043's detailed
-  route: -133.1 ps), total -12,487.1 ps, hold -28.5 ps at FF (-23.2 ps),
-  752 slew violations (1,480), 79 slice inputs over 150 ps, the slices'
-  clock pins within 33.6 ps and the strip's registers within 81.9 ps
-  (53.1 and 129.2 ps). The routed clock again came 62 to 96 ps earlier
-  than the global route said. The worst setup paths are the collector's
-  result registers (-121.0 ps), then the quad bus into `slice_7`; the
-  worst hold path is the mapping cache's write data. Nine markers lie in
-  `slice_2`'s west margin, where an M7 track over the margin comes down
-  to M6 inside the margin's M1-M6 blockage; four are spacing at slice
-  edges and three at strip power straps. The top's ECO has not run on
-  this database (runs/048).
-- Run 038 rebuilt the top with the changes below. With the clock rule on
-  every layer, global route read -139.0 ps of setup at SS (run 034:
-  -180.1 ps), -16.3 ps of hold and 86 slew violations (138); its detailed
-  route left 102,396 violations after the first iteration, mostly on M2
-  at the registers' pins, and was stopped. With the rule on M4 to M7
-  only, global route read -168.6 ps and hold -71.6 ps into the quad
-  distributor's new column copies, whose four copies of each bit shared
-  one clock gate with a tree along the whole strip (up to 905.4 ps
-  against a strip mean of 741.5 ps).
-- Run 040 gives such a gate a clone for each further column (e84d3a7).
-  At global route: setup -133.1 ps at SS, total -20,984.6 ps, hold
-  -20.6 ps, 56 slew violations, 21 of the slices' 3,440 inputs over
-  150 ps (`make unit-slice-input-slew`), the strip's registers at 731.4
-  to 772.8 ps and the slices' at 743.2 to 754.4 ps. The worst setup path
-  now feeds the load bus's four column copies from one FIFO read across
-  the strip (runs/040). Its detailed route was in its first iteration
-  when these figures were written.
-- Run 040's two worst setup paths are taken apart in the RTL since: the load
-  word has a stage of its own beside the beat crossing (1ef4aa7), and
-  each flush column registers whether it is chosen (c673296). Run 041
-  built the top with them at 0a54fbc. At global route: setup -89.6 ps at
-  SS, total -3,341.2 ps, hold -49.2 ps, 615 slew violations (detours at
-  the strip's centre, where the columns' buses meet and the first route
-  overflowed in 119 spots, on nets that the placement estimate saw
-  short), 22 slice inputs over 150 ps, the strip's registers at 753.2
-  to 841.9 ps (runs/041). Its detailed route does not clear the clock rule's markers: 53,116,
-  10,456, 8,422 and 2,952 violations after its first four iterations,
-  2,351 of the last rectangle-only markers on M4 and M5. The clock rule's double
-  width (0.048 um there) is not among the widths that the kit's
-  technology LEF allows on these layers (0.024, 0.12 um and up), so the
-  rule as built cannot route clean. The rule at single width with double
-  spacing is legal, but with it the route stage repairs against the tree
-  stage's estimate of the clock, about 100 ps earlier than the routed
-  clock (run 042, which also tried a strip of 80 um: setup -114.4 ps at
-  global route, the same 119 congestion spots).
-- Run 043 (84b5f48) takes both steps: the clock rule keeps double
-  spacing at the layers' own width, and the route stage repairs on the
-  clock nets' parasitics from a global route of its own
-  (`flow/unit/routed_clock.tcl`). Its global route in functional mode:
-  setup -100.5 ps at SS, total -2,563.7 ps, hold -45.2 ps, 705 slew
-  violations (flow constraints), no overflow. The routed clock still
-  moves between global routes (each register by -52 to +61 ps from the
-  route stage's first route to its last), so the strip's registers
-  spread over 137 ps. Its detailed route has no rectangle-only marker:
-  39,391 and 4,844 violations after its first two iterations (runs/043),
-  where run 034 had 28,814 and 4,684. Its markers lie at the strip's
-  centre (2,807 of 3,576 after the third iteration between x = 300 and
-  450 um), where the top's logic stands at 70 to 78% of the area while
-  the strip's sides, below y = 48 um, are empty. A lower placement
-  density (0.40, 0.30) did not move the cells sideways and cost 40 to
-  90 ps at placement (run 044, dropped): the crowding comes from where
-  the spill engine's pins and mapping cache stand, which is the next
-  attempt's lever. Run 043's detailed route ended at 8 router markers
-  after its 8 iterations (4 h 22 min at 14 threads). On its extraction,
-  in functional mode at SS: setup -133.1 ps, total -13,346.8 ps, hold
-  -23.2 ps at FF, 1,480 slew violations; the worst paths are the quad and
-  load buses into the far row (`slice_7`, `slice_4`) and the flush
-  column's choice flop into the W crossing. The slices' clock pins came
-  88 to 113 ps earlier than at global route, which the route stage's
-  repair did not see. Its ECO (`make unit-eco`, 3 hours 23 minutes, most in its route)
-  swapped 1,829 cells faster and 153 slower, added 644 buffers and routed
-  1,615 nets again; the resizer's -42.3 ps and +5.0 ps came out at
-  -76.8 ps and -23.6 ps on the ECO's own extraction, and its route left 6
-  markers.
+- The strip's centre, where the columns' buses, the spill engine's pins
+  and the mapping cache meet, is the top's congested spot: the detailed
+  route's violations gather there (run 043: 2,807 of 3,576 after its
+  third iteration between x = 300 and 450 um, where the top's logic
+  stands at 70 to 78% of the area), and the route takes 5 to 6.5 hours
+  at 14 threads. Bands of column copies along the strip's north edge
+  (run 045, `runs/045-unit-column-bands.patch`, not in the flow; it
+  applies to 7d75ad3) and a lower placement density (run 044) did not
+  relieve it and are not in the flow; the spread FIFOs, bands for the
+  outer columns only and blocked slice margins of run 046 (3dee64d) are.
+- The top's clock still spreads over the strip: its registers lie at
+  777.1 to 866.8 ps after run 050's detailed route, against 841.1 to
+  953.5 ps at its global route, on which the route stage's repair is
+  judged, and 58.5 ps of the spread falls on sign-off's worst setup
+  path. The clock rule keeps double spacing at each layer's own width on
+  M4 to M7, since the kit's width table does not allow double width
+  there (run 041).
+- The earlier layouts of the top, runs 034 to 049c, and what each tried
+  and measured are in their run records (`runs/`); none of them is of
+  the current RTL.
 - The top's kit-update ECO (`make unit-kit-eco`) last ran on run 043's
-  routed top (runs/047, at 94891ff), whose RTL is older than c8cba5f; it has not
-  run on run 050's layout, the layout of the current RTL, and the
-  project's kit checks on the top (`target-cells`, `frozen`) have not
-  run either. On run 043, before its route: 200 banned instances (all SLVT XOR and
-  XNOR) replaced, setup -77.5 ps on the platform's extraction and
-  -96.8 ps on the updated one, -33.2 ps and hold +2.5 ps after its
-  repair (the resizer's figures), 526 cells added and 485 resized
-  (1.6% of the base's 62,739). Its route of 2,066 nets was still
-  running when its record was written (27,047 violations after its
-  first iteration, 499 after its third), and its build folder was gone
-  before its end could be read; its fill, GDS, views and sign-off have
-  not run, and `signoff/pending` has no rows for it. Run 043's routed
-  databases, its base, have to be built again for any further kit ECO
-  on them.
+  routed top (runs/047, at 94891ff), whose RTL is older than c8cba5f; it
+  has not run on run 050's layout, the layout of the current RTL, and
+  the project's kit checks on the top (`target-cells`, `frozen`) have
+  not run either. On run 043, before its route: 200 banned instances
+  (all SLVT XOR and XNOR) replaced, setup -77.5 ps on the platform's
+  extraction and -96.8 ps on the updated one, -33.2 ps and hold +2.5 ps
+  after its repair (the resizer's figures), 526 cells added and 485
+  resized (1.6% of the base's 62,739). Its route of 2,066 nets was still
+  running when its record was written (27,047 violations after its first
+  iteration, 499 after its third), and its build folder was gone before
+  its end could be read; its fill, GDS, views and sign-off have not run,
+  and `signoff/pending` has no rows for it. Run 043's routed databases,
+  its base, have to be built again for any further kit ECO on them.
 - `make signoff` with the kit steps has not run from a clean checkout.
 - `make signoff` cannot finish within one working session from an empty
   build folder: the top's detailed route alone took 4 h 22 min at 14
-  threads in run 043 and 5 h 8 min in run 048, and the ECO stage's
+  threads in run 043, 5 h 8 min in run 048 and 5 h 23 min in run 050,
+  and the ECO stage's
   route about 3 hours more (run 043), with sign-off after them. The
   ECO's repair and its route are stages of their own since 6d5acd6
   (`5_3_eco_repair.odb`), so a session that stops during the ECO's
@@ -247,65 +162,43 @@ figures.
 
 **Changes since run 034**
 
-Two RTL changes of the slot table after run 049c, each with a bench test
-that fails on 13dd752's RTL:
+RTL changes after run 048, laid out in run 050, each with a bench test
+that fails on the RTL before it (the commits' messages and runs/049 and
+runs/050 give those failures):
 
-- A TILE_START accepted in the very cycle in which its tile's flush
-  finished reserved the slot on the same edge on which the finish freed
-  it, since the finish saw only the registered reservation. The load then
-  waited for a park that never came and the unit took no further command.
-  The finish now counts a reservation made in its own cycle (19b4ab1).
-  `+test=tiles` ends with the start swept over the flush's finish, d from
-  152 to 184 cycles after A's TILE_END, for the named next tile of (A, B,
-  A) and for the first tile of the next pass; on 13dd752 both hang at
-  d = 159, and the sweep fails unless it took the start at every offset
-  from 0 to 12 cycles after the flush's last write response.
-- A finish that parked its slot for a reserved load left that flush's
-  translation, and its mark of a walk older than an invalidate, on the
-  slot. A load decided before the flush started took the slot whatever
-  page the flush then went to, and the reused tile's flush inherited a
-  stale "not present"; the mark also held the invalidate's acknowledge
-  until the reused tile's own flush, so software that waited for it
-  deadlocked the pass. The load now compares the page again once the slot
-  has parked and reads the tile over AXI on a mismatch, and a parked,
-  kept or undone slot drops a stale translation (76f1462).
-  `+test=invalidate_decisions` ends with a flush served by a stale walk
+- A load that the spill engine has settled without an AXI burst (a keep,
+  a reuse, or a clear fill for an absent page) and that has not been
+  granted is undone by `CONTROL.INVALIDATE`, walked and settled again; a
+  keep whose tile has already retired has its slot flushed and reserved
+  as for a reuse (c8cba5f). A parked slot serves a load only of the page
+  that its flush went to, compared once the flush has started and again
+  once the slot has parked; on a mismatch the load releases the slot and
+  reads the tile over AXI with its own translation (13dd752, 76f1462). A
+  parked, kept or undone slot drops a translation from before an
+  invalidate, so the next flush is walked again and the acknowledge
+  waits only for the transfers that the invalidate met (76f1462).
+  `+test=invalidate_decisions` holds a clear fill, a kept slot and a
+  reused slot across an invalidate; a flush served by a stale walk
   against the reuse of its slot, with the page made present during the
-  walk and with it present throughout, the acknowledge awaited in both,
-  and then with a kept slot (A, A) whose stale answer lands before and
-  after the keep retires its tile (1271df3; on 19b4ab1 no acknowledge
-  came before the second A's TILE_END, and with the page made present
-  the second A's flush wrote nothing to its new page).
+  walk and with it present throughout, the acknowledge awaited in both;
+  and a kept slot (A, A) whose stale answer lands before and after the
+  keep retires its tile.
+- A flush's finish parks its slot for a reservation that a TILE_START
+  accepted in the same cycle makes (19b4ab1). `+test=tiles` sweeps the
+  start over the flush's finish, d from 152 to 184 cycles after A's
+  TILE_END, for the named next tile of (A, B, A) and for the first tile
+  of the next pass, and fails unless the start was taken at every
+  offset from 0 to 12 cycles after the flush's last write response.
+- A `gclk` reset keeps the register block's acknowledge up until its
+  request falls, so the register port never ends a handshake on a reset
+  (c8cba5f). `+test=reset_gclk` sweeps 31 reset starts over a write
+  whose request stays high for a following read.
+- TILE_COUNT counts the issued TILE_ENDs, not the dropped ones (c8cba5f,
+  `+test=directed`).
 
 The top synthesizes to 37,260 cells (flops 10,693, clock gates 95) and
 5,472.8 um2 on 76f1462 (`make unit-synth`). SLVT is 22.4% and banned
 cells 0.58%.
-
-Three RTL changes after run 048 (c8cba5f, with the reuse's page check in
-13dd752), each with a bench test that fails on the RTL before it:
-
-- A load that the spill engine settled without an AXI burst (a keep, a
-  reuse, or a clear fill for an absent page) stayed settled across
-  `CONTROL.INVALIDATE` until its tile was granted, so a tile could start
-  on a dropped translation. Such a settlement met by an invalidate before
-  its grant is now undone in the slot table and the load walked and
-  settled again, and a keep whose tile has already retired has its slot
-  flushed and reserved as for a reuse (`+test=invalidate_decisions`). A
-  reserved slot whose flush has started now serves a load only of the page
-  that the flush went to, so a load of a page moved by the invalidate is
-  read from its new page (13dd752; the case failed on c8cba5f).
-- A `gclk` reset cleared the register block's acknowledge while the
-  request was still high, so the register port started the next access at
-  once and the block served the old one again. The acknowledge now stays
-  up through the reset until its request falls (`+test=reset_gclk`, its
-  sweep of 31 reset starts).
-- TILE_COUNT counted dropped TILE_ENDs; it counts the issued ones
-  (`+test=directed`).
-
-The top synthesizes to 37,218 cells (flops 10,689, clock gates 95) and
-5,467.6 um2 on 13dd752 (`make unit-synth`), against 36,792 cells and
-5,404.1 um2 on c8cba5f and 36,589 and 5,384.0 um2 on c673296. SLVT is
-22.3% and banned cells 0.60%.
 
 Four RTL changes after the freeze (commit 7982a9a) and before run 043,
 each with its reason:
