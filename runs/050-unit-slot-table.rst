@@ -233,3 +233,38 @@ share that folder of Liberty copies, so they cannot run side by side.
 
 The layout picture of the README (``make doc-image-unit-routed``) is of
 this run's ``6_final.def``.
+
+Buffer repair trial (not the flow's result)
+-------------------------------------------
+
+To see whether the ECO's buffer repair can be routed on this layout, the
+ECO ran again with ``eco_buffer_repair`` set to 1 and nothing else
+changed, in a worktree of 08a60b2 with a build folder of its own (a copy
+of this run's, outside the repository's ``build``). The flow keeps
+``eco_buffer_repair`` 0, and sign-off's figures above are of the swaps
+alone. The repair stage (1,314 s) reported, with the resizer's
+estimates for the nets that it changed::
+
+    Swapped: worst slack -122.4 ps, total negative slack -68280.8 ps, worst hold slack -10.1 ps, 1336 slew and 0 load violations
+    Slew repair: worst slack -122.4 ps, total negative slack -54747.1 ps, worst hold slack -10.1 ps, 549 slew and 0 load violations
+    Setup repair: worst slack -115.2 ps, total negative slack -38482.9 ps, worst hold slack -10.1 ps, 549 slew and 0 load violations
+    Hold repair: worst slack -115.2 ps, total negative slack -39501.3 ps, worst hold slack 5.0 ps, 549 slew and 0 load violations
+    Repair: 858 buffers added, 66 cells resized, 1851 nets routed again
+
+(the worst slack here is the flow's ``scan_enable`` bound). Pin access on
+the repaired database (``make unit-pin-access-report
+UNIT_PIN_ACCESS_DB=...`` with that folder's ``5_3_eco_repair.odb``)::
+
+    Pin access of .../5_3_eco_repair.odb: 0 of 193861 signal pins of standard cells without a preferred access point
+
+so the router starts with an access point on every signal pin, and
+DRT-1231 in runs 031 and 049c was not a pin left without one before the
+route. The route stage then ran at 12 threads on 1,854 unwired nets. Its
+first iteration ended after 77.8 minutes without DRT-1231, where run
+049c's stopped at 80% of it::
+
+    [INFO DRT-0199]   Number of violations = 28542.
+
+Its second iteration was running when this was written (21,229
+violations at 30%); the trial's database has not been filled, streamed
+or signed off.

@@ -205,6 +205,12 @@ unit-eco: unit-route
 	  -- $(UNIT_OPENROAD) flow/unit/eco_route.tcl
 
 # Each check of the ECO's swap rounds on a copy of the stage with one fault
+# Pin access of the ECO's repaired database (or UNIT_PIN_ACCESS_DB), as a
+# report beside the ECO's route (flow/unit/pin_access_report.tcl)
+.PHONY: unit-pin-access-report
+unit-pin-access-report:
+	UNIT_SLICE_LEF=$(UNIT_VIEW_SLICE_LEF) $(UNIT_OPENROAD) flow/unit/pin_access_report.tcl
+
 .PHONY: unit-eco-negative
 unit-eco-negative: unit-eco
 	scripts/eco_negative/unit.sh
