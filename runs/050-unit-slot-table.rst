@@ -263,8 +263,9 @@ route. The route stage then ran at 12 threads on 1,854 unwired nets. Its
 first iteration ended after 77.8 minutes without DRT-1231, where run
 049c's stopped at 80% of it::
 
-    [INFO DRT-0199]   Number of violations = 28542.
+    [INFO DRT-0199]   Number of violations = 28542.   (iteration 0, 77.8 minutes)
+    [INFO DRT-0199]   Number of violations = 1612.    (iteration 1, 84.3 minutes)
 
-Its second iteration was running when this was written (21,229
-violations at 30%); the trial's database has not been filled, streamed
-or signed off.
+Its third iteration was running when this was written; the trial's
+database has not been filled, streamed or signed off, and the session's
+end stops its route.

@@ -111,7 +111,12 @@ figures.
   tee of the router's log (its error carries only the code) and tears out
   that net's wire before trying again, which no route has yet exercised.
   Without the repair, sign-off's slew misses are 1,294 pins at SS (run
-  043, with it: 531).
+  043, with it: 531). A trial with the repair on run 050's layout, outside
+  the flow (runs/050), added 858 buffers and resized 66 cells; pin access
+  on its repaired database gives all 193,861 signal pins of standard cells
+  an access point, and its route passed its first two iterations (28,542
+  and 1,612 violations) without DRT-1231. Its route had not ended when
+  this was written, and it has not been signed off.
 - The strip's centre, where the columns' buses, the spill engine's pins
   and the mapping cache meet, is the top's congested spot: the detailed
   route's violations gather there (run 043: 2,807 of 3,576 after its
@@ -414,6 +419,7 @@ floorplan check with its negative test. Other targets:
 | `make slice-check` | holds the placed slice to its floorplan and scan targets |
 | `make slice-eco-negative` | each check of the slice's ECO stage on a copy of the stage with one fault |
 | `make unit-eco`, `make unit-eco-negative` | the top's ECO on its routed database, its repair and its route saved as stages of their own, and each check of its swap rounds and of the route's guides on a copy of the stage with one fault |
+| `make unit-pin-access-report` | pin access of the ECO's repaired top (or `UNIT_PIN_ACCESS_DB`), and the signal pins left without an access point; a report, outside CI |
 | `make unit-slice-input-slew` | the slew at each slice input on the top's global route, against the views' 150 ps |
 | `make kit-update` | the updated kit derived from the installed platform into `build/kit`: ban list, extraction rules and layer RC |
 | `make slice-kit-eco`, `make unit-kit-eco` | each level's kit-update ECO on its routed database, with fill, GDS and views on the updated rules |
